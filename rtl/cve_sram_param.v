@@ -1,0 +1,20 @@
+// Parameter buffer memory: one 256x128 single-port SRAM
+module cve_sram_param (
+    input  wire         clk,
+    input  wire         enable,
+    input  wire         write,
+    input  wire [7:0]   addr,
+    input  wire [127:0] write_data,
+    output wire [127:0] read_data
+);
+
+    fakeram_256x128 u_macro (
+        .clk    (clk),
+        .ce_in  (enable),
+        .we_in  (write),
+        .addr_in(addr),
+        .wd_in  (write_data),
+        .rd_out (read_data)
+    );
+
+endmodule
