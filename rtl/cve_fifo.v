@@ -1,0 +1,53 @@
+// Synchronous FIFO in flops. count is registered; full and empty follow from it.
+module cve_fifo #(
+    parameter WIDTH = 32,
+    parameter DEPTH = 16,
+    parameter ADDR_BITS = 4
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    input  wire             pop,
+    output wire [WIDTH-1:0] pop_data,
+    output wire             empty,
+    output wire             full,
+    output reg  [ADDR_BITS:0] count
+);
+
+    reg [WIDTH-1:0]     entries [0:DEPTH-1];
+    reg [ADDR_BITS-1:0] read_ptr;
+    reg [ADDR_BITS-1:0] write_ptr;
+
+    wire do_push = push && !full;
+    wire do_pop  = pop && !empty;
+
+    assign empty    = (count == 0);
+    assign full     = (count == DEPTH);
+    assign pop_data = entries[read_ptr];
+
+    // pointers and count
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_ptr  <= {ADDR_BITS{1'b0}};
+            write_ptr <= {ADDR_BITS{1'b0}};
+            count     <= {(ADDR_BITS+1){1'b0}};
+        end else begin
+            if (do_push)
+                write_ptr <= (write_ptr == DEPTH - 1) ? {ADDR_BITS{1'b0}} : write_ptr + 1'b1;
+            if (do_pop)
+                read_ptr <= (read_ptr == DEPTH - 1) ? {ADDR_BITS{1'b0}} : read_ptr + 1'b1;
+            if (do_push && !do_pop)
+                count <= count + 1'b1;
+            else if (do_pop && !do_push)
+                count <= count - 1'b1;
+        end
+    end
+
+    // storage, no reset: entries are read only below count
+    always @(posedge clk) begin
+        if (do_push)
+            entries[write_ptr] <= push_data;
+    end
+
+endmodule
