@@ -1,0 +1,764 @@
+Shebelle-CVE plan
+=================
+
+The engine draws light-view triangles into the depth tiles of four shadow
+cascades. Triangles enter at the top of the die, where the setup unit turns
+each one into a 256-bit record and writes it into a four-bank parameter
+buffer. Four identical cascade partitions fetch the records that their tile
+commands name, move them into their cascade, rasterize the current 32x32 tile
+and keep the nearest depth of every sample in a double-buffered tile memory.
+A finished tile leaves through the shared drain port while the next one is
+drawn in the other buffer.
+
+What is seen at the ports and registers is specified in the Shebelle-CVE
+interface, which this plan does not repeat. The core clock is 0.740 ns
+(1.351 GHz) at the slow corner (SS, 0.63 V, 100 C), and the RTL is sized by
+``SAMPLES``, the samples evaluated per cycle in each cascade, 16 as planned.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - Top
+     - ``cve_top``
+     - shared units and eight parameter-buffer SRAMs in a central column,
+       four partitions at the corners
+   * - Partition
+     - ``cve_cascade``
+     - one cascade, hardened once and placed four times as ``u_cascade0``
+       (NW), ``u_cascade1`` (NE), ``u_cascade2`` (SW) and ``u_cascade3`` (SE)
+
+The partition is instantiated without a parameter override and carries no
+cascade number, so the four copies are one layout. All that differs between
+cascades arrives on its configuration pins.
+
+Units of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cve_tri_setup``
+     - Accepts a triangle every 4 cycles and computes its edges, bounding
+       box and depth plane. The multipliers are shared over the 4-cycle
+       interval. Writes the record to the slot named in the triangle word.
+   * - ``cve_param_buffer``
+     - 1,024 records in four banks (bank = slot[1:0], row = slot[9:2]). A bank
+       is two single-port 256x128 SRAMs holding the low and high 128 bits.
+   * - ``cve_crossbar``
+     - One grant per bank and cycle, from registered requests. The setup
+       write wins its bank and the cascades take turns. A grant returns after
+       a fixed number of cycles, so each cascade gets its records in the
+       order it asked for them. It also keeps the slot ordering of the
+       interface.
+   * - ``cve_cmd_dispatch``
+     - Splits the command stream into four FIFOs of at least 16 commands,
+       one for each cascade. A full FIFO holds ``cmd_ready`` low for all.
+   * - ``cve_drain_arb``
+     - Moves whole tiles from the partitions to the drain port in rotation,
+       skipping a partition with nothing finished, with no idle cycle
+       between tiles.
+   * - ``cve_apb_regs``
+     - APB registers, the staging and committed sets, the request and
+       acknowledge crossing into ``clk`` and the pass set held there.
+
+Units of a partition, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cve_fetch``
+     - Turns RECORD commands into fetches, in order. It asks only when the
+       record buffer has room for every reply in flight, so returns need no
+       back-pressure. It keeps at least 8 fetches in flight, more than the 5
+       that cover the return at one record per cycle, and never more than
+       16.
+   * - ``cve_xform``
+     - Applies the cascade's step and origin to edges, bounding box and depth
+       plane. About sixteen fixed-point multiplies, one record per cycle.
+   * - ``cve_raster``
+     - Visits the 4x4 blocks of the bounding box within the tile, one block
+       every 16/``SAMPLES`` cycles, with three edge tests and a 24-bit depth
+       for each sample.
+   * - ``cve_depth``
+     - Reads, tests and writes back depth in the active buffer, forwarding
+       between blocks in flight.
+   * - ``cve_tile_drain``
+     - Reads a finished buffer row by row, packs each pair of 384-bit rows
+       into three 256-bit beats and clears each row's written flag as it
+       reads it.
+
+Reset synchronizers, two-flop synchronizers, clock gates and every SRAM sit
+behind the wrappers ``cve_reset_sync``, ``cve_sync``, ``cve_clock_gate`` and
+``cve_sram_*``.
+
+The banks are lightly loaded. At the command-rate bound below the four
+cascades fetch one record per cycle in all, a quarter of a grant per bank and
+cycle, and the setup unit writes at most one bank in four cycles.
+
+Record fetch latency
+~~~~~~~~~~~~~~~~~~~~
+
+A record must reach the partition within 5 cycles of its request. Without
+contention it arrives in 4, and the fifth is held for one repeater register
+on the 256-bit return, which runs from the die centre to a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register that captures
+     - Work in the cycle before it
+   * - n
+     - request register in ``cve_fetch``
+     - choice of the next fetch
+   * - n+1
+     - skid register at the crossbar
+     - route from the partition's pin edge to the column
+   * - n+2
+     - SRAM address and enable
+     - grant of the bank from registered requests, address mux
+   * - n+3
+     - bank output register
+     - SRAM clock-to-output (typical view derated by 10%)
+   * - n+4
+     - record input register in the partition
+     - return mux for the cascade and the route to its corner
+   * - n+5
+     - (reserve)
+     - one repeater stage if the return route needs it
+
+A fetch that loses its bank waits at n+2. The setup write takes a bank at
+most one cycle in four.
+
+Depth loop latency
+~~~~~~~~~~~~~~~~~~
+
+The read, test and write-back of a block must finish within 5 cycles. The
+loop runs on the active buffer's own read and write ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register that captures
+     - Work in the cycle before it
+   * - n
+     - read address at the active buffer
+     - row of the block, buffer select
+   * - n+1
+     - read data
+     - SRAM clock-to-output, A/B steering mux
+   * - n+2
+     - depth result and mask
+     - forwarding select, ``SAMPLES`` compares against the block's depths
+   * - n+3
+     - write data, mask and address at the write port
+     - row assembly
+   * - n+4
+     - (array written)
+     - SRAM write
+
+A read at edge n does not see a write made at the same edge, so a block
+issued at n needs the results of the blocks issued at n-1 to n-4. The
+forwarding select compares buffer and row against those four and takes the
+newest match. A block issued at n-5 was written at n-1 and is read from the
+array.
+
+With ``SAMPLES`` below 16 a block takes 16/``SAMPLES`` cycles and its row is
+written in parts with the macro's write mask. The last part of a tile's last
+block reaches the array 4 + 16/``SAMPLES`` cycles after that block's first
+cycle (5 at 16, 6 at 8, 8 at 4), and the drain may read the buffer from that
+edge on.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Three bounds hold at ``SAMPLES`` = 16, where each cascade eats one block per
+cycle and the four together eat four.
+
+Drain. The port carries one tile of 96 beats per 96 cycles for the whole
+engine. With four cascades busy, a cascade can finish one tile per
+4 x 96 = 384 cycles, so each tile must give at least 384 cycles of raster
+work. A block is one cycle, and a record that covers the whole tile gives 64,
+so that is six full layers.
+
+Triangle rate. Triangles arrive at most one per 4 cycles, in which the
+cascades eat 16 blocks. Each triangle must therefore give at least 16 blocks
+over the four cascades, counting every tile that names it. Records written
+before a pass starts do not count against this bound.
+
+Command rate. One command per cycle feeds all four cascades, which eat four
+blocks in that cycle. Each RECORD command must therefore give at least 4
+blocks, before counting the TILE and END commands.
+
+The sustained workload of the testbench keeps a margin on all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Needed
+     - Sustained workload
+     - Margin
+   * - Drain
+     - 384 raster cycles per tile
+     - at least 448 (seven full layers)
+     - 448/384 = 1.17, port busy 86% of cycles
+   * - Triangle rate
+     - 16 blocks per triangle
+     - at least 32 (every triangle drawn in all four cascades, at least 8
+       blocks in each)
+     - 2.0
+   * - Command rate
+     - 4 blocks per RECORD
+     - at least 8
+     - 2.0, or 4 x (56 + 2) / 448 = 0.52 commands per cycle with TILE and
+       END
+
+Its commands are interleaved by cascade, so no FIFO fills while others run
+dry, and ``drain_ready`` stays high. The run also checks that ``drain_valid``
+stays high across tile handovers once the engine is in steady state. Below 16
+samples a block takes longer, and every bound eases by 16/``SAMPLES``.
+
+The throughput goal is ``SAMPLES x EVAL[c] / SPAN[c]`` of at least 0.99 of
+``SAMPLES`` in every cascade. A single idle cycle per handover at six layers
+would give 384/388 = 0.9897, hence the handover without a gap and the seventh
+layer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Depth tiles, per partition
+     - ``fakeregfile_64x64``, two ports, 8.36 x 28 um
+     - 12
+     - Buffer A is macros 0 to 5, buffer B macros 6 to 11. Row r of a
+       buffer holds block r of the tile, 16 samples of 24 bits, 384 bits
+       over six macros. Macro k and macro k+6 hold the same 64-bit slice.
+   * - Parameter buffer, top
+     - ``fakeram_256x128``, single port, 16.72 x 84 um
+     - 8
+     - four banks of two
+
+Each buffer has its own read and write ports, so the depth loop on one buffer
+and the drain of the other never meet. The SRAMs are never cleared by
+writing. A written flag for each row (64 a buffer, 128 a partition) is held
+in flops and cleared by ``rst_n`` and by the drain as it reads the row,
+never by a configuration change. Each buffer latches the cascade's clear
+depth when its tile starts, and a row whose flag is clear reads as that
+value. The first write to such a row writes all 384 bits. Power-up contents,
+a tile cut short by reset, scan shift data and a clear depth applied during
+a tile therefore never reach a depth test or the drain port.
+
+The kit's views of both macros are typical only. Sign-off derates them by
+10%, and every timing or power figure that rests on them is an estimate.
+
+Memory change record
+~~~~~~~~~~~~~~~~~~~~
+
+The architecture held each cascade's depth tiles in six two-port 128x64
+register files (``fakeregfile_128x64``), each holding one 64-bit slice of
+both buffers. That shape is withdrawn. The technology set-up makes a copy of
+the ASAP7 platform outside the repository without its LEF, Liberty and model,
+so no step can pick it up, and a CI check fails if any netlist names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Replaced
+     - Replacement
+   * - each ``cve_cascade`` (four copies)
+     - six ``fakeregfile_128x64``, macro k holding bits 64k+63:64k of
+       both buffers
+     - twelve ``fakeregfile_64x64``, macro k (buffer A) and macro k+6
+       (buffer B) holding bits 64k+63:64k
+   * - ``cve_top``
+     - none
+     - eight ``fakeram_256x128``, unchanged
+
+In all, 24 withdrawn instances are replaced by 48, and the engine holds 56
+SRAMs. The full instance paths below ``u_depth`` are entered from the first
+synthesized netlist, and are the same in every ``u_cascade<c>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Bits of a row
+     - Buffer A
+     - Buffer B
+   * - 0
+     - 63:0
+     - macro 0, ``u_depth.*``
+     - macro 6, ``u_depth.*``
+   * - 1
+     - 127:64
+     - macro 1, ``u_depth.*``
+     - macro 7, ``u_depth.*``
+   * - 2
+     - 191:128
+     - macro 2, ``u_depth.*``
+     - macro 8, ``u_depth.*``
+   * - 3
+     - 255:192
+     - macro 3, ``u_depth.*``
+     - macro 9, ``u_depth.*``
+   * - 4
+     - 319:256
+     - macro 4, ``u_depth.*``
+     - macro 10, ``u_depth.*``
+   * - 5
+     - 383:320
+     - macro 5, ``u_depth.*``
+     - macro 11, ``u_depth.*``
+
+Clocks
+------
+
+One core clock ``clk`` serves the whole engine, and ``pclk`` (10 ns,
+asynchronous) serves only the APB registers at the top. Each partition takes
+its clock through an integrated clock gate at its clock pin (``u_cg_root``),
+which is open while the partition is in reset, is offered a command, has a
+fetch outstanding or holds any command, record, block or tile. Each top unit
+has its own gate with the same kinds of terms. The enable logic, the reset
+synchronizers, the reset pipeline and the two-flop synchronizers run on the
+ungated clock. ``scan_en`` is the test enable of every gate.
+
+Budgets at SS, counted flat from the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Top
+     - Partition
+     - Between levels
+     - In hand
+     - Total
+   * - Insertion delay, at most
+     - 260 ps (to the partition clock pin)
+     - 330 ps (pin to every register and SRAM)
+     -
+     - 50 ps
+     - 640 ps
+   * - Skew, at most
+     - 45 ps
+     - 45 ps
+     - 30 ps
+     -
+     - 120 ps
+
+The 640 ps is also a target. The neighbouring raster clusters are clocked at
+640 ps, and the port budgets count from the mean arrival at our own port
+registers, so those registers must sit at that delay for the budgets to mean
+what they say. The tree is therefore built so that every register on a port
+path arrives between 610 and 640 ps at SS, which keeps them inside the
+port-register window of the sign-off clock check. With the skew limit of 120 ps,
+every sink of the engine then arrives between 490 and 640 ps, and the top's
+branches are padded to bring each partition's clock pin close to its 260 ps
+share. Padding goes below the top units' gates where it can, so that it
+stops with them.
+
+The top tree runs from ``clk`` at the middle of the north edge down the
+column to the die centre (130 um), then out to the four partition clock
+pins, each in the middle of its partition's pin edge, 72 um across and 68 um
+up or down from the centre (140 um). The column's northern and southern
+registers are as far from the centre, so one balanced tree from the centre
+serves all of them. We expect about 150 ps at SS for the 270 um from the pin
+to a partition (an estimate), and a partition of this size about 300 ps
+inside (an estimate).
+
+Resets
+------
+
+``rst_n`` is released through a two-stage synchronizer at the top and then
+passes a three-stage reset pipeline to every unit as a synchronous reset.
+``preset_n`` has its own synchronizer in ``pclk``. Each crossing's two halves
+are also held in reset by the other domain's synchronized reset. Flops reset
+synchronously, and only the reset synchronizers use an asynchronous reset.
+
+A reset must be held until every flop it clears has seen it at an open clock
+edge. The minimum lengths in the interface follow from these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Count in its own clock
+     - Count in the other clock
+     - Minimum
+   * - ``rst_n`` alone
+     - 1 cycle for the phase of ``rst_n`` against ``clk``, 2 synchronizer
+       stages, 3 pipeline stages, 1 cycle for a gate to open, 1 edge to act:
+       8 cycles, doubled to 16 so that a pipeline stage added in layout
+       changes nothing
+     - the APB half of each crossing: 1 ``pclk`` cycle of phase, 2
+       synchronizer stages, 1 edge to act, 4 x 10 ns = 40 ns
+     - 40 ns and 16 ``clk`` cycles
+   * - ``preset_n`` alone
+     - 1 cycle of phase, 2 synchronizer stages, 1 edge to act,
+       4 x 10 ns = 40 ns
+     - the core half of each crossing: 4 ``clk`` cycles, 3 ns
+     - 40 ns
+   * - both
+     - as above
+     - as above
+     - 40 ns and 16 ``clk`` cycles, overlapping by as much
+
+The synchronizer asserts at once, but its two stages are counted so that the
+figure also holds for a synchronizer without asynchronous assertion. At the
+functional clock the 40 ns (54 cycles) governs, and the 16 cycles govern when
+``clk`` runs slower. After ``rst_n`` ends, the core asks the APB side for
+its configuration, and ``cmd_ready`` stays low until every cascade has loaded
+it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 0.740 ns
+     - 10 ns
+     - 0
+     - every path, port budgets, crossings bounded by one core period
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - scan chains, with every clock gate held open
+
+Setup uncertainty is 22 ps and hold 8 ps in both modes. Setup is timed at SS
+and hold at SS and FF (0.77 V, 0 C), with 5% OCV on cells and nets.
+
+Floorplan
+---------
+
+The estimates at ``SAMPLES`` = 16 are about 45,000 synthesized and 55,000
+placed cells for a partition, and 40,000 and 50,000 for the top, or 270,000
+placed in all. ASAP7 cells average about 0.12 um2. All of these are replaced
+by the first synthesis (see Size and SAMPLES).
+
+Partition
+~~~~~~~~~
+
+At 62% utilization, counting cells and macros over the core::
+
+    cells   55,000 x 0.12 um2          =  6,600 um2
+    macros  12 x 8.36 x 28 um          =  2,809 um2
+    core    (6,600 + 2,809) / 0.62     = 15,176 um2, about 123 x 124 um
+
+The height of 124 um is chosen so that two partitions stacked on one side of
+the 260 um die leave a channel of 260 - 2 x 124 = 12 um. At 123 x 124 the
+utilization is 61.7%.
+
+In the partition's own frame (placed R0), the pins sit on the east edge,
+which faces the column in all four placements, with the clock pin in its
+middle. The depth macros stand in two rows of three A/B pairs, one along the
+north edge and one along the south edge, away from the pins. Macro k of A is
+placed MY and macro k of B is placed R0 beside it, so their pin edges face
+each other across a pin channel where the A/B steering of slice k sits. The
+channel carries 2 x 208 signal pins out to the logic on M3 and M5, whose
+48.6 tracks per um need 8.6 um at full use, so we give it 14 um. A row is
+then 3 x (8.36 + 14 + 8.36) = 92 um long. Records come in at the pin edge,
+pass transform and raster in the middle of the partition, reach the depth
+unit between the two rows and leave through the drain back at the pin edge.
+Macros are placed R0 or MY only, so their M4 pins stay horizontal.
+
+The partition routes on M1 to M6. Its 665 signal pins are on M4 and M6, about
+333 on each layer, 0.37 um apart on the 124 um edge. The record and fetch pins lie in
+the half of the edge toward the die centre, which in the partition's own
+frame is the south half for all four placements.
+
+Top
+~~~
+
+The top is a 3:2 rectangle of 390 x 260 um. The partitions sit at the corners,
+NW as R0, NE as MY, SW as MX and SE as R180, so every pin edge faces the
+column::
+
+    width   2 x 123 (partitions) + 2 x 12 (channels) + 120 (column) = 390 um
+    height  2 x 124 (partitions) + 12 (channel)                     = 260 um
+    area    4 x 15,252 + 120 x 260 + 2 x 12 x 260 + 2 x 123 x 12 = 101,400 um2
+
+The column is 120 um wide at least, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - 36 um
+     - triangle, command and clock pins, setup and dispatch
+   * - Banks 0 and 1
+     - 84 um
+     - four ``fakeram_256x128`` in a row, 4 x 16.72 = 67 um
+   * - Centre
+     - 20 um
+     - crossbar at the die centre, APB registers at its west end
+   * - Banks 2 and 3
+     - 84 um
+     - four ``fakeram_256x128``
+   * - South
+     - 36 um
+     - drain arbiter, drain and scan pins
+
+The two macros of a bank face each other (MY on the west, R0 on the east)
+across a channel of about 20 um that holds the bank's address, grant and
+output registers. The logic bands give 92 um of height. The column's cells
+(50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
+Channels between partitions and the column, and between the two partitions
+of a side, are 12 um. Top signals use M1 to M7, and only M7, which runs
+north-south, may cross a partition. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - North
+     - ``tri_*``, ``cmd_*``, ``clk``, ``rst_n``
+     - 326
+     - in the column's 120 um on M5 and M7, about 0.74 um apart on each
+   * - South
+     - ``drain_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 342
+     - in the column's 120 um on M5 and M7, about 0.70 um apart on each
+   * - West
+     - ``apb_*``, ``pclk``, ``preset_n``
+     - 83
+     - in the 12 um channel between NW and SW on M4 and M6, about 0.29 um
+       apart on each
+   * - East
+     - none
+     - 0
+     -
+
+The APB pins sit in the channel because no horizontal layer may cross a
+partition.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and straps on M5 and M6, with its supply
+pins on M6. The top joins those pins from M7 straps over the partitions, and
+carries a mesh on M8 and M9 fed from bump sites on M9. The top's own cells
+have the partition's pattern under the M7 straps. The static drop of 3% per
+rail is shared between the levels: at most 1.0% inside a partition, from its
+M6 pins, and 2.0% at the top, from the bumps to the partition pins and the
+top's own cells. At the typical corner of 0.70 V these are 7 mV and 14 mV.
+
+Full-load power, every figure an estimate (the SRAM models carry no power,
+and the cell figure of about 0.5 uW per cell at 1.35 GHz stands until the
+first power run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Macros
+     - Total
+     - Density
+   * - Partition
+     - 55,000 x 0.5 uW = 27.5 mW
+     - 12 x 1.5 mW = 18 mW
+     - 45.5 mW
+     - 3.0 W/mm2
+   * - Column
+     - 50,000 x 0.5 uW = 25 mW
+     - 8 x 4 mW = 32 mW
+     - 57 mW
+     - 1.8 W/mm2
+   * - Engine
+     -
+     -
+     - 239 mW, 0.34 A at 0.70 V
+     - 2.4 W/mm2 on average
+
+The grid is sized for the partitions' 3.0 W/mm2, which is 4.3 uA/um2 at
+0.70 V. M8 and M9 carry straps of 1.6 um, VDD and VSS alternating every 4 um,
+so each rail covers a fifth of each layer. With M9's 0.4 ohm per square, and
+M8 taken as the same, each rail's mesh is about 2 ohm per square. A bump of
+footprint b on a square grid of pitch p feeds a disc of radius R = p/sqrt(pi)
+from a disc of radius a = b/sqrt(pi), and the drop across the mesh is::
+
+    dV = (Rs * j / 2) * (R^2 * ln(R/a) - (R^2 - a^2) / 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch per rail
+     - 8 um footprint
+     - 16 um footprint
+   * - 50 um
+     - 4.6 mV
+     - 2.4 mV
+   * - 60 um
+     - 7.5 mV
+     - 4.2 mV
+   * - 70 um
+     - 11.2 mV
+     - 6.7 mV
+
+We take 60 um per rail with 16 x 16 um sites, the VSS grid offset by half a
+pitch in both directions, about 28 sites per rail and 15 mA a site. The mesh
+then takes 4.2 mV (0.6%) and leaves 9.8 mV (1.4%) of the top's share for the
+vias down to M7 and M6, the M7 straps and the top cells' rails. Sign-off is
+given each site as points on its own rail's M9 straps within the footprint,
+which is what the formula assumes. A single point per bump would see nearly
+twice the drop (compare the 8 um column).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT may be used without limit. SLVT is kept for paths that need it, at most
+35% of the cells of each level and of the engine as a whole.
+
+Idle power
+~~~~~~~~~~
+
+Standard-cell power must stay at or below 15% of its full-load value while the
+clock runs with no work, as it does between shadow passes. Most of the clock
+power lies in the partition trees, below the partitions' clock pins. With
+the gate at each partition's clock entry, that whole tree and its registers
+stop when the partition is idle. A gate placed deeper would leave the upper
+tree switching, and that part grows as the tree is built out to 640 ps.
+What runs in idle is the top trunk (about 690 um of wire and its buffers),
+the gate enables, synchronizers and reset pipeline, the APB side on ``pclk``,
+and leakage. We expect that to be a few percent of full load (an estimate).
+The SRAMs are left out of both figures, since their models carry no power.
+
+Scan
+----
+
+Every flop except the reset synchronizers is on a scan chain of at most 1,500
+flops. A partition has 8 chains and the top 8, 40 in all, on
+``scan_in[39:0]`` and ``scan_out[39:0]``, so a level holds at most 12,000
+scan flops. A chain never ends on a synchronizer's first stage, and the
+``pclk`` flops have their own chain at the top, so that no chain changes
+clock. The partition declares its scan ports in its RTL with the outputs
+tied low, so that its LEF and RTL agree, and the top takes each partition
+chain to its own top port. Equivalence with the RTL holds ``scan_en`` at 0
+and leaves the scan outputs out, since stitching changes them and nothing
+else.
+
+Size and SAMPLES
+----------------
+
+``SAMPLES`` is 4, 8 or 16, so that a block takes a whole number of cycles.
+After the first synthesis at ``SAMPLES`` = 16, the table below is filled in,
+and ``SAMPLES`` is set to the value that comes nearest 275,000 placed cells
+in all (4 x partition + top). Each level must also stay within sign-off's
+capacity of about 110,000 synthesized cells a level. ``SAMPLES`` is set
+as the default in its header and never as an instance override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+   * - ``cve_cascade``
+     -
+     -
+   * - ``cve_top``
+     -
+     -
+   * - Engine (4 x partition + top)
+     -
+     -
+
+Checks
+------
+
+The installed sign-off command runs on ``cve_cascade`` and ``cve_top``, each
+with its locked limits. The partition is tested where it stands, by the top's
+testbench as ``dut.u_cascade0``. The top's goals read two lines from the
+sustained run, ``FIGURE sustained_samples_per_cycle X`` (the smallest rate
+over the four cascades from first block to last) and ``FIGURE
+configured_samples_per_cycle N``, and ask for a ratio of 0.99. The project's
+own scripts cover what the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run by
+     - What it judges
+   * - Function, logic, timing, layout
+     - ``signoff``, each level
+     - testbench on RTL and netlists, coverage, mutants, equivalence,
+       crossings, setup and hold per mode and corner, port budgets, clock
+       tree and port-register spread, slew and load, power, static IR,
+       DRC, LVS, the levels and the sustained-rate goal
+   * - Early
+     - ``signoff --early``, in CI
+     - constraints and taps on each level's placed DEF
+   * - Equivalence in CI
+     - project's flow
+     - last netlist of the CI flow against the RTL, ``scan_en`` at 0
+   * - Withdrawn macro
+     - project's script, in CI
+     - no netlist at any level names ``fakeregfile_128x64``
+   * - Flat timing
+     - project's script
+     - setup and hold through the hierarchy, both netlists with each
+       partition's parasitics, at SS and FF, since the top alone times a
+       partition by its Liberty
+   * - Clock skew and insertion
+     - project's script, after the first clock tree
+     - from the flat timing: insertion at most 640 ps and skew at most
+       120 ps over every sink, the top, partition and between-level shares,
+       and port registers between 610 and 640 ps
+   * - Floorplan and utilization
+     - project's script, in CI
+     - utilization, keep-outs, channels of at most 12 um, pin sides, macro
+       orientation, routing layers and scan chain lengths
+   * - Scan shift
+     - project's simulation
+     - a pattern shifted through every chain of each level's netlist
+       arrives intact after the chain's length
+   * - Four-state reset
+     - project's simulation
+     - no control output is unknown after each reset at its minimum length
+   * - Idle power
+     - project's script
+     - standard-cell power of an idle window at most 15% of the sustained
+       window
+   * - SLVT share
+     - project's script
+     - SLVT cells at most 35% of each level and of the engine
+   * - Protocol models
+     - ``make model``, outside CI
+     - the slot ordering and the depth pipeline in Murphi, for ownership,
+       data, order and deadlock
+
+Each miss that is not yet mended stands in ``signoff/pending`` with its
+figure.
