@@ -1,0 +1,167 @@
+Shebelle-CVE design review
+==========================
+
+The plan was reviewed twice by engineers who had no part in it and worked
+from the requirements and the plan alone. The first review came before any
+design work, and the second came after the fixes of the first. Each row below is a fault that was shown with a concrete
+case, and the fix that the Shebelle-CVE plan and the Shebelle-CVE interface
+now carry. None of the tests and runs named here had been run when this
+table was written, and their results go to runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - A partition's clock gate opened only for work. After power-up with
+       every busy flag clear the gate stayed shut and the partition never
+       saw its reset. A one-record tile after an idle gap shut the gate with
+       the fetch still out, and the record was lost. In four-state
+       simulation the enable was unknown.
+     - Every gate enable also holds the domain's reset for the length of the
+       reset pipeline, the unit's incoming valid and any outstanding fetch.
+       Enable logic, synchronizers and the reset pipeline run on the ungated
+       clock.
+     - Four-state reset simulation, tiles of one record after idle gaps,
+       gate-level reset from a random start state
+   * - R2
+     - serious
+     - The depth SRAMs are never reset, so power-up contents, a tile cut
+       short by ``rst_n``, scan data or an old clear depth were tested
+       against and drained.
+     - A written flag per row. An unwritten row reads as the buffer's clear
+       depth, and its first write is a full row. The drain writes nothing.
+       The clearing of flags on a clear-depth change was later dropped (S1).
+     - A tile with no records after reset drains the clear depth,
+       ``rst_n`` in mid-tile followed by a tile in that buffer, the depth
+       Murphi model
+   * - R3
+     - serious
+     - At six layers of work per tile the drain port is full. One idle
+       cycle per handover gives 384/388 = 0.9897, under the 0.99 goal.
+     - The drain arbiter hands over without an idle cycle and skips
+       partitions with nothing finished. The sustained workload has at least
+       448 raster cycles per tile.
+     - Sustained run, throughput goal, ``drain_valid`` high across
+       handovers in steady state
+   * - R4
+     - serious
+     - Triangles of 2x2 blocks met the old workload definition but give at
+       most a quarter of the configured rate, since triangles come one per 4
+       cycles and one command per cycle serves four cascades. One full
+       command FIFO stopped all cascades.
+     - The plan derives the drain, triangle-rate and command-rate bounds,
+       and the sustained workload keeps a margin on each (448 cycles per
+       tile, 8 blocks per record, commands interleaved by cascade). Command
+       FIFOs hold at least 16.
+     - Sustained run, which prints its workload figures beside the rate
+   * - R5
+     - serious
+     - Configuration applied when the engine looked idle took effect at a
+       moment neither software nor the binner could see, so part of a pass
+       used the next pass's scale. ``rst_n`` alone dropped a pending update
+       that APB still read back, and the core's copy had no defined value
+       after power-up.
+     - Staging, commit and pending sets. Each cascade applies the set at a
+       TILE command marked as pass start. After ``rst_n`` the core is
+       loaded again before it accepts a command. Refined by S3 and S4.
+     - Configuration written mid-pass takes effect at the next pass start
+       in every cascade, ``rst_n`` alone then a pass, ``preset_n`` alone in
+       mid-traffic
+   * - R6
+     - serious
+     - At ``SAMPLES`` = 4 the last block's four masked writes land at n+4 to
+       n+7, but the drain could start at n+5 and read row 0 stale.
+     - The drain starts only 4 + 16/``SAMPLES`` cycles after the first cycle
+       of the tile's last block.
+     - Depth Murphi model at 4 and 16 samples, a bench run at 4 samples
+       ending a tile on row 0
+   * - R7
+     - minor
+     - Port delays against an ideal clock left every core-clock output 224
+       to 344 ps short once the tree was built.
+     - Port delays count from the mean clock arrival at the port registers
+       (``at_mean_arrival``), as for neighbours clocked to the same delay.
+       Extended by S2.
+     - ``signoff`` constraint and slack checks at the top
+   * - R8
+     - minor
+     - Partitions 123 um high left a 14 um channel between the two on a
+       side, and the plan put their clock pins both mid-edge and at the die
+       centre.
+     - Partitions are 124 um high, leaving 12 um. The clock pin sits in the
+       middle of the pin edge, 140 um of route from the centre, and the
+       top's 260 ps share is checked against that route.
+     - Floorplan check in CI (channels, pin sides), hierarchy skew and
+       insertion script after the first clock tree
+   * - R9
+     - minor
+     - ``rst_n`` in mid-drain left a partial tile on the port with nothing
+       to mark it, and the binner lost triangles it had handed over.
+     - ``rst_n`` also resets the interface state of the binner and the
+       drain receiver, and a cut tile is not continued.
+     - ``rst_n`` at beat 40 of a drain, with the scoreboard restarting its
+       tile count at reset
+   * - R10
+     - minor
+     - Stitched scan outputs differ from the RTL's tied-low outputs, so
+       equivalence failed on every landing.
+     - Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out,
+       with the reason written beside the setting.
+     - Equivalence step in CI
+   * - S1
+     - serious
+     - Software applied a new clear depth while a finished tile was
+       draining. Clearing the written flags on that change turned the
+       draining tile's unwritten and written rows alike into the new clear
+       depth.
+     - Each buffer latches the clear depth at tile start. Written flags are
+       cleared only by ``rst_n`` and by the drain.
+     - Directed bench test (clear depth changed during a drain), depth
+       Murphi model
+   * - S2
+     - serious
+     - The port budgets assume that our port registers are clocked when the
+       neighbours' are, but only a 640 ps cap was set, and nothing held the
+       tree to the neighbours' 640 ps.
+     - The budgets still count from our mean arrival. The tree is built to
+       a target of 640 ps at SS at the port registers, within the port-skew
+       window (610 to 640 ps), a lower limit beside the cap.
+     - Hierarchy skew and insertion script after the first clock tree, not
+       yet built
+   * - S3
+     - serious
+     - A commit during a pass reached some cascades before their pass-start
+       command and others after it, so one pass ran with two sets.
+     - The first pass-start command of a pass fixes one set, kept until
+       every cascade has applied it. The binner gives every cascade a pass
+       start in every pass, and sends pass p+1's starts only after all of
+       pass p's.
+     - Directed bench test (commit between the cascades' pass starts)
+   * - S4
+     - serious
+     - The configuration replay after ``rst_n`` could be lost when
+       ``preset_n`` was asserted at the time, or ended later.
+     - The core holds a level asking for configuration, which the APB side
+       answers whenever it is out of reset. The set loads directly into
+       every cascade.
+     - Directed bench tests (``rst_n`` ends before ``preset_n``,
+       ``preset_n`` pulses during the replay)
+   * - S5
+     - serious
+     - A tile covered by more than 1,024 triangles never finished, since the
+       old contract let the binner rewrite a slot only after every tile
+       naming it had begun to drain.
+     - The engine orders slot reuse itself. Accepted RECORD commands not yet
+       granted are kept in shadow lists, a triangle waits at an entry
+       register until the older commands naming its slot are granted, and
+       newer fetches wait for its write. The binner may rewrite a slot as
+       soon as it has sent the commands naming the old content.
+     - Slot Murphi model, directed bench test (a tile of more than 1,024
+       records)
