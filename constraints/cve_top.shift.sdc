@@ -1,0 +1,78 @@
+# cve_top, scan shift (ps, fF)
+
+# Clocks, both at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The parameter-buffer SRAM has a typical view only, so it takes twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Mode
+# Scan enable is held high for the whole shift, and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+# SDC_NO_DRIVERS leaves the drivers out for writing timing views, whose arcs would otherwise carry the driver's delay
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+# The tester drives and samples the chains on clk; 3 ns each way is far inside the 10 ns shift cycle
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports keep their functional budgets
+set_input_delay {*}$outside -max 400 [get_ports {tri_valid tri_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tri_valid tri_data[*]}]
+set_output_delay {*}$outside -max 400 [get_ports tri_ready]
+set_output_delay {*}$outside -min 0 [get_ports tri_ready]
+set_input_delay {*}$outside -max 330 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$outside -max 330 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+set_input_delay {*}$outside -max 370 [get_ports drain_ready]
+set_input_delay {*}$outside -min 0 [get_ports drain_ready]
+set_output_delay {*}$outside -max 370 [get_ports {drain_valid drain_data[*] drain_cascade[*] drain_last}]
+set_output_delay {*}$outside -min 0 [get_ports {drain_valid drain_data[*] drain_cascade[*] drain_last}]
+set apb_side [at_mean_arrival pclk]
+set_input_delay {*}$apb_side -max 4000 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set_output_delay {*}$apb_side -max 4000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay {*}$apb_side -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+
+# Clock-domain crossings
+# Functional paths between clk and pclk still end in synchronizers during shift, so they keep
+# the one-core-period bound of the functional mode
+set_max_delay 740 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold between unrelated clocks has no meaning; the synchronizers absorb any arrival
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Asynchronous resets
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports preset_n]
+# rst_n and preset_n assert at any time and release through reset synchronizers, so their
+# paths are bounded to one core period and not timed against a clock edge
+set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+# The synchronizers take the release on their own clock, so hold does not apply
+set_false_path -hold -from [get_ports {rst_n preset_n}]
