@@ -1,0 +1,16 @@
+# Tool names and command lines; the Makefile speaks of synthesis and equivalence through these
+
+SYNTH_TOOL := gatesyn
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+PNR_TOOL := laypnr
+
+# Synthesis of one level: tools/synth.tcl reads the SYNTH_* settings from the environment
+SYNTH_EFFORT ?= medium
+synth_cmd = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
+SYNTH_VERSION_CMD = $(SYNTH_TOOL) --version
+
+# Reference for equivalence, and the check itself (tools/equiv.sh writes the job)
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref
+EQUIV_CMD = tools/equiv.sh
+EQUIV_BUDGET_S ?= 3000
