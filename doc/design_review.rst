@@ -3,10 +3,11 @@ Shebelle-CVE design review
 
 The plan was reviewed twice by engineers who had no part in it and worked
 from the requirements and the plan alone. The first review came before any
-design work, and the second came after the fixes of the first. Each row below is a fault that was shown with a concrete
-case, and the fix that the Shebelle-CVE plan and the Shebelle-CVE interface
-now carry. None of the tests and runs named here had been run when this
-table was written, and their results go to runs/.
+design work, and the second came after the fixes of the first. Each row
+below is a fault that was shown with a concrete case, and the fix that the
+Shebelle-CVE plan and the Shebelle-CVE interface now carry. None of the tests
+and runs named here had been run when this table was written, and their
+results go to runs/.
 
 .. list-table::
    :header-rows: 1
