@@ -182,8 +182,8 @@ edge on.
 Sustained rate
 ~~~~~~~~~~~~~~
 
-Three bounds hold at ``SAMPLES`` = 16, where each cascade eats one block per
-cycle and the four together eat four.
+Three bounds apply at ``SAMPLES`` = 16, where each cascade draws one block
+per cycle and the four together draw four.
 
 Drain. The port carries one tile of 96 beats per 96 cycles for the whole
 engine. With four cascades busy, a cascade can finish one tile per
@@ -192,11 +192,11 @@ work. A block is one cycle, and a record that covers the whole tile gives 64,
 so that is six full layers.
 
 Triangle rate. Triangles arrive at most one per 4 cycles, in which the
-cascades eat 16 blocks. Each triangle must therefore give at least 16 blocks
+cascades draw 16 blocks. Each triangle must therefore give at least 16 blocks
 over the four cascades, counting every tile that names it. Records written
 before a pass starts do not count against this bound.
 
-Command rate. One command per cycle feeds all four cascades, which eat four
+Command rate. One command per cycle feeds all four cascades, which draw four
 blocks in that cycle. Each RECORD command must therefore give at least 4
 blocks, before counting the TILE and END commands.
 
@@ -369,10 +369,10 @@ The 640 ps is also a target. The neighbouring raster clusters are clocked at
 registers, so those registers must sit at that delay for the budgets to mean
 what they say. The tree is therefore built so that every register on a port
 path arrives between 610 and 640 ps at SS, which keeps them inside the
-port-register window of the sign-off clock check. With the skew limit of 120 ps,
-every sink of the engine then arrives between 490 and 640 ps, and the top's
-branches are padded to bring each partition's clock pin close to its 260 ps
-share. Padding goes below the top units' gates where it can, so that it
+port-register window of the sign-off clock check. With the skew limit of
+120 ps, every sink of the engine then arrives between 490 and 640 ps, and the
+top's branches are padded to bring each partition's clock pin close to its
+260 ps share. Padding goes below the top units' gates where it can, so that it
 stops with them.
 
 The top tree runs from ``clk`` at the middle of the north edge down the
@@ -487,10 +487,10 @@ pass transform and raster in the middle of the partition, reach the depth
 unit between the two rows and leave through the drain back at the pin edge.
 Macros are placed R0 or MY only, so their M4 pins stay horizontal.
 
-The partition routes on M1 to M6. Its 665 signal pins are on M4 and M6, about
-333 on each layer, 0.37 um apart on the 124 um edge. The record and fetch pins lie in
-the half of the edge toward the die centre, which in the partition's own
-frame is the south half for all four placements.
+The partition routes on M1 to M6. Its 665 signal pins are on M4 and M6,
+about 333 on each layer, 0.37 um apart on the 124 um edge. The record and
+fetch pins lie in the half of the edge toward the die centre, which in the
+partition's own frame is the south half for all four placements.
 
 Top
 ~~~
@@ -529,7 +529,8 @@ The column is 120 um wide at least, from north to south:
 
 The two macros of a bank face each other (MY on the west, R0 on the east)
 across a channel of about 20 um that holds the bank's address, grant and
-output registers. The logic bands give 92 um of height. The column's cells
+output registers, so a row of two banks takes 2 x (2 x 16.72 + 20) = 107 um
+of the 120. The logic bands give 92 um of height. The column's cells
 (50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
 Channels between partitions and the column, and between the two partitions
 of a side, are 12 um. Top signals use M1 to M7, and only M7, which runs
@@ -666,8 +667,7 @@ scan flops. A chain never ends on a synchronizer's first stage, and the
 clock. The partition declares its scan ports in its RTL with the outputs
 tied low, so that its LEF and RTL agree, and the top takes each partition
 chain to its own top port. Equivalence with the RTL holds ``scan_en`` at 0
-and leaves the scan outputs out, since stitching changes them and nothing
-else.
+and leaves the scan outputs out, since stitching changes them.
 
 Size and SAMPLES
 ----------------
