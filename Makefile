@@ -1,0 +1,124 @@
+# Shebelle-CVE build: platform, synthesis, layout flow, equivalence and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+LEVELS := cve_cascade cve_top
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(BUILD)/platform
+LIBERTY := $(PLATFORM)/lib/merged
+
+include tools/tools.mk
+
+.PHONY: all platform synth equiv model early check check-macro clean FORCE
+all: synth
+
+# Content stamps: a stage reruns only when the checksum of its inputs changes.
+# Inputs that are built themselves are made first, through needs_STAGE.
+$(STAMPS)/%.sum: FORCE $$(needs_$$*)
+	@scripts/stamp $@ $(inputs_$*)
+
+# Technology
+inputs_platform := tech/setup_platform.sh
+platform: $(PLATFORM)/ready
+$(PLATFORM)/ready: $(STAMPS)/platform.sum
+	tech/setup_platform.sh $(PLATFORM)
+	touch $@
+
+# Synthesis settings
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_HEADERS := $(wildcard rtl/*.vh rtl/*.svh)
+SETUP_CORNER := SS
+SYNTH_VT ?= LVT SLVT
+SYNTH_THREADS ?= 4
+SYNTH_DONT_USE := DFFHQx4_ASAP7_75t_* fakeregfile_128x64 *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(LIBERTY)/asap7sc7p5t_$(vt)_$(SETUP_CORNER).lib)
+SYNTH_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(SYNTH_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+MACRO_LIBS := $(LIBERTY)/fakeram_256x128.lib $(LIBERTY)/fakeregfile_64x64.lib
+synth_settings = $(SYNTH_VT) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(CASCADE_LIB)
+
+# The top sees the partition as a black box, timed by its Liberty view once the layout has written one
+CASCADE_LIB ?=
+blackbox_cve_cascade :=
+blackbox_cve_top := cve_cascade
+view_libs_cve_cascade :=
+view_libs_cve_top = $(CASCADE_LIB)
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+
+# Layout flow stages
+-include flow/flow.mk
+
+# Equivalence takes the last netlist of the flow; flow/flow.mk points these further, and
+# sets the scan word to stitched once the chains are in
+equiv: $(foreach level,$(LEVELS),$(BUILD)/equiv/$(level).pass)
+equiv_settings = $(SYNTH_VT) $(SYNTH_THREADS) $(EQUIV_BUDGET_S)
+
+# Constraints and taps before routing; flow/flow.mk may name the placed DEF instead
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Per level
+define level_rules
+needs_synth-$(1) = $(PLATFORM)/ready $(CASCADE_LIB)
+inputs_synth-$(1) = $(RTL) $(RTL_HEADERS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+	$(PLATFORM)/ready $(view_libs_$(1)) <(echo '$(synth_settings)')
+
+$(BUILD)/$(1)/synth/netlist.done: $(STAMPS)/synth-$(1).sum
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(view_libs_$(1))" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl \
+	SYNTH_BLACKBOX="$(blackbox_$(1))" SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$(1).func.sdc \
+	$(call synth_cmd,$$(@D)) > $$(@D)/synth.log 2>&1
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+	touch $$@
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/netlist.done ;
+
+equiv_netlist_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+equiv_scan_$(1) ?= unstitched
+needs_equiv-$(1) = $$(equiv_netlist_$(1)) $(BUILD)/$(1)/synth/netlist.done
+inputs_equiv-$(1) = $(RTL) $(RTL_HEADERS) $$(equiv_netlist_$(1)) $(BUILD)/$(1)/synth/netlist.done \
+	$(EQUIV_CMD) tools/tools.mk <(echo '$$(equiv_scan_$(1)) $(equiv_settings)')
+
+$(BUILD)/equiv/$(1).pass: $(STAMPS)/equiv-$(1).sum
+	rm -f $$@
+	mkdir -p $(BUILD)/equiv
+	EQUIV_LEVEL=$(1) EQUIV_NETLIST=$$(equiv_netlist_$(1)) EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+	EQUIV_SCAN=$$(equiv_scan_$(1)) EQUIV_BLACKBOX="$(blackbox_$(1))" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL)" EQUIV_INCLUDE=rtl \
+	EQUIV_THREADS=$(SYNTH_THREADS) $(EQUIV_CMD) $(BUILD)/equiv/$(1)
+	touch $$@
+
+early_input_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+early-$(1): $$(early_input_$(1))
+	@test -f signoff/$(1).toml || { echo "early: signoff/$(1).toml is missing" >&2; exit 1; }
+	signoff run signoff/$(1).toml --early $$(early_input_$(1))
+
+check-signoff-$(1):
+	@test -f signoff/$(1).toml || { echo "check: signoff/$(1).toml is missing" >&2; exit 1; }
+	signoff run signoff/$(1).toml --only lock,design,bench
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Reference models
+model:
+	$(MAKE) -C model
+
+# Checks run on every landing; flow/flow.mk adds its own stages to CHECK_TARGETS
+check-macro: synth
+	scripts/check_withdrawn_macro.sh $(BUILD)
+
+CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro early equiv
+check: $(CHECK_TARGETS)
+
+clean:
+	rm -rf $(PLATFORM) $(STAMPS) $(BUILD)/equiv $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:
