@@ -5,7 +5,7 @@ The engine takes light-view triangles and tile commands from the binner, draws
 each cascade's tiles into its depth buffers and returns finished tiles on one
 drain port. Software sets the cascades up over APB. This document gives every
 port, word format, register and ordering rule that a testbench needs. The
-floorplan, clocking and budgets are in ``plan.rst``.
+floorplan, clocking and budgets are in the Shebelle-CVE plan.
 
 All arithmetic below is on two's complement integers of unlimited width.
 ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
