@@ -1,0 +1,224 @@
+// APB registers. Software writes the staging set, and a CTRL commit copies it into the
+// committed set and sends that to the core by a four-phase request and acknowledge;
+// the acknowledge brings the counters back. A transfer also starts by itself while the
+// core reports that it needs its configuration. The address is decoded in the setup
+// phase straight into the response registers, because a transfer without wait states
+// leaves no cycle to register the inputs first.
+`include "cve_params.vh"
+
+module cve_apb_regs (
+    input  wire         pclk,
+    input  wire         apb_rst_n,
+    input  wire         core_rst_n,
+
+    // APB slave
+    input  wire         apb_sel,
+    input  wire         apb_enable,
+    input  wire         apb_write,
+    input  wire [11:0]  apb_addr,
+    input  wire [31:0]  apb_wdata,
+    output reg  [31:0]  apb_rdata,
+    output reg          apb_ready,
+    output reg          apb_slverr,
+
+    // crossing
+    output reg          request,
+    output reg          request_commit,
+    input  wire         acknowledge,
+    input  wire [255:0] counters,
+    input  wire         config_needed,
+    output wire [311:0] config_data
+);
+
+    localparam integer SAMPLES = `CVE_SAMPLES;
+
+    // staging and committed sets
+    reg [23:0] stage_clear_depth;
+    reg [63:0] stage_step;
+    reg [95:0] stage_inv_step;
+    reg [127:0] stage_origin;
+    reg [23:0] commit_clear_depth;
+    reg [63:0] commit_step;
+    reg [95:0] commit_inv_step;
+    reg [127:0] commit_origin;
+    reg [255:0] counter_copy;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_config
+            assign config_data[24 + 72*lane +: 72] = {commit_origin[32*lane +: 32], commit_inv_step[24*lane +: 24], commit_step[16*lane +: 16]};
+        end
+    endgenerate
+
+    assign config_data[23:0] = commit_clear_depth;
+
+    // crossing state, also held in reset by the core reset
+    localparam IDLE    = 2'd0;
+    localparam WAIT    = 2'd1;
+    localparam RELEASE = 2'd2;
+
+    wire       cross_rst_n = apb_rst_n & core_rst_n;
+    reg  [1:0] state;
+    wire       busy = (state != IDLE);
+    wire       acknowledge_sync;
+    wire       needed_sync;
+
+    cve_sync u_acknowledge_sync (
+        .clk      (pclk),
+        .rst_n    (cross_rst_n),
+        .async_in (acknowledge),
+        .sync_out (acknowledge_sync)
+    );
+
+    cve_sync u_needed_sync (
+        .clk      (pclk),
+        .rst_n    (cross_rst_n),
+        .async_in (config_needed),
+        .sync_out (needed_sync)
+    );
+
+    // address decode
+    wire       setup_phase = apb_sel & !apb_enable;
+    wire       at_ctrl     = (apb_addr == 12'h000);
+    wire       at_status   = (apb_addr == 12'h004);
+    wire       at_clear    = (apb_addr == 12'h008);
+    wire       at_samples  = (apb_addr == 12'h00C);
+    wire [3:0] lane_index  = apb_addr[7:4] - 4'd1;
+    wire       in_lanes    = (apb_addr[11:8] == 4'd0) & (apb_addr[7:4] != 4'd0) & !lane_index[3] & !lane_index[2]
+                             & (apb_addr[1:0] == 2'd0);
+    wire       at_step     = in_lanes & (apb_addr[3:2] == 2'd0);
+    wire       at_inv_step = in_lanes & (apb_addr[3:2] == 2'd1);
+    wire       at_origin   = in_lanes & (apb_addr[3:2] == 2'd2);
+    wire       at_counter  = (apb_addr[11:5] == 7'h08) & (apb_addr[1:0] == 2'd0);
+    wire [1:0] step_lane   = lane_index[1:0];
+    wire [2:0] counter_word = apb_addr[4:2];
+    wire       writable    = at_ctrl | at_clear | at_step | at_inv_step | at_origin;
+    wire       readable    = at_ctrl | at_status | at_clear | at_samples | at_step | at_inv_step | at_origin | at_counter;
+    wire       legal       = apb_write ? writable : readable;
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = 32'd0;
+        if (at_status)
+            read_value = {30'd0, needed_sync | !core_rst_n, busy};
+        if (at_clear)
+            read_value = {8'd0, stage_clear_depth};
+        if (at_samples)
+            read_value = SAMPLES;
+        if (at_step)
+            read_value = {16'd0, stage_step[16*step_lane +: 16]};
+        if (at_inv_step)
+            read_value = {8'd0, stage_inv_step[24*step_lane +: 24]};
+        if (at_origin)
+            read_value = stage_origin[32*step_lane +: 32];
+        if (at_counter)
+            read_value = counter_copy[32*counter_word +: 32];
+    end
+
+    // CTRL: performed at once, or held with apb_ready low while a transfer is busy
+    reg        ctrl_held;
+    reg  [1:0] ctrl_bits;
+    wire       ctrl_write = setup_phase & apb_write & at_ctrl;
+    wire       ctrl_now   = (ctrl_write & !busy) | (ctrl_held & !busy);
+    wire [1:0] ctrl_value = ctrl_held ? ctrl_bits : apb_wdata[1:0];
+    wire       do_commit  = ctrl_now & ctrl_value[0];
+    wire       do_start   = ctrl_now & (|ctrl_value);
+
+    always @(posedge pclk) begin
+        if (!apb_rst_n) begin
+            apb_ready  <= 1'b0;
+            apb_slverr <= 1'b0;
+            apb_rdata  <= 32'd0;
+            ctrl_held  <= 1'b0;
+            ctrl_bits  <= 2'd0;
+        end else if (ctrl_held) begin
+            if (!busy) begin
+                apb_ready <= 1'b1;
+                ctrl_held <= 1'b0;
+            end
+        end else if (setup_phase) begin
+            apb_rdata  <= apb_write ? 32'd0 : read_value;
+            apb_slverr <= !legal;
+            apb_ready  <= !(ctrl_write & busy);
+            ctrl_held  <= ctrl_write & busy;
+            ctrl_bits  <= apb_wdata[1:0];
+        end else begin
+            apb_ready <= 1'b1;
+        end
+    end
+
+    // staging writes
+    wire write_now = setup_phase & apb_write;
+
+    always @(posedge pclk) begin
+        if (!apb_rst_n) begin
+            stage_clear_depth <= 24'hFFFFFF;
+            stage_step        <= {4{16'h0100}};
+            stage_inv_step    <= {4{24'h010000}};
+            stage_origin      <= 128'd0;
+        end else if (write_now) begin
+            if (at_clear)
+                stage_clear_depth <= apb_wdata[23:0];
+            if (at_step)
+                stage_step[16*step_lane +: 16] <= apb_wdata[15:0];
+            if (at_inv_step)
+                stage_inv_step[24*step_lane +: 24] <= apb_wdata[23:0];
+            if (at_origin)
+                stage_origin[32*step_lane +: 32] <= apb_wdata;
+        end
+    end
+
+    // committed set
+    always @(posedge pclk) begin
+        if (!apb_rst_n) begin
+            commit_clear_depth <= 24'hFFFFFF;
+            commit_step        <= {4{16'h0100}};
+            commit_inv_step    <= {4{24'h010000}};
+            commit_origin      <= 128'd0;
+        end else if (do_commit) begin
+            commit_clear_depth <= stage_clear_depth;
+            commit_step        <= stage_step;
+            commit_inv_step    <= stage_inv_step;
+            commit_origin      <= stage_origin;
+        end
+    end
+
+    // transfer: request up until the acknowledge is seen, then down until it falls
+    always @(posedge pclk) begin
+        if (!cross_rst_n) begin
+            state          <= IDLE;
+            request        <= 1'b0;
+            request_commit <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (do_start || needed_sync) begin
+                        state          <= WAIT;
+                        request        <= 1'b1;
+                        request_commit <= do_commit;
+                    end
+                end
+                WAIT: begin
+                    if (acknowledge_sync) begin
+                        state   <= RELEASE;
+                        request <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (!acknowledge_sync)
+                        state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // counters returned with the acknowledge
+    always @(posedge pclk) begin
+        if (!apb_rst_n)
+            counter_copy <= 256'd0;
+        else if (state == WAIT && acknowledge_sync && cross_rst_n)
+            counter_copy <= counters;
+    end
+
+endmodule
