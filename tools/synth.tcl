@@ -14,6 +14,9 @@ foreach lib $env(SYNTH_MACRO_LIBS) {
 read_lef $env(SYNTH_LEFS)
 set_dont_use $env(SYNTH_DONT_USE)
 
+# A higher price on the leakiest twin of each cell holds the SLVT share down
+set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+
 # Sources
 set options [list -top $top]
 foreach dir $env(SYNTH_INCLUDE) {
@@ -32,8 +35,8 @@ set_design_rules -same_polarity -keep_macros
 # Constraints, read after linking
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Instantiated clock gates stay, the always-enabled ones included
-set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+# Instantiated clock gates stay, the always-enabled ones included (the wrapper names its cell u_icg)
+set gates [get_cells -hierarchical *u_icg]
 if {[llength $gates]} {
     set_dont_touch $gates
 }

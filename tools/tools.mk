@@ -7,6 +7,8 @@ PNR_TOOL := laypnr
 
 # Synthesis of one level: tools/synth.tcl reads the SYNTH_* settings from the environment
 SYNTH_EFFORT ?= medium
+# Price on the leakiest threshold twin; 0.10 kept SLVT near a quarter of the cells
+SYNTH_LEAK_PRICE ?= 0.10
 synth_cmd = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
 SYNTH_VERSION_CMD = $(SYNTH_TOOL) --version
 
