@@ -40,7 +40,7 @@ SYNTH_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 MACRO_LIBS := $(LIBERTY)/fakeram_256x128.lib $(LIBERTY)/fakeregfile_64x64.lib
-synth_settings = $(SYNTH_VT) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(CASCADE_LIB)
+synth_settings = $(SYNTH_VT) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(CASCADE_LIB)
 
 # The top sees the partition as a black box, timed by its Liberty view once the layout has written one
 CASCADE_LIB ?=
@@ -71,7 +71,7 @@ inputs_synth-$(1) = $(RTL) $(RTL_HEADERS) constraints/$(1).func.sdc tools/synth.
 $(BUILD)/$(1)/synth/netlist.done: $(STAMPS)/synth-$(1).sum
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(view_libs_$(1))" \
 	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl \
 	SYNTH_BLACKBOX="$(blackbox_$(1))" SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$(1).func.sdc \
