@@ -6,7 +6,8 @@ SIM_TOOL := poppy
 PNR_TOOL := laypnr
 
 # Synthesis of one level: tools/synth.tcl reads the SYNTH_* settings from the environment
-SYNTH_EFFORT ?= medium
+# High effort met the partition clock by the estimate where medium missed it by 39 ps, in 90 s
+SYNTH_EFFORT ?= high
 # Price on the leakiest threshold twin; 0.10 kept SLVT near a quarter of the cells
 SYNTH_LEAK_PRICE ?= 0.10
 synth_cmd = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
