@@ -87,7 +87,8 @@ module cve_crossbar (
         .gated_clk   (gated_clk)
     );
 
-    // shadow queues
+    // shadow queues; a grant pops its entry one cycle later, which keeps the
+    // grant path short, so until then the queue head is the shadow's second entry
     wire [3:0] head_marked;
     wire [3:0] any_marked;
 
@@ -99,7 +100,7 @@ module cve_crossbar (
                 .rst_n         (rst_n),
                 .push          (shadow_push[lane]),
                 .push_slot     (shadow_slot),
-                .pop           (grant[lane]),
+                .pop           (granted[lane]),
                 .snapshot      (snapshot),
                 .snapshot_slot (entry_slot),
                 .count         (shadow_count[6*lane +: 6]),

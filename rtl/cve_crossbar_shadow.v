@@ -71,7 +71,8 @@ module cve_crossbar_shadow #(
         end
     end
 
-    assign head_marked = marked[read_ptr];
+    // the entry behind the head while a pop is still to come
+    assign head_marked = pop ? marked[read_next] : marked[read_ptr];
     assign any_marked  = |marked;
 
 endmodule
