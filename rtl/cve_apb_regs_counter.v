@@ -9,9 +9,13 @@ module cve_apb_regs_counter (
 
     reg  [31:0] elapsed;
     reg         started;
+    reg         eval_full;
+    reg         elapsed_full;
 
-    wire [31:0] eval_next    = (&eval_count) ? eval_count : eval_count + 1'b1;
-    wire [31:0] elapsed_next = (&elapsed) ? elapsed : elapsed + 1'b1;
+    // saturation flags are registered so that the increments stay short
+    wire [31:0] eval_next    = eval_full ? eval_count : eval_count + 1'b1;
+    wire [31:0] elapsed_next = elapsed_full ? elapsed : elapsed + 1'b1;
+    wire        elapsed_step = eval | started;
 
     // elapsed counts every cycle from the first evaluation on; SPAN takes it at each evaluation
     always @(posedge clk) begin
@@ -20,14 +24,19 @@ module cve_apb_regs_counter (
             span_count <= 32'd0;
             elapsed    <= 32'd0;
             started    <= 1'b0;
+            eval_full    <= 1'b0;
+            elapsed_full <= 1'b0;
         end else begin
             if (eval) begin
                 eval_count <= eval_next;
                 span_count <= elapsed_next;
                 started    <= 1'b1;
+                eval_full  <= eval_full | (eval_count == 32'hFFFF_FFFE);
             end
-            if (eval || started)
-                elapsed <= elapsed_next;
+            if (elapsed_step) begin
+                elapsed      <= elapsed_next;
+                elapsed_full <= elapsed_full | (elapsed == 32'hFFFF_FFFE);
+            end
         end
     end
 

@@ -139,8 +139,10 @@ module cve_cmd_dispatch (
         end
     end
 
+    // the pending set is fixed one cycle after the decision, keeping the FIFO heads
+    // off the paths into the pass set
+    reg        fix_now;
     wire       pass_open  = (applied == 4'd0) & pending_valid;
-    wire       fix_now    = pass_open & (|head_pass) & ~(|offered_pass);
     wire [3:0] pass_ok    = ~head_pass | (~applied & {4{!pass_open}});
     wire [3:0] out_free   = ~tcmd_valid | tcmd_ready;
     wire [3:0] taken_pass = offered_pass & tcmd_ready;
@@ -169,8 +171,10 @@ module cve_cmd_dispatch (
             pending_valid <= 1'b0;
             config_needed <= 1'b1;
             cfg_load      <= 4'd0;
+            fix_now       <= 1'b0;
         end else begin
             cfg_load <= 4'd0;
+            fix_now  <= pass_open & (|head_pass) & ~(|offered_pass) & !fix_now;
             if (capture && config_needed) begin
                 applied       <= 4'd0;
                 pending_valid <= 1'b0;

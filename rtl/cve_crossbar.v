@@ -87,9 +87,8 @@ module cve_crossbar (
         .gated_clk   (gated_clk)
     );
 
-    // shadow queues; a grant pops its entry one cycle later, which keeps the
-    // grant path short, so until then the queue head is the shadow's second entry
-    wire [3:0] head_marked;
+    // shadow queues; a grant pops its entry one cycle later, which keeps the grant path short
+    wire [3:0] marks_left;
     wire [3:0] any_marked;
 
     genvar lane;
@@ -104,7 +103,7 @@ module cve_crossbar (
                 .snapshot      (snapshot),
                 .snapshot_slot (entry_slot),
                 .count         (shadow_count[6*lane +: 6]),
-                .head_marked   (head_marked[lane]),
+                .marks_left    (marks_left[lane]),
                 .any_marked    (any_marked[lane])
             );
         end
@@ -118,7 +117,7 @@ module cve_crossbar (
 
     always @(*) begin
         for (cascade = 0; cascade < 4; cascade = cascade + 1) begin
-            blocked[cascade] = entry_valid && entry_checked && !head_marked[cascade]
+            blocked[cascade] = entry_valid && entry_checked && !marks_left[cascade]
                                && entry_slot == head_slot[10*cascade +: 10];
             for (stage = 0; stage < 6; stage = stage + 1) begin
                 if (pending_valid[stage] && pending_slots[10*stage +: 10] == head_slot[10*cascade +: 10])

@@ -13,7 +13,7 @@ module cve_crossbar_shadow #(
     input  wire                 snapshot,
     input  wire [9:0]           snapshot_slot,
     output reg  [ADDR_BITS-1:0] count,
-    output wire                 head_marked,
+    output reg                  marks_left,
     output wire                 any_marked
 );
 
@@ -50,29 +50,64 @@ module cve_crossbar_shadow #(
     end
 
     // valid and marked flags
-    integer index;
+    reg [DEPTH-1:0] valid_next;
+    reg [DEPTH-1:0] marked_next;
+    integer         index;
+
+    always @(*) begin
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            valid_next[index]  = valid[index];
+            marked_next[index] = marked[index];
+            if (push && write_ptr == index[ADDR_BITS-1:0]) begin
+                valid_next[index]  = 1'b1;
+                marked_next[index] = snapshot && push_slot == snapshot_slot;
+            end else if (pop && read_ptr == index[ADDR_BITS-1:0]) begin
+                valid_next[index]  = 1'b0;
+                marked_next[index] = 1'b0;
+            end else if (snapshot) begin
+                marked_next[index] = valid[index] && slots[index] == snapshot_slot;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             valid  <= {DEPTH{1'b0}};
             marked <= {DEPTH{1'b0}};
         end else begin
-            for (index = 0; index < DEPTH; index = index + 1) begin
-                if (push && write_ptr == index[ADDR_BITS-1:0]) begin
-                    valid[index]  <= 1'b1;
-                    marked[index] <= snapshot && push_slot == snapshot_slot;
-                end else if (pop && read_ptr == index[ADDR_BITS-1:0]) begin
-                    valid[index]  <= 1'b0;
-                    marked[index] <= 1'b0;
-                end else if (snapshot) begin
-                    marked[index] <= valid[index] && slots[index] == snapshot_slot;
-                end
-            end
+            valid  <= valid_next;
+            marked <= marked_next;
         end
     end
 
-    // the entry behind the head while a pop is still to come
-    assign head_marked = pop ? marked[read_next] : marked[read_ptr];
-    assign any_marked  = |marked;
+    // Marked entries not yet granted. A grant pops its entry a cycle late, so the mark of
+    // the head is kept apart and dropped while its pop is pending. The marked entries are
+    // the oldest that name the slot, so a head naming it is older than the triangle
+    // exactly while any remain.
+    wire [ADDR_BITS-1:0] head_next = pop ? read_next : read_ptr;
+    reg  [DEPTH-1:0]     head_select;
+    reg                  rest_marked;
+    reg                  head_mark;
+
+    always @(*) begin
+        for (index = 0; index < DEPTH; index = index + 1)
+            head_select[index] = (head_next == index[ADDR_BITS-1:0]);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rest_marked <= 1'b0;
+            head_mark   <= 1'b0;
+        end else begin
+            rest_marked <= |(marked_next & ~head_select);
+            head_mark   <= |(marked_next & head_select);
+        end
+    end
+
+    always @(*) begin
+        marks_left = rest_marked | (head_mark & !pop);
+    end
+
+    assign any_marked = |marked;
 
 endmodule

@@ -115,6 +115,10 @@ module cve_tri_setup (
     end
 
     // cycle 1: differences to vertex 0
+    wire [16:0] fresh_dx1 = {ctx_x1[15], ctx_x1} - {ctx_x0[15], ctx_x0};
+    wire [16:0] fresh_dx2 = {ctx_x2[15], ctx_x2} - {ctx_x0[15], ctx_x0};
+    wire [16:0] fresh_dy1 = {ctx_y1[15], ctx_y1} - {ctx_y0[15], ctx_y0};
+    wire [16:0] fresh_dy2 = {ctx_y2[15], ctx_y2} - {ctx_y0[15], ctx_y0};
     reg [16:0] dx1;
     reg [16:0] dx2;
     reg [16:0] dy1;
@@ -124,23 +128,40 @@ module cve_tri_setup (
 
     always @(posedge gated_clk) begin
         if (busy[0]) begin
-            dx1 <= {ctx_x1[15], ctx_x1} - {ctx_x0[15], ctx_x0};
-            dx2 <= {ctx_x2[15], ctx_x2} - {ctx_x0[15], ctx_x0};
-            dy1 <= {ctx_y1[15], ctx_y1} - {ctx_y0[15], ctx_y0};
-            dy2 <= {ctx_y2[15], ctx_y2} - {ctx_y0[15], ctx_y0};
+            dx1 <= fresh_dx1;
+            dx2 <= fresh_dx2;
+            dy1 <= fresh_dy1;
+            dy2 <= fresh_dy2;
             dz1 <= {1'b0, ctx_z1} - {1'b0, ctx_z0};
             dz2 <= {1'b0, ctx_z2} - {1'b0, ctx_z0};
         end
     end
 
-    // cycles 1 to 3: D, Nx and Ny on the shared a*b - c*d unit
-    wire [24:0] dx1_wide = {{8{dx1[16]}}, dx1};
-    wire [24:0] dx2_wide = {{8{dx2[16]}}, dx2};
-    wire [24:0] dot_a = busy[1] ? dx1_wide : busy[2] ? dz1 : dz2;
-    wire [16:0] dot_b = busy[1] ? dy2      : busy[2] ? dy2 : dx1;
-    wire [24:0] dot_c = busy[1] ? dx2_wide : busy[2] ? dz2 : dz1;
-    wire [16:0] dot_d = busy[1] ? dy1      : busy[2] ? dy1 : dx2;
+    // cycles 1 to 3: D, Nx and Ny on the shared a*b - c*d unit, from operand registers
+    reg  [24:0] dot_a;
+    reg  [16:0] dot_b;
+    reg  [24:0] dot_c;
+    reg  [16:0] dot_d;
     wire [42:0] dot_result;
+
+    always @(posedge gated_clk) begin
+        if (busy[0]) begin
+            dot_a <= {{8{fresh_dx1[16]}}, fresh_dx1};
+            dot_b <= fresh_dy2;
+            dot_c <= {{8{fresh_dx2[16]}}, fresh_dx2};
+            dot_d <= fresh_dy1;
+        end else if (busy[1]) begin
+            dot_a <= dz1;
+            dot_b <= dy2;
+            dot_c <= dz2;
+            dot_d <= dy1;
+        end else if (busy[2]) begin
+            dot_a <= dz2;
+            dot_b <= dx1;
+            dot_c <= dz1;
+            dot_d <= dx2;
+        end
+    end
 
     cve_tri_setup_dot u_dot (
         .clk           (gated_clk),
@@ -166,12 +187,11 @@ module cve_tri_setup (
         end
     end
 
-    // cycle 5: normalized divisor and leading zeros
-    reg  [5:0]  lead_zeros;
-    reg  [15:0] normalized;
-    reg  [5:0]  lead_count;
-    reg         lead_found;
-    integer     bit_index;
+    // cycle 5: leading zeros of the area
+    reg  [5:0] lead_zeros;
+    reg  [5:0] lead_count;
+    reg        lead_found;
+    integer    bit_index;
 
     always @(*) begin
         lead_count = 6'd34;
@@ -184,14 +204,9 @@ module cve_tri_setup (
         end
     end
 
-    wire [34:0] area_shifted = {1'b0, area} << lead_count;
-    wire [15:0] area_top     = area_shifted[34:19];
-
     always @(posedge gated_clk) begin
-        if (busy[4]) begin
+        if (busy[4])
             lead_zeros <= lead_count;
-            normalized <= area_top;
-        end
     end
 
     // cycles 5 and 6: Nx and Ny with the exchange folded in
@@ -209,10 +224,11 @@ module cve_tri_setup (
     wire [17:0] recip;
 
     cve_tri_setup_recip u_recip (
-        .clk      (gated_clk),
-        .load     (busy[13:5]),
-        .divisor  (normalized),
-        .quotient (recip)
+        .clk        (gated_clk),
+        .load       (busy[13:5]),
+        .area       (area),
+        .lead_zeros (lead_zeros),
+        .quotient   (recip)
     );
 
     // carried fields, each register held for one 4-cycle window
@@ -275,7 +291,7 @@ module cve_tri_setup (
     reg [9:0]  carry4_slot;
     reg [95:0] carry4_xy;
     reg [23:0] carry4_z0;
-    reg [5:0]  carry4_lead;
+    reg [5:0]  carry4_shift;
     reg        carry4_negative;
     reg        carry4_empty;
 
@@ -284,24 +300,31 @@ module cve_tri_setup (
             carry4_slot     <= carry3_slot;
             carry4_xy       <= carry3_xy;
             carry4_z0       <= carry3_z0;
-            carry4_lead     <= carry3_lead;
+            carry4_shift    <= 6'd35 - carry3_lead;
             carry4_negative <= carry3_negative;
             carry4_empty    <= carry3_empty;
         end
     end
 
     // cycles 14 to 18: gx then gy on the shared gradient unit
+    reg  [42:0] grad_numerator;
     wire [31:0] gradient;
-    wire [5:0]  grad_shift = 6'd35 - carry4_lead;
+
+    always @(posedge gated_clk) begin
+        if (busy[13])
+            grad_numerator <= carry3_nx;
+        else if (busy[14])
+            grad_numerator <= carry3_ny;
+    end
 
     cve_tri_setup_grad u_grad (
         .clk           (gated_clk),
         .load_products (busy[14] | busy[15]),
         .load_sum      (busy[15] | busy[16]),
         .load_result   (busy[16] | busy[17]),
-        .numerator     (busy[14] ? carry3_nx : carry3_ny),
+        .numerator     (grad_numerator),
         .recip         (recip),
-        .shift         (grad_shift),
+        .shift         (carry4_shift),
         .gradient      (gradient)
     );
 

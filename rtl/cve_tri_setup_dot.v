@@ -45,17 +45,17 @@ module cve_tri_setup_dot (
         end
     end
 
-    // weighted sum of the slices
-    wire [42:0] ab_sum = {{11{ab_low_q[31]}}, ab_low_q}
-                       + {{5{ab_mid_q[31]}}, ab_mid_q, 6'd0}
-                       + {ab_high_q[29], ab_high_q, 12'd0};
-    wire [42:0] cd_sum = {{11{cd_low_q[31]}}, cd_low_q}
-                       + {{5{cd_mid_q[31]}}, cd_mid_q, 6'd0}
-                       + {cd_high_q[29], cd_high_q, 12'd0};
+    // weighted sum of the slices, one multi-operand addition
+    wire [42:0] ab_low_wide  = {{11{ab_low_q[31]}}, ab_low_q};
+    wire [42:0] ab_mid_wide  = {{5{ab_mid_q[31]}}, ab_mid_q, 6'd0};
+    wire [42:0] ab_high_wide = {ab_high_q[29], ab_high_q, 12'd0};
+    wire [42:0] cd_low_wide  = {{11{cd_low_q[31]}}, cd_low_q};
+    wire [42:0] cd_mid_wide  = {{5{cd_mid_q[31]}}, cd_mid_q, 6'd0};
+    wire [42:0] cd_high_wide = {cd_high_q[29], cd_high_q, 12'd0};
 
     always @(posedge clk) begin
         if (load_result)
-            result <= ab_sum - cd_sum;
+            result <= ab_low_wide + ab_mid_wide + ab_high_wide + ~cd_low_wide + ~cd_mid_wide + ~cd_high_wide + 43'd3;
     end
 
 endmodule
