@@ -1,4 +1,5 @@
-// Depth gradient sat((n * r) >>> shift, 32) in three stages, shared by gx and gy
+// Depth gradient sat((n * r) >>> shift, 32) in three stages, shared by gx and gy;
+// the saturation follows the last register
 module cve_tri_setup_grad (
     input  wire        clk,
     input  wire        load_products,
@@ -7,7 +8,7 @@ module cve_tri_setup_grad (
     input  wire [42:0] numerator,
     input  wire [17:0] recip,
     input  wire [5:0]  shift,
-    output reg  [31:0] gradient
+    output wire [31:0] gradient
 );
 
     // products with three unsigned 6-bit slices of the reciprocal
@@ -42,17 +43,19 @@ module cve_tri_setup_grad (
                    + {product_high_q, 12'd0};
     end
 
-    // arithmetic shift and saturation
+    // arithmetic shift, then saturation from the register
     wire signed [61:0] sum_signed = sum_q;
-    wire signed [61:0] shifted    = sum_signed >>> shift;
-    wire               in_range   = (&shifted[61:31]) | ~(|shifted[61:31]);
-    wire [31:0]        saturated  = in_range    ? shifted[31:0]
-                                  : shifted[61] ? 32'h8000_0000
-                                  :               32'h7FFF_FFFF;
+    reg         [61:0] shifted_q;
 
     always @(posedge clk) begin
         if (load_result)
-            gradient <= saturated;
+            shifted_q <= sum_signed >>> shift;
     end
+
+    wire in_range = (&shifted_q[61:31]) | ~(|shifted_q[61:31]);
+
+    assign gradient = in_range      ? shifted_q[31:0]
+                    : shifted_q[61] ? 32'h8000_0000
+                    :                 32'h7FFF_FFFF;
 
 endmodule
