@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures from synthesis are
+the synthesis tool's layout estimate at SS, with the ideal-clock figure after
+the slash; hold, overflow and DRC start with the layout. Each row links to
+its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `2026-12-22-synth-first <2026-12-22-synth-first.rst>`_
+     - ``cve_cascade``
+     - synthesis
+     - +3 / -157
+     - -82,208 (ideal)
+     - not run
+     - not run
+     - not run
+     - 10,386
+   * - `2026-12-22-synth-first <2026-12-22-synth-first.rst>`_
+     - ``cve_top``
+     - synthesis
+     - -23 / -106
+     - -16,548 (ideal)
+     - not run
+     - not run
+     - not run
+     - 6,318
