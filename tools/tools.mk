@@ -11,9 +11,7 @@ SYNTH_EFFORT ?= high
 # Price on the leakiest threshold twin; 0.10 kept SLVT near a quarter of the cells
 SYNTH_LEAK_PRICE ?= 0.10
 synth_cmd = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
-SYNTH_VERSION_CMD = $(SYNTH_TOOL) --version
 
-# Reference for equivalence, and the check itself (tools/equiv.sh writes the job)
-EQUIV_REF_CMD = $(SYNTH_TOOL) ref
+# Equivalence: tools/equiv.sh writes the reference and the job, and runs the check
 EQUIV_CMD = tools/equiv.sh
 EQUIV_BUDGET_S ?= 3000
