@@ -44,10 +44,11 @@ module cve_apb_regs_core (
     // the flag is stable while the request is up
     assign capture_commit = request_commit;
 
-    // counters
+    // counters; only the elapsed counts run while no cascade evaluates
     reg        counting;
     reg  [3:0] eval_flags;
     wire       gated_clk;
+    wire       elapsed_clk;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -58,9 +59,16 @@ module cve_apb_regs_core (
 
     cve_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (!rst_n | counting | (|eval_flags) | capture),
+        .enable      (!rst_n | (|eval_flags) | capture),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
+    );
+
+    cve_clock_gate u_elapsed_gate (
+        .clk         (clk),
+        .enable      (!rst_n | counting | (|eval_flags)),
+        .test_enable (scan_en),
+        .gated_clk   (elapsed_clk)
     );
 
     wire [127:0] eval_count;
@@ -70,11 +78,12 @@ module cve_apb_regs_core (
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_counter
             cve_apb_regs_counter u_counter (
-                .clk        (gated_clk),
-                .rst_n      (rst_n),
-                .eval       (eval_flags[lane]),
-                .eval_count (eval_count[32*lane +: 32]),
-                .span_count (span_count[32*lane +: 32])
+                .clk         (gated_clk),
+                .elapsed_clk (elapsed_clk),
+                .rst_n       (rst_n),
+                .eval        (eval_flags[lane]),
+                .eval_count  (eval_count[32*lane +: 32]),
+                .span_count  (span_count[32*lane +: 32])
             );
 
             always @(posedge gated_clk) begin
