@@ -13,7 +13,8 @@ drawn in the other buffer.
 What is seen at the ports and registers is specified in the Shebelle-CVE
 interface, which this plan does not repeat. The core clock is 0.740 ns
 (1.351 GHz) at the slow corner (SS, 0.63 V, 100 C), and the RTL is sized by
-``SAMPLES``, the samples evaluated per cycle in each cascade, 16 as planned.
+``SAMPLES``, the samples evaluated per cycle in each cascade, 4 after the
+first synthesis (see Size and SAMPLES).
 
 Levels and units
 ----------------
@@ -672,28 +673,45 @@ and leaves the scan outputs out, since stitching changes them.
 Size and SAMPLES
 ----------------
 
-``SAMPLES`` is 4, 8 or 16, so that a block takes a whole number of cycles.
-After the first synthesis at ``SAMPLES`` = 16, the table below is filled in,
-and ``SAMPLES`` is set to the value that comes nearest 275,000 placed cells
-in all (4 x partition + top). Each level must also stay within sign-off's
-capacity of about 110,000 synthesized cells a level. ``SAMPLES`` is set
-as the default in its header and never as an instance override.
+``SAMPLES`` is 4, 8 or 16, so that a block takes a whole number of cycles,
+and is set as the default in its header, never as an instance override. It
+is chosen to come nearest 275,000 placed cells in all (4 x partition + top),
+with each level within sign-off's capacity of about 110,000 synthesized
+cells.
+
+The first synthesis of the complete RTL (run record 2026-12-22-synth-first,
+at commit ``b23454c``) gave the partition far more cells than the 45,000 of
+the estimate, most of them in the transform's multipliers, the depth unit's
+384-bit pipeline and forwarding, and 11,300 registers. The raster, which is
+what ``SAMPLES`` scales, is the smaller part, so the choice moves the total
+by only about 10%. The partition was then synthesized again at 8 and 4
+with the same script (run record 2026-12-22-samples).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Synthesized cells
-     - Placed cells
-   * - ``cve_cascade``
-     -
-     -
-   * - ``cve_top``
-     -
-     -
-   * - Engine (4 x partition + top)
-     -
-     -
+   * - ``SAMPLES``
+     - ``cve_cascade`` synthesized
+     - ``cve_top`` synthesized
+     - Engine synthesized
+   * - 16
+     - 74,808
+     - 45,609
+     - 344,841
+   * - 8
+     - 67,352
+     - 45,609
+     - 315,017
+   * - 4
+     - 64,960
+     - 45,609
+     - 305,449
+
+Layout adds buffers for fan-out, timing and hold, about 10 to 15% on
+ASAP7, so every choice places more than 275,000 cells, and 4 comes nearest.
+``SAMPLES`` is therefore 4. The sustained-rate bounds above ease by a factor
+of four, and the depth loop writes each row in four masked writes. The
+placed counts are filled in from the placement runs in ``runs/``.
 
 Checks
 ------
