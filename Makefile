@@ -112,7 +112,7 @@ model:
 	$(MAKE) -C model
 
 # Checks run on every landing; flow/flow.mk adds its own stages to CHECK_TARGETS
-check-macro: synth
+check-macro: synth $(foreach level,$(LEVELS),$(equiv_netlist_$(level)))
 	scripts/check_withdrawn_macro.sh $(BUILD)
 
 CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro early equiv
