@@ -10,7 +10,8 @@ CFLAGS := -O2 -mcx16
 TIMEOUT := 300
 
 models := slot depth16 depth4
-variants := slot_drain_contract slot_no_entry_check depth16_forward3 depth4_forward3 \
+variants := slot_drain_contract slot_no_entry_check slot_no_snapshot slot_no_entry_wait \
+            depth16_forward3 depth4_forward3 \
             depth16_drain4 depth4_drain5 depth16_clear_flags
 
 # source and constants of each run
@@ -20,6 +21,8 @@ settings_depth16 := SAMPLES=16
 settings_depth4 := SAMPLES=4
 settings_slot_drain_contract := ENTRY_CHECK=false DRAIN_CONTRACT=true
 settings_slot_no_entry_check := ENTRY_CHECK=false
+settings_slot_no_snapshot := SNAPSHOT=false
+settings_slot_no_entry_wait := WAIT_ON_ENTRY=false
 settings_depth16_forward3 := SAMPLES=16 FORWARD_DEPTH=3
 settings_depth4_forward3 := SAMPLES=4 FORWARD_DEPTH=3
 settings_depth16_drain4 := SAMPLES=16 DRAIN_WAIT=4
@@ -29,6 +32,8 @@ settings_depth16_clear_flags := SAMPLES=16 CLEAR_FLAGS_ON_APPLY=true
 # error each variant must report; two threads may meet either of two errors first
 expect_slot_drain_contract := deadlock
 expect_slot_no_entry_check := fetch returned another generation
+expect_slot_no_snapshot := deadlock
+expect_slot_no_entry_wait := fetch returned another generation
 expect_depth16_forward3 := drained row differs from the reference
 expect_depth4_forward3 := drained row differs from the reference
 expect_depth16_drain4 := drain read a row before its last write\|write into a buffer that is not drawing

@@ -4,7 +4,7 @@ const
   SAMPLES: 16;
   ROWS: 2;
   LANES: (SAMPLES = 16) ? 1 : 2;
-  DEPTHS: 2;
+  DEPTHS: 2;                    -- near and far
 
   -- Settings that the plan fixes. The failing variants change one of them.
   FORWARD_DEPTH: 4;
@@ -47,7 +47,7 @@ var
   steered: stage_t;             -- n+1
   compared: stage_t;            -- n+2
   write_port: stage_t;          -- n+3
-  history: array [1..2] of stage_t;    -- blocks written at n+4 and n+5
+  history: array [1..2] of stage_t;    -- n+4 and n+5, for forwarding only
 
   -- raster side
   part: part_t;

@@ -15,6 +15,10 @@ const
   ENTRY_CHECK: true;
   DRAIN_CONTRACT: false;
 
+  -- Each of these false shows why the rule is there.
+  SNAPSHOT: true;
+  WAIT_ON_ENTRY: true;
+
 type
   cascade_t: 0..CASCADES-1;
   bank_t: 0..BANKS-1;
@@ -95,7 +99,8 @@ function older_record_waiting(): boolean;
 begin
   return exists c: cascade_t do
            exists i: 0..QUEUE_DEPTH do
-             i < entry.snapshot[c] & shadow[c][i] = entry.slot
+             (SNAPSHOT ? i < entry.snapshot[c] : i < shadow_count[c])
+             & shadow[c][i] = entry.slot
            end
          end;
 end;
@@ -115,7 +120,7 @@ begin
       end;
     end;
   end;
-  return entry.valid & entry.slot = slot & entry.snapshot[c] = 0;
+  return WAIT_ON_ENTRY & entry.valid & entry.slot = slot & entry.snapshot[c] = 0;
 end;
 
 function fetch_eligible(c: cascade_t; b: bank_t): boolean;

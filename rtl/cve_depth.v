@@ -177,8 +177,19 @@ module cve_depth (
         t0_any     <= near_t0 || near_t1 || near_t2 || near_w;
     end
 
-    // read data through the buffer steering
-    wire [383:0] issue_row_data = t0_buffer ? read_data_b : read_data_a;
+    // read data through the buffer steering, then the issue's phase
+    wire [383:0]     issue_row_data = t0_buffer ? read_data_b : read_data_a;
+    wire [SLICE-1:0] issue_slice;
+
+    generate
+        if (PHASES == 1) begin : g_whole_row
+            assign issue_slice = issue_row_data;
+        end else if (PHASES == 2) begin : g_half_row
+            assign issue_slice = t0_phase[0] ? issue_row_data[383:192] : issue_row_data[191:0];
+        end else begin : g_quarter_row
+            assign issue_slice = issue_row_data[t0_phase*SLICE +: SLICE];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -197,7 +208,7 @@ module cve_depth (
         t1_written <= t0_written;
         t1_match   <= t0_match;
         t1_any     <= t0_any;
-        t1_stored  <= issue_row_data[t0_phase*SLICE +: SLICE];
+        t1_stored  <= issue_slice;
     end
 
     // forwarding select, youngest first

@@ -51,7 +51,7 @@ module cve_fetch (
     localparam [1:0] KIND_END    = 2'd2;
 
     localparam integer COMMAND_DEPTH = 15;
-    localparam integer RECORD_DEPTH  = 10;
+    localparam integer RECORD_DEPTH  = 8;
 
     // command and configuration input registers, loaded every cycle
     reg          in_valid;
@@ -252,12 +252,12 @@ module cve_fetch (
     wire         record_pop;
     wire         record_empty;
     wire         record_full;
-    wire [4:0]   record_count;
+    wire [3:0]   record_count;
 
     cve_fifo #(
         .WIDTH     (223),
         .DEPTH     (RECORD_DEPTH),
-        .ADDR_BITS (4)
+        .ADDR_BITS (3)
     ) u_record_fifo (
         .clk       (clk),
         .rst_n     (rst_n),

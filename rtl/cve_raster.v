@@ -208,10 +208,8 @@ module cve_raster (
     end
 
     always @(posedge clk) begin
-        if (issue) begin
-            block_edge  <= edge_next;
-            block_depth <= depth_next;
-        end
+        block_edge  <= edge_next;
+        block_depth <= depth_next;
     end
 
     // sample stage: sample s sits in column s mod 4 and row s / 4 of the issue
@@ -276,8 +274,7 @@ module cve_raster (
             wire [23:0] depth = below ? 24'd0 : above ? 24'hffffff : depth_value[47:24];
 
             always @(posedge clk) begin
-                if (block_valid)
-                    sample_depth[24*s +: 24] <= depth;
+                sample_depth[24*s +: 24] <= depth;
             end
 
             always @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Drain of finished tile buffers as 96 beats of 256 bits.
-// Buffers are drained in the order their tiles started. A beat register takes the
-// first 256 bits of an even row, then the remaining 128 bits with the first 128 of
-// the odd row, then the rest of the odd row, so two rows are read per three beats.
-// A skid entry ahead of the port register keeps tile_ready away from the read logic.
+// Buffers are drained in the order their tiles started. Beat 3q is the first 256
+// bits of row 2q, beat 3q+1 the rest of that row with the first 128 bits of row
+// 2q+1, and beat 3q+2 the rest of row 2q+1, so two rows are read per three beats.
+// Beats go straight from the read data into the port register or its skid entry,
+// and the read side looks only at the registered skid state, never at tile_ready.
 module cve_tile_drain (
     input  wire          clk,
     input  wire          rst_n,
@@ -30,34 +31,45 @@ module cve_tile_drain (
     reg  [4:0]   pair;
     reg  [1:0]   third;
     reg          read_pending;
-
-    reg          beat_valid;
-    reg  [255:0] beat_data;
-    reg          beat_last;
     reg  [255:0] rest;
 
     reg          skid_valid;
     reg  [255:0] skid_data;
     reg          skid_last;
 
-    // beat stage
-    wire beat_accept = !beat_valid || !skid_valid;
-    wire data_ready  = active && ((third == 2'd2) || read_pending);
-    wire load_beat   = beat_accept && data_ready;
-    wire final_beat  = (pair == 5'd31) && (third == 2'd2);
+    // beat from the read data or from the rest of the odd row
+    wire         data_ready = active && ((third == 2'd2) || read_pending);
+    wire         push       = data_ready && !skid_valid;
+    wire         final_beat = (pair == 5'd31) && (third == 2'd2);
+    reg  [255:0] beat;
 
-    assign consume        = load_beat && (third != 2'd2);
-    assign release_buffer = load_beat && final_beat;
+    always @* begin
+        case (third)
+            2'd0:    beat = read_data[255:0];
+            2'd1:    beat = {read_data[127:0], rest[127:0]};
+            default: beat = rest;
+        endcase
+    end
 
-    // next beat to load and the row it needs; the other buffer follows at once
-    wire       tile_end    = active && load_beat && final_beat;
+    always @(posedge clk) begin
+        if (push && (third == 2'd0))
+            rest[127:0] <= read_data[383:256];
+        if (push && (third == 2'd1))
+            rest <= read_data[383:128];
+    end
+
+    assign consume        = push && (third != 2'd2);
+    assign release_buffer = push && final_beat;
+
+    // next beat and the row it needs; the other buffer follows at once
+    wire       tile_end    = push && final_beat;
     wire       next_buffer = tile_end ? !buffer : buffer;
     wire       next_active = (active && !tile_end) || buffer_done[next_buffer];
-    wire [4:0] next_pair   = (load_beat && (third == 2'd2)) ? pair + 5'd1 : pair;
-    wire [1:0] next_third  = load_beat ? ((third == 2'd2) ? 2'd0 : third + 2'd1) : third;
+    wire [4:0] next_pair   = (push && (third == 2'd2)) ? pair + 5'd1 : pair;
+    wire [1:0] next_third  = push ? ((third == 2'd2) ? 2'd0 : third + 2'd1) : third;
 
-    // The buffer is read again in every cycle the beat stage waits, so no read data
-    // has to be held; the flag is cleared only when the row is taken.
+    // The row is read again in every cycle that its beat waits, so no read data has
+    // to be held, and its written flag is cleared only when the beat is taken.
     assign read_valid  = next_active && (next_third != 2'd2);
     assign read_buffer = next_buffer;
     assign read_row    = {next_pair, next_third[0]};
@@ -78,36 +90,7 @@ module cve_tile_drain (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            beat_valid <= 1'b0;
-            beat_last  <= 1'b0;
-        end else if (beat_accept) begin
-            beat_valid <= data_ready;
-            beat_last  <= final_beat;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (load_beat) begin
-            case (third)
-                2'd0: begin
-                    beat_data   <= read_data[255:0];
-                    rest[127:0] <= read_data[383:256];
-                end
-                2'd1: begin
-                    beat_data <= {read_data[127:0], rest[127:0]};
-                    rest      <= read_data[383:128];
-                end
-                default: begin
-                    beat_data <= rest;
-                end
-            endcase
-        end
-    end
-
-    // skid entry and port register
-    wire push    = beat_valid && !skid_valid;
+    // port register and skid entry
     wire advance = tile_ready || !tile_valid;
 
     always @(posedge clk) begin
@@ -119,21 +102,21 @@ module cve_tile_drain (
         end else begin
             if (advance) begin
                 tile_valid <= skid_valid || push;
-                tile_last  <= skid_valid ? skid_last : beat_last;
+                tile_last  <= skid_valid ? skid_last : (push && final_beat);
             end
             skid_valid <= (skid_valid || push) && tile_valid && !tile_ready;
             if (!skid_valid)
-                skid_last <= beat_last;
+                skid_last <= final_beat;
         end
     end
 
     always @(posedge clk) begin
         if (advance)
-            tile_data <= skid_valid ? skid_data : beat_data;
+            tile_data <= skid_valid ? skid_data : beat;
         if (!skid_valid)
-            skid_data <= beat_data;
+            skid_data <= beat;
     end
 
-    assign busy = active || beat_valid || skid_valid || tile_valid;
+    assign busy = active || skid_valid || tile_valid;
 
 endmodule

@@ -20,11 +20,11 @@ cells that the specification expects. We synthesized the partition again at
      - +3
    * - 8
      - 67,352
-     - 12,086 (with macros' share as reported)
+     - 9,277
      - -162
    * - 4
      - 64,960
-     - 11,724 (with macros' share as reported)
+     - 8,915
      - -132
 
 The raster scales with ``SAMPLES`` but is only about an eighth of the
@@ -40,6 +40,4 @@ unit does not depend on ``SAMPLES``. The +3 ps at 16 therefore shows how
 little margin the transform's third stage has, not a gain from the larger
 raster; the stage is split further in the RTL rather than left to layout.
 
-The cell areas above for 8 and 4 are as the synthesis report gives them and
-were not reconciled with the area column of the first record, which came
-from the project's own count script.
+Cell areas leave out the twelve macros (2,809 um2), as in the first record.

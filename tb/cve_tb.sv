@@ -338,6 +338,14 @@ module cve_tb;
                                    sb.outstanding(), limit, u_binner.stream.triangles_accepted,
                                    u_binner.stream.commands_accepted, u_binner.stream.triangles.size(),
                                    u_binner.stream.commands.size(), sb.tiles_drained));
+                if (u_binner.stream.commands.size() > 0)
+                    $display("  command %h waits for triangle %0d; tri_valid %b tri_ready %b cmd_valid %b cmd_ready %b",
+                             u_binner.stream.commands[0].word, u_binner.stream.commands[0].after_triangles, tri_valid,
+                             tri_ready, cmd_valid, cmd_ready);
+                if (u_binner.stream.triangles.size() > 0)
+                    $display("  triangle for slot %0d waits for command %0d; %0d offered",
+                             u_binner.stream.triangles[0].word[9:0], u_binner.stream.triangles[0].after_commands,
+                             u_binner.stream.commands_offered);
                 finish_run();
             end
         end
@@ -884,7 +892,7 @@ module cve_tb;
 
         // R1: single-record tiles after idle gaps, the record written long previous or just previous
         for (int k = 0; k < 12; k++) begin
-            int c = random.range(0, 3);
+            int c = k < 4 ? (k + seed) % 4 : random.range(0, 3);
             cycles(random.range(30, 400));
             traffic.random_tile(set.cascade[c], tile_x, tile_y);
             slot = traffic.take_slot();
