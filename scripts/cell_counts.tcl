@@ -19,7 +19,8 @@ foreach cell [get_cells -hierarchical *] {
     if {![llength $lib_cell]} {
         continue
     }
-    if {[regexp {^(fakeram|fakeregfile)} $master]} {
+    # SRAMs and hardened partitions count apart from the standard cells
+    if {![regexp {_ASAP7_75t_} $master]} {
         incr macros
         continue
     }
