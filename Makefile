@@ -64,7 +64,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # Per level
 define level_rules
-needs_synth-$(1) = $(PLATFORM)/ready $(CASCADE_LIB)
+needs_synth-$(1) = $(PLATFORM)/ready $(view_libs_$(1))
 inputs_synth-$(1) = $(RTL) $(RTL_HEADERS) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
 	$(PLATFORM)/ready $(view_libs_$(1)) <(echo '$(synth_settings)')
 
