@@ -112,6 +112,7 @@ module cve_tb;
     int seed = 1;
     longint max_cycles = 200000;
     longint cycle = 0;
+    bit verbose = 0;
 
     // Clock generation; pclk starts at a phase drawn from the seed
     initial begin
@@ -119,6 +120,7 @@ module cve_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("max_cycles=%d", max_cycles));
+        verbose = $test$plusargs("verbose");
         random = new(seed);
         traffic = new(random, u_binner.stream, sb);
         u_binner.reseed(seed * 3 + 1);
@@ -516,6 +518,10 @@ module cve_tb;
             foreach (order[j]) begin
                 slot = traffic.take_slot();
                 traffic.random_depths(z);
+
+                // Small records lie in front of the layers, so that a lost record shows in the depths
+                for (int v = 0; v < 3; v++)
+                    z[v] = z[v] / 64;
                 if (order[j] == 1)
                     word = traffic.shaped_triangle(COVER, slot, set.cascade[0], start_x[0] + k % 4, start_y[0] + k / 4);
                 else if (random.chance(50))
@@ -525,11 +531,29 @@ module cve_tb;
                     word = traffic.box_triangle(slot, set.cascade[0], start_x[0] + k % 4, start_y[0] + k / 4,
                                         random.range(0, 4), random.range(0, 6), 4, 2, z);
                 record = setup(word);
+
+                // A box flattened by rounding is an empty record; it gives no raster work, so draw it again
+                while (record.empty) begin
+                    word = traffic.box_triangle(slot, set.cascade[0], start_x[0] + k % 4, start_y[0] + k / 4,
+                                                random.range(0, 6), random.range(0, 4), 2, 4, z);
+                    record = setup(word);
+                end
                 for (int c = 0; c < 4; c++) begin
                     blocks = $countones(visited_blocks(record, set.cascade[c], start_x[c] + k % 4,
                                                        start_y[c] + k / 4));
                     if (blocks < min_blocks)
                         min_blocks = blocks;
+                end
+                if (verbose) begin
+                    cve_tile probe = new(0, start_x[0] + k % 4, start_y[0] + k / 4, 'hFFFFFF);
+                    int drawn = 0;
+                    probe.draw(record, set.cascade[0]);
+                    foreach (probe.depth[n])
+                        if (probe.depth[n] != 'hFFFFFF)
+                            drawn++;
+                    $display("round %0d record %0d slot %0d: %0s, %0d blocks, visited %h, %0d samples drawn",
+                             k, j, slot, order[j] == 1 ? "layer" : "box", probe.blocks,
+                             visited_blocks(record, set.cascade[0], start_x[0] + k % 4, start_y[0] + k / 4), drawn);
                 end
                 tri_number = traffic.put_triangle(word);
                 for (int c = 0; c < 4; c++)
