@@ -40,6 +40,8 @@ SYNTH_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 MACRO_LIBS := $(LIBERTY)/fakeram_256x128.lib $(LIBERTY)/fakeregfile_64x64.lib
+# Layout adds cells of any flavour (RVT taps, for one), so equivalence reads all three
+EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t_$(vt)_$(SETUP_CORNER).lib)
 synth_settings = $(SYNTH_VT) $(SYNTH_THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_DONT_USE) $(CASCADE_LIB)
 
 # The top sees the partition as a black box, timed by its Liberty view once the layout has written one
@@ -92,7 +94,7 @@ $(BUILD)/equiv/$(1).pass: $(STAMPS)/equiv-$(1).sum
 	mkdir -p $(BUILD)/equiv
 	EQUIV_LEVEL=$(1) EQUIV_NETLIST=$$(equiv_netlist_$(1)) EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
 	EQUIV_SCAN=$$(equiv_scan_$(1)) EQUIV_BLACKBOX="$(blackbox_$(1))" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
-	EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL)" EQUIV_INCLUDE=rtl \
+	EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(RTL)" EQUIV_INCLUDE=rtl \
 	EQUIV_THREADS=$(SYNTH_THREADS) $(EQUIV_CMD) $(BUILD)/equiv/$(1)
 	touch $$@
 
