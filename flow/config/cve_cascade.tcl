@@ -1,0 +1,79 @@
+# Cascade partition settings by stage
+
+# libraries
+set vt_flavors      {L R SL}
+set macro_masters   {fakeregfile_64x64}
+set hardened_blocks {}
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# timing at SS
+set ocv_derate          0.05
+set typical_only_derate 0.10
+set setup_uncertainty   22
+set clock_wire_layer    M5
+
+# floorplan
+set site             asap7sc7p5t
+set utilization      0.62
+set row_height       0.27
+
+# The height is solved from the top's geometry: with partitions at the four
+# corners, channels of top_channel and a 3:2 die, this leaves the central
+# column top_column_width wide.
+set top_column_width 120.0
+set top_channel      12.0
+
+# Two rows of three A/B pairs along the north and south edges. Buffer A is
+# placed MY and buffer B R0 beside it, pins facing across a channel that
+# holds the steering of that slice.
+set depth_macro_master fakeregfile_64x64
+set depth_macro_regexp {g_slice\[(\d+)\]\.u_ram_([ab])\.}
+set pairs_per_row      3
+set pair_channel       14.0
+set macro_halo         1.0
+
+# Pins on M4 alone: in the MX and R180 copies at the top the M4 and M6
+# track grids cannot both fall on the partition's pins.
+set pin_layers        {M4}
+set clock_port        clk
+set pins_north_of_clk {tcmd_* cfg_* stat_* rst_n}
+set pins_south_of_clk {fetch_* record_* tile_* scan_*}
+set pin_edge_margin   1.0
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M6
+set rail_width       0.018
+set strap_m5         {width 0.12 spacing 0.072 pitch 5.4}
+set strap_m6         {width 0.288 spacing 0.096 pitch 5.4}
+set strap_edge_clear 1.5
+
+# scan
+set scan_chains         8
+set scan_port_offset    0
+set scan_max_length     1500
+set scan_enable_port    scan_en
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFHQx4  SDFHx4
+}
+set scan_exclude_regexp     {reset_sync}
+set sync_first_stage_regexp {\.stage1(\$|_reg|$)}
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer   M4
+set place_density     0.70
+set place_pad         1
+
+# After repair, SLVT cells with the most slack go back to LVT until SLVT is
+# at most slvt_share of the cells, leaving room under the 35% cap for the
+# clock tree and later repairs.
+set slvt_share      0.32
+set vt_swap_slack   15
+set vt_swap_batch   500

@@ -1,0 +1,99 @@
+# Top settings by stage
+
+# libraries
+set vt_flavors      {L R SL}
+set macro_masters   {fakeram_256x128}
+set hardened_blocks {cve_cascade}
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# timing at SS
+set ocv_derate          0.05
+set typical_only_derate 0.10
+set setup_uncertainty   22
+set clock_wire_layer    M5
+
+# floorplan
+set site        asap7sc7p5t
+set row_height  0.27
+set aspect      1.5
+set core_margin 2.0
+
+# Partitions at the corners, every pin edge facing the column
+set partition_master  cve_cascade
+set partition_channel 12.0
+set partition_halo    1.0
+set partition_corners {
+    g_cascade[0].u_cascade {NW R0}
+    g_cascade[1].u_cascade {NE MY}
+    g_cascade[2].u_cascade {SW MX}
+    g_cascade[3].u_cascade {SE R180}
+}
+set column_min_width 120.0
+
+# Banks 0 and 1 above the die centre, 2 and 3 below it, the crossbar
+# between. The two halves of a bank face each other across a channel.
+set bank_macro_master fakeram_256x128
+set bank_macro_regexp {g_bank\[(\d+)\]\.u_(low|high)\.}
+set bank_halves       {low high}
+set banks_per_row     2
+set bank_channel      20.0
+set centre_band       20.0
+set macro_halo        1.0
+
+set clock_port       clk
+set reset_port       rst_n
+set north_west_pins  {tri_*}
+set north_east_pins  {cmd_*}
+set south_pins       {drain_valid drain_ready drain_cascade* drain_last drain_data* scan_en scan_in* scan_out*}
+set west_pins        {apb_sel apb_enable apb_write apb_addr* apb_wdata* pclk preset_n apb_rdata* apb_ready apb_slverr}
+set vertical_pin_layers   {M5 M7}
+set horizontal_pin_layers {M4 M6}
+set pin_edge_margin       1.0
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width       0.018
+set strap_m5         {width 0.12 spacing 0.072 pitch 5.4}
+set strap_m6         {width 0.288 spacing 0.096 pitch 5.4}
+set strap_m7         {width 0.544 spacing 0.256 pitch 10.8}
+set strap_edge_clear 1.5
+
+# M8 and M9 carry VDD and VSS straps of 1.6 um every 4 um. Bump sites of
+# 16 x 16 um on M9 stand 60 um apart for each rail, the VSS sites offset
+# by half a pitch both ways.
+set mesh_strap      {width 1.6 spacing 2.4 pitch 8.0}
+set bump_pitch      60.0
+set bump_size       16.0
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# scan
+set scan_chains         8
+set scan_port_offset    32
+set scan_max_length     1500
+set scan_enable_port    scan_en
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFHQx4  SDFHx4
+}
+set scan_exclude_regexp     {reset_sync}
+set sync_first_stage_regexp {\.stage1(\$|_reg|$)}
+set block_scan_chains       8
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer   M4
+set place_density     0.65
+set place_pad         1
+
+# After repair, SLVT cells with the most slack go back to LVT until SLVT is
+# at most slvt_share of the cells, leaving room under the 35% cap for the
+# clock tree and later repairs.
+set slvt_share      0.32
+set vt_swap_slack   15
+set vt_swap_batch   500
