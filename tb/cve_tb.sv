@@ -822,6 +822,8 @@ module cve_tb;
         cycles(random.range(100, 400));
         apb_reset();
         check_registers();
+        pclk_cycles(4);
+        read(CLEAR_DEPTH, value);
         traffic.probe_tiles(1'b0);
         wait_drained();
         set = traffic.random_set();
