@@ -50,7 +50,8 @@ module cve_fetch (
     localparam [1:0] KIND_TILE   = 2'd1;
     localparam [1:0] KIND_END    = 2'd2;
 
-    localparam integer COMMAND_DEPTH = 15;
+    localparam integer COMMAND_DEPTH = 16;
+    localparam integer COMMAND_LIMIT = 15;
     localparam integer RECORD_DEPTH  = 8;
 
     // command and configuration input registers, loaded every cycle
@@ -152,10 +153,11 @@ module cve_fetch (
 
     // Ready is raised only while a command is offered, so the clock gate, which
     // opens on the registered valid, is open at every edge where ready is high. The
-    // room check counts the input register and a transfer in this cycle as pushes.
+    // room check counts the input register and a transfer in this cycle as pushes,
+    // and stops at 15 entries, so that with the held RECORD at most 16 wait for a request.
     wire [5:0] command_pending = command_count + in_valid + tcmd_ready;
     wire [3:0] tile_pending    = tile_count + in_valid + tcmd_ready;
-    wire       room = (command_pending < COMMAND_DEPTH) && (tile_pending < 4);
+    wire       room = (command_pending < COMMAND_LIMIT) && (tile_pending < 4);
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -56,7 +56,7 @@ module cve_raster (
     localparam integer SAMPLES = `CVE_SAMPLES;
     localparam integer PHASES  = 16 / SAMPLES;
     localparam integer ROWS    = SAMPLES / 4;
-    localparam [4:0]   ROW_STEP = ROWS;
+    localparam [4:0]   ROW_STEP = SAMPLES / 4;
 
     genvar k;
     genvar s;

@@ -1,8 +1,8 @@
 // Transform of records into the cascade's sample grid, one record per cycle.
 // Edge and depth values are formed at the tile's first sample, so the raster only
 // adds block and sample steps. Every stage keeps the configuration of the tile whose
-// records it holds, loaded as the tile's first item passes, and the multiplies are
-// split into 8-bit chunks so that each stage ends in one carry-propagate add.
+// records it holds, loaded as the tile's first item passes. Each multiply is a Booth
+// array reduced to carry-save form in the third stage and added in the fourth.
 module cve_xform (
     input  wire             clk,
     input  wire             rst_n,
@@ -50,7 +50,6 @@ module cve_xform (
 );
 
     genvar k;
-    genvar m;
 
     // stage advance, a bubble is filled
     reg  valid1;
@@ -103,8 +102,8 @@ module cve_xform (
     wire [31:0] rec_gy    = in_record[221:190];
     wire        rec_empty = in_record[222];
 
-    // Stage 1: the other two vertices and the tile origin in light space times 256.
-    // Setup writes 16-bit vertices, so the vertex sums are exact modulo 2^16.
+    // Stage 1: record fields and the other two vertices. Setup writes 16-bit
+    // vertices, so the vertex sums are exact modulo 2^16.
     reg              s1_has_record;
     reg              s1_first;
     reg              s1_last;
@@ -116,8 +115,6 @@ module cve_xform (
     reg  [23:0]      s1_z0;
     reg  [31:0]      s1_gx;
     reg  [31:0]      s1_gy;
-    reg  [28:0]      s1_tile_px;
-    reg  [28:0]      s1_tile_py;
     reg  [15:0]      s1_step;
     reg  [23:0]      s1_inv_step;
     reg  [15:0]      s1_origin_x;
@@ -130,12 +127,6 @@ module cve_xform (
     wire [15:0] x2 = rec_x0 + rec_b[15:0] + rec_b[32:17];
     wire [15:0] y1 = rec_y0 - rec_a[15:0];
     wire [15:0] y2 = rec_y0 - rec_a[15:0] - rec_a[32:17];
-
-    // step * 32 * tile + 256 * origin stays within 29 signed bits
-    wire [21:0]        step_tile_x = in_step * in_tile_x;
-    wire [21:0]        step_tile_y = in_step * in_tile_y;
-    wire signed [28:0] tile_px = $signed({2'b00, step_tile_x, 5'b00000}) + $signed({in_origin_x, 8'b0});
-    wire signed [28:0] tile_py = $signed({2'b00, step_tile_y, 5'b00000}) + $signed({in_origin_y, 8'b0});
 
     always @(posedge clk) begin
         if (load1) begin
@@ -155,8 +146,6 @@ module cve_xform (
 
     always @(posedge clk) begin
         if (load1 && in_first) begin
-            s1_tile_px  <= tile_px;
-            s1_tile_py  <= tile_py;
             s1_step     <= in_step;
             s1_inv_step <= in_inv_step;
             s1_origin_x <= in_origin_x;
@@ -167,7 +156,8 @@ module cve_xform (
         end
     end
 
-    // Stage 2: vertex offsets from the tile origin and the bounding box from the origin
+    // Stage 2: vertex offsets from the tile's first sample in light space times 256,
+    // and the bounding box from the origin
     reg              s2_has_record;
     reg              s2_first;
     reg              s2_last;
@@ -186,13 +176,22 @@ module cve_xform (
     reg  [5:0]       s2_tile_y;
     reg  [23:0]      s2_clear;
 
+    // step * 32 * tile + 256 * (origin - vertex) stays within 29 signed bits
+    wire [21:0] step_tile_x = s1_step * s1_tile_x;
+    wire [21:0] step_tile_y = s1_step * s1_tile_y;
     wire [3*29-1:0] dx;
     wire [3*29-1:0] dy;
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_offset
-            assign dx[29*k +: 29] = $signed(s1_tile_px) - $signed({s1_x[16*k +: 16], 8'b0});
-            assign dy[29*k +: 29] = $signed(s1_tile_py) - $signed({s1_y[16*k +: 16], 8'b0});
+            wire signed [28:0] offset_x = $signed({2'b00, step_tile_x, 5'b00000}) +
+                                          $signed({s1_origin_x, 8'b0}) -
+                                          $signed({s1_x[16*k +: 16], 8'b0});
+            wire signed [28:0] offset_y = $signed({2'b00, step_tile_y, 5'b00000}) +
+                                          $signed({s1_origin_y, 8'b0}) -
+                                          $signed({s1_y[16*k +: 16], 8'b0});
+            assign dx[29*k +: 29] = offset_x;
+            assign dy[29*k +: 29] = offset_y;
         end
     endgenerate
 
@@ -244,87 +243,194 @@ module cve_xform (
         end
     end
 
-    // Stage 3: 8-bit chunk products
+    // Stage 3: every product as Booth rows reduced to a sum and a carry vector, so
+    // that the stage ends without a carry-propagate add. The vectors of a value that
+    // is later tripled are two bits wider, because tripling is exact modulo 2^n.
     reg              s3_has_record;
     reg              s3_first;
     reg              s3_last;
     reg              s3_empty;
-    reg  [23:0]      s3_z0;
-    reg  [5:0]       s3_tile_x;
-    reg  [5:0]       s3_tile_y;
     reg  [23:0]      s3_clear;
-    reg  [3*2*25-1:0] s3_a_part;
-    reg  [3*2*25-1:0] s3_b_part;
-    reg  [3*37-1:0]  s3_ca_lo;
-    reg  [3*38-1:0]  s3_ca_hi;
-    reg  [3*37-1:0]  s3_cb_lo;
-    reg  [3*38-1:0]  s3_cb_hi;
-    reg  [2*40-1:0]  s3_zx_part;
-    reg  [2*40-1:0]  s3_zy_part;
-    reg  [4*37-1:0]  s3_zgx_part;
-    reg  [4*37-1:0]  s3_zgy_part;
-    reg  [4*3*25-1:0] s3_box_part;
+    reg  [3*2*35-1:0] s3_a_pair;
+    reg  [3*2*35-1:0] s3_b_pair;
+    reg  [3*2*47-1:0] s3_c_pair;
+    reg  [2*50-1:0]  s3_zx_pair;
+    reg  [2*50-1:0]  s3_zy_pair;
+    reg  [2*62-1:0]  s3_zt_pair;
+    reg  [4*2*43-1:0] s3_box_pair;
 
-    wire [3*2*25-1:0] a_part;
-    wire [3*2*25-1:0] b_part;
-    wire [3*37-1:0]   ca_lo;
-    wire [3*38-1:0]   ca_hi;
-    wire [3*37-1:0]   cb_lo;
-    wire [3*38-1:0]   cb_hi;
-    wire [2*40-1:0]   zx_part;
-    wire [2*40-1:0]   zy_part;
-    wire [4*37-1:0]   zgx_part;
-    wire [4*37-1:0]   zgy_part;
-    wire [4*3*25-1:0] box_part;
+    wire [3*2*35-1:0] a_pair;
+    wire [3*2*35-1:0] b_pair;
+    wire [3*2*47-1:0] c_pair;
+    wire [2*50-1:0]   zx_pair;
+    wire [2*50-1:0]   zy_pair;
+    wire [2*62-1:0]   zt_pair;
+    wire [4*2*43-1:0] box_pair;
+
+    wire [16:0] step_code     = {1'b0, s2_step};
+    wire [24:0] inv_step_code = {1'b0, s2_inv_step};
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_edge_product
-            wire signed [16:0] coef_a = s2_a[17*k +: 17];
-            wire signed [16:0] coef_b = s2_b[17*k +: 17];
-            wire signed [28:0] off_x  = s2_dx[29*k +: 29];
-            wire signed [28:0] off_y  = s2_dy[29*k +: 29];
+            // a and b: coefficient times step
+            wire [9*35-1:0] a_rows;
+            wire [34:0]     a_correction;
+            wire [34:0]     a_offset;
+            wire [9*35-1:0] b_rows;
+            wire [34:0]     b_correction;
+            wire [34:0]     b_offset;
 
-            for (m = 0; m < 2; m = m + 1) begin : g_step
-                wire signed [8:0] step_chunk = {1'b0, s2_step[8*m +: 8]};
-                wire signed [24:0] prod_a = coef_a * step_chunk;
-                wire signed [24:0] prod_b = coef_b * step_chunk;
-                assign a_part[25*(2*k+m) +: 25] = prod_a;
-                assign b_part[25*(2*k+m) +: 25] = prod_b;
-            end
+            cve_xform_booth #(.X_BITS(17), .Y_BITS(17), .WIDTH(35)) u_a_booth (
+                .multiplicand (s2_a[17*k +: 17]),
+                .multiplier   (step_code),
+                .rows         (a_rows),
+                .correction   (a_correction),
+                .offset       (a_offset)
+            );
 
-            wire signed [36:0] prod_ca_lo = $signed({1'b0, coef_a[7:0]}) * off_x;
-            wire signed [37:0] prod_ca_hi = $signed(coef_a[16:8]) * off_x;
-            wire signed [36:0] prod_cb_lo = $signed({1'b0, coef_b[7:0]}) * off_y;
-            wire signed [37:0] prod_cb_hi = $signed(coef_b[16:8]) * off_y;
-            assign ca_lo[37*k +: 37] = prod_ca_lo;
-            assign ca_hi[38*k +: 38] = prod_ca_hi;
-            assign cb_lo[37*k +: 37] = prod_cb_lo;
-            assign cb_hi[38*k +: 38] = prod_cb_hi;
+            cve_xform_tree #(.WIDTH(35), .COUNT(11)) u_a_tree (
+                .operands ({a_offset, a_correction, a_rows}),
+                .sum      (a_pair[70*k +: 35]),
+                .carry    (a_pair[70*k+35 +: 35])
+            );
+
+            cve_xform_booth #(.X_BITS(17), .Y_BITS(17), .WIDTH(35)) u_b_booth (
+                .multiplicand (s2_b[17*k +: 17]),
+                .multiplier   (step_code),
+                .rows         (b_rows),
+                .correction   (b_correction),
+                .offset       (b_offset)
+            );
+
+            cve_xform_tree #(.WIDTH(35), .COUNT(11)) u_b_tree (
+                .operands ({b_offset, b_correction, b_rows}),
+                .sum      (b_pair[70*k +: 35]),
+                .carry    (b_pair[70*k+35 +: 35])
+            );
+
+            // c: edge value at the tile's first sample, A * dx + B * dy
+            wire [9*47-1:0] ca_rows;
+            wire [46:0]     ca_correction;
+            wire [46:0]     ca_offset;
+            wire [9*47-1:0] cb_rows;
+            wire [46:0]     cb_correction;
+            wire [46:0]     cb_offset;
+
+            cve_xform_booth #(.X_BITS(29), .Y_BITS(17), .WIDTH(47)) u_ca_booth (
+                .multiplicand (s2_dx[29*k +: 29]),
+                .multiplier   (s2_a[17*k +: 17]),
+                .rows         (ca_rows),
+                .correction   (ca_correction),
+                .offset       (ca_offset)
+            );
+
+            cve_xform_booth #(.X_BITS(29), .Y_BITS(17), .WIDTH(47)) u_cb_booth (
+                .multiplicand (s2_dy[29*k +: 29]),
+                .multiplier   (s2_b[17*k +: 17]),
+                .rows         (cb_rows),
+                .correction   (cb_correction),
+                .offset       (cb_offset)
+            );
+
+            cve_xform_tree #(.WIDTH(47), .COUNT(21)) u_c_tree (
+                .operands ({ca_offset + cb_offset, cb_correction, cb_rows, ca_correction, ca_rows}),
+                .sum      (c_pair[94*k +: 47]),
+                .carry    (c_pair[94*k+47 +: 47])
+            );
         end
+    endgenerate
 
-        for (m = 0; m < 2; m = m + 1) begin : g_gradient_step
-            wire signed [8:0]  step_chunk = {1'b0, s2_step[8*m +: 8]};
-            wire signed [39:0] prod_x = $signed(s2_gx) * step_chunk;
-            wire signed [39:0] prod_y = $signed(s2_gy) * step_chunk;
-            assign zx_part[40*m +: 40] = prod_x;
-            assign zy_part[40*m +: 40] = prod_y;
-        end
+    // depth steps: gradient times step
+    wire [9*50-1:0] zx_rows;
+    wire [49:0]     zx_correction;
+    wire [49:0]     zx_offset;
+    wire [9*50-1:0] zy_rows;
+    wire [49:0]     zy_correction;
+    wire [49:0]     zy_offset;
 
-        for (m = 0; m < 4; m = m + 1) begin : g_gradient_offset
-            wire signed [8:0] chunk_x = (m == 3) ? $signed(s2_gx[31:24]) : $signed({1'b0, s2_gx[8*m +: 8]});
-            wire signed [8:0] chunk_y = (m == 3) ? $signed(s2_gy[31:24]) : $signed({1'b0, s2_gy[8*m +: 8]});
-            wire signed [36:0] prod_x = chunk_x * $signed(s2_dx[28:0]);
-            wire signed [36:0] prod_y = chunk_y * $signed(s2_dy[28:0]);
-            assign zgx_part[37*m +: 37] = prod_x;
-            assign zgy_part[37*m +: 37] = prod_y;
-        end
+    cve_xform_booth #(.X_BITS(32), .Y_BITS(17), .WIDTH(50)) u_zx_booth (
+        .multiplicand (s2_gx),
+        .multiplier   (step_code),
+        .rows         (zx_rows),
+        .correction   (zx_correction),
+        .offset       (zx_offset)
+    );
 
+    cve_xform_tree #(.WIDTH(50), .COUNT(11)) u_zx_tree (
+        .operands ({zx_offset, zx_correction, zx_rows}),
+        .sum      (zx_pair[49:0]),
+        .carry    (zx_pair[99:50])
+    );
+
+    cve_xform_booth #(.X_BITS(32), .Y_BITS(17), .WIDTH(50)) u_zy_booth (
+        .multiplicand (s2_gy),
+        .multiplier   (step_code),
+        .rows         (zy_rows),
+        .correction   (zy_correction),
+        .offset       (zy_offset)
+    );
+
+    cve_xform_tree #(.WIDTH(50), .COUNT(11)) u_zy_tree (
+        .operands ({zy_offset, zy_correction, zy_rows}),
+        .sum      (zy_pair[49:0]),
+        .carry    (zy_pair[99:50])
+    );
+
+    // depth at the tile's first sample: z0 * 2^24 + gx * dx0 + gy * dy0
+    wire [15*62-1:0] zgx_rows;
+    wire [61:0]      zgx_correction;
+    wire [61:0]      zgx_offset;
+    wire [15*62-1:0] zgy_rows;
+    wire [61:0]      zgy_correction;
+    wire [61:0]      zgy_offset;
+    wire [61:0]      depth_base = {14'd0, s2_z0, 24'd0};
+
+    cve_xform_booth #(.X_BITS(32), .Y_BITS(29), .WIDTH(62)) u_zgx_booth (
+        .multiplicand (s2_gx),
+        .multiplier   (s2_dx[28:0]),
+        .rows         (zgx_rows),
+        .correction   (zgx_correction),
+        .offset       (zgx_offset)
+    );
+
+    cve_xform_booth #(.X_BITS(32), .Y_BITS(29), .WIDTH(62)) u_zgy_booth (
+        .multiplicand (s2_gy),
+        .multiplier   (s2_dy[28:0]),
+        .rows         (zgy_rows),
+        .correction   (zgy_correction),
+        .offset       (zgy_offset)
+    );
+
+    cve_xform_tree #(.WIDTH(62), .COUNT(34)) u_zt_tree (
+        .operands ({zgx_offset + zgy_offset, depth_base, zgy_correction, zgy_rows, zgx_correction, zgx_rows}),
+        .sum      (zt_pair[61:0]),
+        .carry    (zt_pair[123:62])
+    );
+
+    // bounding box times inv_step, less the tile's first sample times 2^16; the
+    // upper bounds add 2^16 for their extra sample
+    generate
         for (k = 0; k < 4; k = k + 1) begin : g_box_product
-            wire signed [16:0] box = s2_box[17*k +: 17];
-            for (m = 0; m < 3; m = m + 1) begin : g_chunk
-                wire signed [24:0] prod = box * $signed({1'b0, s2_inv_step[8*m +: 8]});
-                assign box_part[25*(3*k+m) +: 25] = prod;
-            end
+            wire [5:0]       tile  = (k < 2) ? s2_tile_x : s2_tile_y;
+            wire [42:0]      extra = (k % 2 == 1) ? 43'd65536 : 43'd0;
+            wire [42:0]      shift = extra - {16'd0, tile, 21'd0};
+            wire [13*43-1:0] rows;
+            wire [42:0]      correction;
+            wire [42:0]      offset;
+
+            cve_xform_booth #(.X_BITS(17), .Y_BITS(25), .WIDTH(43)) u_booth (
+                .multiplicand (s2_box[17*k +: 17]),
+                .multiplier   (inv_step_code),
+                .rows         (rows),
+                .correction   (correction),
+                .offset       (offset)
+            );
+
+            cve_xform_tree #(.WIDTH(43), .COUNT(15)) u_tree (
+                .operands ({shift + offset, correction, rows}),
+                .sum      (box_pair[86*k +: 43]),
+                .carry    (box_pair[86*k+43 +: 43])
+            );
         end
     endgenerate
 
@@ -334,30 +440,22 @@ module cve_xform (
             s3_first      <= s2_first;
             s3_last       <= s2_last;
             s3_empty      <= s2_empty;
-            s3_z0         <= s2_z0;
-            s3_a_part     <= a_part;
-            s3_b_part     <= b_part;
-            s3_ca_lo      <= ca_lo;
-            s3_ca_hi      <= ca_hi;
-            s3_cb_lo      <= cb_lo;
-            s3_cb_hi      <= cb_hi;
-            s3_zx_part    <= zx_part;
-            s3_zy_part    <= zy_part;
-            s3_zgx_part   <= zgx_part;
-            s3_zgy_part   <= zgy_part;
-            s3_box_part   <= box_part;
+            s3_a_pair     <= a_pair;
+            s3_b_pair     <= b_pair;
+            s3_c_pair     <= c_pair;
+            s3_zx_pair    <= zx_pair;
+            s3_zy_pair    <= zy_pair;
+            s3_zt_pair    <= zt_pair;
+            s3_box_pair   <= box_pair;
         end
     end
 
     always @(posedge clk) begin
-        if (load3 && s2_first) begin
-            s3_tile_x <= s2_tile_x;
-            s3_tile_y <= s2_tile_y;
-            s3_clear  <= s2_clear;
-        end
+        if (load3 && s2_first)
+            s3_clear <= s2_clear;
     end
 
-    // Stage 4: sums, clamps and the block range of the bounding box
+    // Stage 4: carry-propagate adds, clamps and the block range of the bounding box
     wire [3*33-1:0] a_sum;
     wire [3*33-1:0] b_sum;
     wire [3*35-1:0] a3_sum;
@@ -366,66 +464,43 @@ module cve_xform (
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_edge_sum
-            wire signed [24:0] a_lo = s3_a_part[25*(2*k) +: 25];
-            wire signed [24:0] a_hi = s3_a_part[25*(2*k+1) +: 25];
-            wire signed [24:0] b_lo = s3_b_part[25*(2*k) +: 25];
-            wire signed [24:0] b_hi = s3_b_part[25*(2*k+1) +: 25];
-            wire signed [32:0] a_full  = a_lo + $signed({a_hi, 8'b0});
-            wire signed [32:0] b_full  = b_lo + $signed({b_hi, 8'b0});
-            wire signed [34:0] a_three = a_lo + $signed({a_lo, 1'b0}) + $signed({a_hi, 8'b0}) + $signed({a_hi, 9'b0});
-            wire signed [34:0] b_three = b_lo + $signed({b_lo, 1'b0}) + $signed({b_hi, 8'b0}) + $signed({b_hi, 9'b0});
-            assign a_sum[33*k +: 33]  = a_full;
-            assign b_sum[33*k +: 33]  = b_full;
+            wire [34:0] a_s = s3_a_pair[70*k +: 35];
+            wire [34:0] a_c = s3_a_pair[70*k+35 +: 35];
+            wire [34:0] b_s = s3_b_pair[70*k +: 35];
+            wire [34:0] b_c = s3_b_pair[70*k+35 +: 35];
+            wire [34:0] a_full  = a_s + a_c;
+            wire [34:0] b_full  = b_s + b_c;
+            wire [34:0] a_three = a_s + a_c + {a_s[33:0], 1'b0} + {a_c[33:0], 1'b0};
+            wire [34:0] b_three = b_s + b_c + {b_s[33:0], 1'b0} + {b_c[33:0], 1'b0};
+            assign a_sum[33*k +: 33]  = a_full[32:0];
+            assign b_sum[33*k +: 33]  = b_full[32:0];
             assign a3_sum[35*k +: 35] = a_three;
             assign b3_sum[35*k +: 35] = b_three;
 
             // Samples of the tile step the edge by less than 2^38, so a value
             // clamped to 40 bits keeps every sign in the tile.
-            wire signed [46:0] c_full = $signed(s3_ca_lo[37*k +: 37]) +
-                                        $signed({s3_ca_hi[38*k +: 38], 8'b0}) +
-                                        $signed(s3_cb_lo[37*k +: 37]) +
-                                        $signed({s3_cb_hi[38*k +: 38], 8'b0});
+            wire [46:0] c_full = s3_c_pair[94*k +: 47] + s3_c_pair[94*k+47 +: 47];
             wire c_fits = (c_full[46:39] == 8'h00) || (c_full[46:39] == 8'hff);
             assign c_sum[40*k +: 40] = c_fits ? c_full[39:0] : {c_full[46], {39{!c_full[46]}}};
         end
     endgenerate
 
-    wire signed [39:0] zx_lo = s3_zx_part[39:0];
-    wire signed [39:0] zx_hi = s3_zx_part[79:40];
-    wire signed [39:0] zy_lo = s3_zy_part[39:0];
-    wire signed [39:0] zy_hi = s3_zy_part[79:40];
-    wire signed [47:0] zx_full  = zx_lo + $signed({zx_hi, 8'b0});
-    wire signed [47:0] zy_full  = zy_lo + $signed({zy_hi, 8'b0});
-    wire signed [49:0] zx_three = zx_lo + $signed({zx_lo, 1'b0}) + $signed({zx_hi, 8'b0}) + $signed({zx_hi, 9'b0});
-    wire signed [49:0] zy_three = zy_lo + $signed({zy_lo, 1'b0}) + $signed({zy_hi, 8'b0}) + $signed({zy_hi, 9'b0});
+    wire [49:0] zx_full  = s3_zx_pair[49:0] + s3_zx_pair[99:50];
+    wire [49:0] zy_full  = s3_zy_pair[49:0] + s3_zy_pair[99:50];
+    wire [49:0] zx_three = s3_zx_pair[49:0] + s3_zx_pair[99:50] + {s3_zx_pair[48:0], 1'b0} + {s3_zx_pair[98:50], 1'b0};
+    wire [49:0] zy_three = s3_zy_pair[49:0] + s3_zy_pair[99:50] + {s3_zy_pair[48:0], 1'b0} + {s3_zy_pair[98:50], 1'b0};
 
     // Samples of the tile step the depth by less than 2^53, so a value clamped
     // to 55 bits gives the same clamped depth everywhere in the tile.
-    wire signed [61:0] zt_full = $signed({1'b0, s3_z0, 24'b0}) +
-                                 $signed(s3_zgx_part[36:0]) +
-                                 $signed({s3_zgx_part[73:37], 8'b0}) +
-                                 $signed({s3_zgx_part[110:74], 16'b0}) +
-                                 $signed({s3_zgx_part[147:111], 24'b0}) +
-                                 $signed(s3_zgy_part[36:0]) +
-                                 $signed({s3_zgy_part[73:37], 8'b0}) +
-                                 $signed({s3_zgy_part[110:74], 16'b0}) +
-                                 $signed({s3_zgy_part[147:111], 24'b0});
+    wire [61:0] zt_full = s3_zt_pair[61:0] + s3_zt_pair[123:62];
     wire        zt_fits = (zt_full[61:54] == 8'h00) || (zt_full[61:54] == 8'hff);
     wire [54:0] zt_sum  = zt_fits ? zt_full[54:0] : {zt_full[61], {54{!zt_full[61]}}};
 
-    // box bound times inv_step, less the tile's first sample times 2^16; the upper
-    // bounds add 2^16 for their extra sample
     wire [4*26-1:0] box_rel;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_box_sum
-            wire [5:0]         tile  = (k < 2) ? s3_tile_x : s3_tile_y;
-            wire signed [42:0] start = $signed({1'b0, tile, 21'b0});
-            wire signed [42:0] extra = (k % 2 == 1) ? 43'sd65536 : 43'sd0;
-            wire signed [42:0] full  = $signed(s3_box_part[25*(3*k) +: 25]) +
-                                       $signed({s3_box_part[25*(3*k+1) +: 25], 8'b0}) +
-                                       $signed({s3_box_part[25*(3*k+2) +: 25], 16'b0}) +
-                                       extra - start;
+            wire [42:0] full = s3_box_pair[86*k +: 43] + s3_box_pair[86*k+43 +: 43];
             assign box_rel[26*k +: 26] = full[41:16];
         end
     endgenerate
@@ -458,8 +533,8 @@ module cve_xform (
             out_a3         <= a3_sum;
             out_b3         <= b3_sum;
             out_c          <= c_sum;
-            out_zx         <= zx_full;
-            out_zy         <= zy_full;
+            out_zx         <= zx_full[47:0];
+            out_zy         <= zy_full[47:0];
             out_zx3        <= zx_three;
             out_zy3        <= zy_three;
             out_zt         <= zt_sum;
