@@ -242,3 +242,7 @@ proc find_instance {name} {
     }
     error "no instance $name"
 }
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}

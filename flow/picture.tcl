@@ -15,11 +15,10 @@ foreach view [block_views SS] {
 set stage $::env(FLOW_STAGE)
 read_def [file join $results $stage.def]
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible [expr {$layer in $picture_layers}]
+# Display controls only reach save_image through its options in a
+# session without the GUI.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer [expr {$layer in $picture_layers}]]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution $picture_resolution [file join $results $level.png]
+save_image -resolution $picture_resolution {*}$options [file join $results $level.png]

@@ -37,32 +37,40 @@ foreach inst [get_cells *] {
 }
 set excess [expr {[llength $slvt] - int($slvt_share * $logic_count)}]
 set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+
+# A batch that breaks the slack floor is taken back and tried again at half
+# the size; a single cell that breaks it stays SLVT. The number of timing
+# updates is bounded.
 set swapped 0
-set candidates [lsort -real -decreasing -index 0 $slvt]
-while {$excess > 0 && [llength $candidates]} {
-    set batch {}
-    foreach entry [lrange $candidates 0 [expr {min($excess, $vt_swap_batch) - 1}]] {
-        lassign $entry slack inst
-        if {$slack < $vt_swap_slack} {
-            break
-        }
-        set cell [get_property $inst ref_name]
-        set twin [get_lib_cells */[regsub {_SL$} $cell _L]]
-        replace_cell $inst $twin
-        lappend batch [list $inst $cell]
+set updates 0
+set batch_size $vt_swap_batch
+set candidates {}
+foreach entry [lsort -real -decreasing -index 0 $slvt] {
+    if {[lindex $entry 0] >= $vt_swap_slack} {
+        lappend candidates [lindex $entry 1]
     }
-    if {![llength $batch]} {
-        break
+}
+while {$excess > 0 && [llength $candidates] && [incr updates] <= $vt_swap_updates} {
+    set batch [lrange $candidates 0 [expr {min($excess, $batch_size) - 1}]]
+    set cells [lmap inst $batch { get_property $inst ref_name }]
+    foreach inst $batch cell $cells {
+        replace_cell $inst [get_lib_cells */[regsub {_SL$} $cell _L]]
     }
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor} {
-        foreach undo $batch {
-            replace_cell [lindex $undo 0] [get_lib_cells */[lindex $undo 1]]
-        }
-        break
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor} {
+        incr swapped [llength $batch]
+        incr excess -[llength $batch]
+        set candidates [lrange $candidates [llength $batch] end]
+        set batch_size [expr {min($vt_swap_batch, 2 * $batch_size)}]
+        continue
     }
-    incr swapped [llength $batch]
-    incr excess -[llength $batch]
-    set candidates [lrange $candidates [llength $batch] end]
+    foreach inst $batch cell $cells {
+        replace_cell $inst [get_lib_cells */$cell]
+    }
+    if {[llength $batch] == 1} {
+        set candidates [lrange $candidates 1 end]
+    } else {
+        set batch_size [expr {[llength $batch] / 2}]
+    }
 }
 puts "SLVT share: $swapped cells back to LVT, [expr {[llength $slvt] - $swapped}] SLVT of $logic_count cells"
 detailed_placement
@@ -70,4 +78,5 @@ check_placement -verbose
 
 save_stage 4_place
 write_def [file join $results 4_place.def]
+write_verilog [file join $results 4_place.v]
 source [file join $flow_dir report.tcl]

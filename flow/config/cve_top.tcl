@@ -97,3 +97,8 @@ set place_pad         1
 set slvt_share      0.32
 set vt_swap_slack   15
 set vt_swap_batch   500
+set vt_swap_updates 300
+
+# picture
+set picture_layers     {M7 M9}
+set picture_resolution 0.5
