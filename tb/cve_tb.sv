@@ -329,14 +329,19 @@ module cve_tb;
         wait_config();
     endtask
 
-    // Waits until the binner is empty and every ended tile has drained
-    task automatic wait_drained(int limit = 60000);
+    // Waits until the binner is empty and every ended tile has drained; fails after a stretch with no transfer
+    task automatic wait_drained(int limit = 20000);
         int waited = 0;
+        longint progress = -1;
         while (!u_binner.idle() || sb.outstanding() != 0) begin
             @(posedge clk);
             waited++;
+            if (progress != u_binner.stream.triangles_accepted + u_binner.stream.commands_accepted + beats_seen) begin
+                progress = u_binner.stream.triangles_accepted + u_binner.stream.commands_accepted + beats_seen;
+                waited = 0;
+            end
             if (waited > limit) begin
-                sb.error($sformatf("%0d tiles still expected after %0d cycles; %0d triangles and %0d commands accepted, %0d and %0d waiting, %0d tiles drained",
+                sb.error($sformatf("%0d tiles still expected, no transfer for %0d cycles; %0d triangles and %0d commands accepted, %0d and %0d waiting, %0d tiles drained",
                                    sb.outstanding(), limit, u_binner.stream.triangles_accepted,
                                    u_binner.stream.commands_accepted, u_binner.stream.triangles.size(),
                                    u_binner.stream.commands.size(), sb.tiles_drained));
@@ -1196,7 +1201,7 @@ module cve_tb;
             throttle(64);
         end
         traffic.command(traffic.end_command(0));
-        wait_drained(80000);
+        wait_drained();
     endtask
 
     // ------------------------------------------------------------------
