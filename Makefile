@@ -120,6 +120,10 @@ check-macro: synth $(foreach level,$(LEVELS),$(equiv_netlist_$(level)))
 CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro early equiv
 check: $(CHECK_TARGETS)
 
+# The test command of the README: every check of a landing, from a clean checkout
+ci:
+	$(MAKE) -j3 check
+
 clean:
 	rm -rf $(PLATFORM) $(STAMPS) $(BUILD)/equiv $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
