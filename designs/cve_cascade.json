@@ -9,7 +9,9 @@
     "rtl/cve_raster.v",
     "rtl/cve_sram_depth.v",
     "rtl/cve_tile_drain.v",
-    "rtl/cve_xform.v"
+    "rtl/cve_xform.v",
+    "rtl/cve_xform_booth.v",
+    "rtl/cve_xform_tree.v"
   ],
   "inc": [
     "rtl"

@@ -26,7 +26,9 @@
     "rtl/cve_tri_setup_dot.v",
     "rtl/cve_tri_setup_grad.v",
     "rtl/cve_tri_setup_recip.v",
-    "rtl/cve_xform.v"
+    "rtl/cve_xform.v",
+    "rtl/cve_xform_booth.v",
+    "rtl/cve_xform_tree.v"
   ],
   "inc": [
     "rtl"

@@ -25,6 +25,8 @@ rtl/cve_tri_setup_dot.v
 rtl/cve_tri_setup_grad.v
 rtl/cve_tri_setup_recip.v
 rtl/cve_xform.v
+rtl/cve_xform_booth.v
+rtl/cve_xform_tree.v
 tech/models/fakeregfile_64x64.v
 tech/models/fakeram_256x128.v
 tb/models/icg_cell.v
