@@ -141,7 +141,7 @@ package cve_tb_stimulus;
 
         // Vertices in tile-local samples (u, v), converted with the cascade's transform
         function logic [255:0] local_triangle(int slot, cascade_config_t cfg, int tile_x, int tile_y,
-                                                        real u [3], real v [3], longint z [3]);
+                                              real u [3], real v [3], longint z [3]);
             longint x [3];
             longint y [3];
             for (int k = 0; k < 3; k++) begin
@@ -153,8 +153,8 @@ package cve_tb_stimulus;
 
         // A triangle whose box lies inside blocks (block_x, block_y) to (block_x+width-1, block_y+height-1)
         function logic [255:0] box_triangle(int slot, cascade_config_t cfg, int tile_x, int tile_y,
-                                                      int block_x, int block_y, int width, int height,
-                                                       longint z [3]);
+                                            int block_x, int block_y, int width, int height,
+                                            longint z [3]);
             real u [3];
             real v [3];
             real ulo = 4.0 * block_x + 0.3;
@@ -175,7 +175,7 @@ package cve_tb_stimulus;
         endfunction
 
         function logic [255:0] shaped_triangle(shape_t shape, int slot, cascade_config_t cfg,
-                                                         int tile_x, int tile_y);
+                                               int tile_x, int tile_y);
             real u [3];
             real v [3];
             longint x [3];
@@ -314,8 +314,7 @@ package cve_tb_stimulus;
         endfunction
 
         // A tile whose light-space area stays inside the 16-bit vertex range
-        function void random_tile(cascade_config_t cfg, output int tile_x,
-                                            output int tile_y);
+        function void random_tile(cascade_config_t cfg, output int tile_x, output int tile_y);
             longint left;
             longint right;
             longint top;
@@ -331,7 +330,6 @@ package cve_tb_stimulus;
                     return;
             end
         endfunction
-
 
         // Writes a triangle into a slot and names it in one cascade's stream
         function void record_shape(int c, shape_t shape, int slot, cascade_config_t cfg, int tile_x, int tile_y);
