@@ -31,13 +31,15 @@ set partition_corners {
 set column_min_width 120.0
 
 # Banks 0 and 1 above the die centre, 2 and 3 below it, the crossbar
-# between. The two halves of a bank face each other across a channel.
+# between. The two halves of a bank face each other across a channel. The
+# crossbar's band is 36 um: at 20 um its record buses overflowed 2,354
+# global-route edges at placement, 577 at 36.
 set bank_macro_master fakeram_256x128
 set bank_macro_regexp {g_bank\[(\d+)\]\.u_(low|high)\.}
 set bank_halves       {low high}
 set banks_per_row     2
 set bank_channel      20.0
-set centre_band       20.0
+set centre_band       36.0
 set macro_halo        1.0
 
 set clock_port       clk
