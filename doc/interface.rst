@@ -264,7 +264,7 @@ Drawing a record
 The cascade's applied configuration gives ``step`` (light-space sixteenths per
 cascade sample, unsigned 8.8 fixed point), ``inv_step`` (cascade samples per
 sixteenth, unsigned 8.16), ``ox`` and ``oy`` (the light-space position of
-sample 0, in sixteenths) and the clear depth. The light-space position of
+sample 0, in sixteenths, signed 16 bits) and the clear depth. The light-space position of
 sample X is ``ox + step*X/256``.
 
 For each edge and for depth, in cascade samples::
@@ -282,7 +282,8 @@ A sample (X, Y) is covered when the record is not empty and
     zs = clamp((zx*X + zy*Y + zc) >>> 24, 0, 2^24 - 1)
 
 These values are exact. An implementation may use any width that gives the
-same coverage and depth.
+same coverage and depth. An empty record visits no block and takes no
+evaluation cycle.
 
 Only blocks that meet the record's bounding box are visited. With
 ``xmin = min(x0, x1, x2)`` and the other bounds alike::
@@ -347,7 +348,10 @@ Passes and configuration
 
 A pass starts in each cascade with a TILE command whose ``pass_start`` is set.
 The first such command of a new pass fixes one configuration set, the most
-recently committed one, for all four cascades. That set is kept until every
+recently committed one, for all four cascades. The set is fixed when that
+command reaches the head of its cascade's command queue at the top, so a
+commit whose transfer ended before the command was accepted is always in it,
+and one that ends while the command waits in the queue may be. That set is kept until every
 cascade has started the pass, and each cascade applies it as its start command
 enters the cascade, in order with its records. A commit made during a pass is
 held as pending and is fixed by the next pass.
@@ -375,7 +379,8 @@ Resets
    * - ``preset_n`` alone
      - 40 ns
      - APB registers to their reset values, the APB side of each crossing
-     - the configuration that the core has applied, all core work
+     - the configuration that the core has applied, its pending set, all
+       core work
    * - both
      - 40 ns and 16 ``clk`` cycles, overlapping by the same
      - all of the above
