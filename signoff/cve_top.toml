@@ -10,10 +10,67 @@ model = ["tech/models/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tech/models/fakeram_256x128.v"]
 
-# A tile whose last block is row 0 at four samples per cycle
+# The sixteen-sample configuration: a tile ending on row 0, and random traffic
 [[extra_bench]]
 top = "cve_tb"
 files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb.sv"]
 inc = ["rtl"]
-defines = ["CVE_SAMPLES=4"]
-plusargs = ["+test=row0 +seed=2", "+test=row0 +seed=3"]
+defines = ["CVE_SAMPLES=16"]
+plusargs = ["+test=row0 +seed=2", "+test=random +seed=4"]
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/cve_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cve_top.shift.sdc"]
+
+# Port budgets beyond the specification's: scan ports, and every interface in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "tri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan is stitched in the layout; equivalence compares functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the scan outputs differ from the RTL's tied-low outputs"
+
+[files]
+synth = "build/cve_top/synth/cve_top.v"
+def = "build/cve_top/4_place.def"
