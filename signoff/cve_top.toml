@@ -74,3 +74,9 @@ reason = "scan chains are stitched after placement, so the scan outputs differ f
 [files]
 synth = "build/cve_top/synth/cve_top.v"
 def = "build/cve_top/4_place.def"
+
+# The hardened partition, by its abstract and timing views from the placed database
+[[macro]]
+name = "cve_cascade"
+lef = "build/cve_cascade/abstract/cve_cascade.lef"
+lib = { slow = "build/cve_cascade/abstract/cve_cascade_SS.lib", fast = "build/cve_cascade/abstract/cve_cascade_FF.lib" }
