@@ -102,5 +102,5 @@ set vt_swap_batch   500
 set vt_swap_updates 300
 
 # picture
-set picture_layers     {M7 M9}
+set picture_layers     {M9}
 set picture_resolution 0.5
