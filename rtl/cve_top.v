@@ -282,39 +282,118 @@ module cve_top (
     assign drain_valid = drain_valid_q & core_sync_rst_n;
     assign apb_ready   = apb_ready_q & apb_rst_n;
 
-    // partitions
-    genvar cascade;
-    generate
-        for (cascade = 0; cascade < 4; cascade = cascade + 1) begin : g_cascade
-            cve_cascade u_cascade (
-                .clk             (clk),
-                .rst_n           (unit_rst_n[6 + cascade]),
-                .tcmd_valid      (tcmd_valid[cascade]),
-                .tcmd_ready      (tcmd_ready[cascade]),
-                .tcmd_data       (tcmd_data[17*cascade +: 17]),
-                .fetch_valid     (fetch_valid[cascade]),
-                .fetch_ready     (fetch_ready[cascade]),
-                .fetch_slot      (fetch_slot[10*cascade +: 10]),
-                .record_valid    (record_valid[cascade]),
-                .record_data     (record_data[256*cascade +: 256]),
-                .tile_valid      (tile_valid[cascade]),
-                .tile_ready      (tile_ready[cascade]),
-                .tile_data       (tile_data[256*cascade +: 256]),
-                .tile_last       (tile_last[cascade]),
-                .cfg_load        (cfg_load[cascade]),
-                .cfg_step        (cfg_step[16*cascade +: 16]),
-                .cfg_inv_step    (cfg_inv_step[24*cascade +: 24]),
-                .cfg_origin_x    (cfg_origin_x[16*cascade +: 16]),
-                .cfg_origin_y    (cfg_origin_y[16*cascade +: 16]),
-                .cfg_clear_depth (cfg_clear_depth[24*cascade +: 24]),
-                .stat_eval       (stat_eval[cascade]),
-                .stat_busy       (),
-                .scan_en         (scan_en),
-                .scan_in         (scan_in[8*cascade +: 8]),
-                .scan_out        (scan_out[8*cascade +: 8])
-            );
-        end
-    endgenerate
+    // partitions at the NW, NE, SW and SE corners
+    cve_cascade u_cascade0 (
+        .clk             (clk),
+        .rst_n           (unit_rst_n[6]),
+        .tcmd_valid      (tcmd_valid[0]),
+        .tcmd_ready      (tcmd_ready[0]),
+        .tcmd_data       (tcmd_data[16:0]),
+        .fetch_valid     (fetch_valid[0]),
+        .fetch_ready     (fetch_ready[0]),
+        .fetch_slot      (fetch_slot[9:0]),
+        .record_valid    (record_valid[0]),
+        .record_data     (record_data[255:0]),
+        .tile_valid      (tile_valid[0]),
+        .tile_ready      (tile_ready[0]),
+        .tile_data       (tile_data[255:0]),
+        .tile_last       (tile_last[0]),
+        .cfg_load        (cfg_load[0]),
+        .cfg_step        (cfg_step[15:0]),
+        .cfg_inv_step    (cfg_inv_step[23:0]),
+        .cfg_origin_x    (cfg_origin_x[15:0]),
+        .cfg_origin_y    (cfg_origin_y[15:0]),
+        .cfg_clear_depth (cfg_clear_depth[23:0]),
+        .stat_eval       (stat_eval[0]),
+        .stat_busy       (),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[7:0]),
+        .scan_out        (scan_out[7:0])
+    );
+
+    cve_cascade u_cascade1 (
+        .clk             (clk),
+        .rst_n           (unit_rst_n[7]),
+        .tcmd_valid      (tcmd_valid[1]),
+        .tcmd_ready      (tcmd_ready[1]),
+        .tcmd_data       (tcmd_data[33:17]),
+        .fetch_valid     (fetch_valid[1]),
+        .fetch_ready     (fetch_ready[1]),
+        .fetch_slot      (fetch_slot[19:10]),
+        .record_valid    (record_valid[1]),
+        .record_data     (record_data[511:256]),
+        .tile_valid      (tile_valid[1]),
+        .tile_ready      (tile_ready[1]),
+        .tile_data       (tile_data[511:256]),
+        .tile_last       (tile_last[1]),
+        .cfg_load        (cfg_load[1]),
+        .cfg_step        (cfg_step[31:16]),
+        .cfg_inv_step    (cfg_inv_step[47:24]),
+        .cfg_origin_x    (cfg_origin_x[31:16]),
+        .cfg_origin_y    (cfg_origin_y[31:16]),
+        .cfg_clear_depth (cfg_clear_depth[47:24]),
+        .stat_eval       (stat_eval[1]),
+        .stat_busy       (),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[15:8]),
+        .scan_out        (scan_out[15:8])
+    );
+
+    cve_cascade u_cascade2 (
+        .clk             (clk),
+        .rst_n           (unit_rst_n[8]),
+        .tcmd_valid      (tcmd_valid[2]),
+        .tcmd_ready      (tcmd_ready[2]),
+        .tcmd_data       (tcmd_data[50:34]),
+        .fetch_valid     (fetch_valid[2]),
+        .fetch_ready     (fetch_ready[2]),
+        .fetch_slot      (fetch_slot[29:20]),
+        .record_valid    (record_valid[2]),
+        .record_data     (record_data[767:512]),
+        .tile_valid      (tile_valid[2]),
+        .tile_ready      (tile_ready[2]),
+        .tile_data       (tile_data[767:512]),
+        .tile_last       (tile_last[2]),
+        .cfg_load        (cfg_load[2]),
+        .cfg_step        (cfg_step[47:32]),
+        .cfg_inv_step    (cfg_inv_step[71:48]),
+        .cfg_origin_x    (cfg_origin_x[47:32]),
+        .cfg_origin_y    (cfg_origin_y[47:32]),
+        .cfg_clear_depth (cfg_clear_depth[71:48]),
+        .stat_eval       (stat_eval[2]),
+        .stat_busy       (),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[23:16]),
+        .scan_out        (scan_out[23:16])
+    );
+
+    cve_cascade u_cascade3 (
+        .clk             (clk),
+        .rst_n           (unit_rst_n[9]),
+        .tcmd_valid      (tcmd_valid[3]),
+        .tcmd_ready      (tcmd_ready[3]),
+        .tcmd_data       (tcmd_data[67:51]),
+        .fetch_valid     (fetch_valid[3]),
+        .fetch_ready     (fetch_ready[3]),
+        .fetch_slot      (fetch_slot[39:30]),
+        .record_valid    (record_valid[3]),
+        .record_data     (record_data[1023:768]),
+        .tile_valid      (tile_valid[3]),
+        .tile_ready      (tile_ready[3]),
+        .tile_data       (tile_data[1023:768]),
+        .tile_last       (tile_last[3]),
+        .cfg_load        (cfg_load[3]),
+        .cfg_step        (cfg_step[63:48]),
+        .cfg_inv_step    (cfg_inv_step[95:72]),
+        .cfg_origin_x    (cfg_origin_x[63:48]),
+        .cfg_origin_y    (cfg_origin_y[63:48]),
+        .cfg_clear_depth (cfg_clear_depth[95:72]),
+        .stat_eval       (stat_eval[3]),
+        .stat_busy       (),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[31:24]),
+        .scan_out        (scan_out[31:24])
+    );
 
     // the top's own chains are stitched after synthesis
     assign scan_out[39:32] = 8'd0;
