@@ -1,9 +1,8 @@
 // APB registers. Software writes the staging set, and a CTRL commit copies it into the
 // committed set and sends that to the core by a four-phase request and acknowledge;
 // the acknowledge brings the counters back. A transfer also starts by itself while the
-// core reports that it needs its configuration. The address is decoded in the setup
-// phase straight into the response registers, because a transfer without wait states
-// leaves no cycle to register the inputs first.
+// core reports that it needs its configuration. Every transfer is answered and performed
+// in its access phase, so the first one after preset_n finds the registers out of reset.
 `include "cve_params.vh"
 
 module cve_apb_regs (
@@ -17,9 +16,9 @@ module cve_apb_regs (
     input  wire         apb_write,
     input  wire [11:0]  apb_addr,
     input  wire [31:0]  apb_wdata,
-    output reg  [31:0]  apb_rdata,
-    output reg          apb_ready,
-    output reg          apb_slverr,
+    output wire [31:0]  apb_rdata,
+    output wire         apb_ready,
+    output wire         apb_slverr,
 
     // crossing
     output reg          request,
@@ -78,7 +77,7 @@ module cve_apb_regs (
     );
 
     // address decode
-    wire       setup_phase = apb_sel & !apb_enable;
+    wire       access      = apb_sel & apb_enable;
     wire       at_ctrl     = (apb_addr == 12'h000);
     wire       at_status   = (apb_addr == 12'h004);
     wire       at_clear    = (apb_addr == 12'h008);
@@ -116,41 +115,17 @@ module cve_apb_regs (
             read_value = counter_copy[32*counter_word +: 32];
     end
 
-    // CTRL: performed at once, or held with apb_ready low while a transfer is busy
-    reg        ctrl_held;
-    reg  [1:0] ctrl_bits;
-    wire       ctrl_write = setup_phase & apb_write & at_ctrl;
-    wire       ctrl_now   = (ctrl_write & !busy) | (ctrl_held & !busy);
-    wire [1:0] ctrl_value = ctrl_held ? ctrl_bits : apb_wdata[1:0];
-    wire       do_commit  = ctrl_now & ctrl_value[0];
-    wire       do_start   = ctrl_now & (|ctrl_value);
+    // response; a CTRL write waits with apb_ready low while a transfer is busy
+    wire ctrl_write = access & apb_write & at_ctrl;
+    wire write_now  = access & apb_write & !(at_ctrl & busy);
+    wire do_start   = write_now & at_ctrl & (|apb_wdata[1:0]);
+    wire do_commit  = write_now & at_ctrl & apb_wdata[0];
 
-    always @(posedge pclk) begin
-        if (!apb_rst_n) begin
-            apb_ready  <= 1'b0;
-            apb_slverr <= 1'b0;
-            apb_rdata  <= 32'd0;
-            ctrl_held  <= 1'b0;
-            ctrl_bits  <= 2'd0;
-        end else if (ctrl_held) begin
-            if (!busy) begin
-                apb_ready <= 1'b1;
-                ctrl_held <= 1'b0;
-            end
-        end else if (setup_phase) begin
-            apb_rdata  <= apb_write ? 32'd0 : read_value;
-            apb_slverr <= !legal;
-            apb_ready  <= !(ctrl_write & busy);
-            ctrl_held  <= ctrl_write & busy;
-            ctrl_bits  <= apb_wdata[1:0];
-        end else begin
-            apb_ready <= 1'b1;
-        end
-    end
+    assign apb_ready  = !(ctrl_write & busy);
+    assign apb_slverr = !legal;
+    assign apb_rdata  = apb_write ? 32'd0 : read_value;
 
     // staging writes
-    wire write_now = setup_phase & apb_write;
-
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
             stage_clear_depth <= 24'hFFFFFF;
