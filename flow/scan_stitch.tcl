@@ -21,6 +21,7 @@ set scan_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
         lappend scan_flops $inst
+        set free($inst) 1
     }
 }
 set groups {}
@@ -29,7 +30,8 @@ foreach clock [all_clocks] {
     set members {}
     foreach register [all_registers -clock $clock -cells] {
         set inst [$block findInst [get_full_name $register]]
-        if {$inst ne "NULL" && $inst in $scan_flops && $inst ni $grouped} {
+        if {[info exists free($inst)]} {
+            unset free($inst)
             lappend members $inst
             lappend grouped $inst
         }
