@@ -90,6 +90,7 @@ module cve_cascade (
     cve_fetch u_fetch (
         .clk             (gated_clk),
         .rst_n           (reset_n),
+        .test_enable     (scan_en),
         .tcmd_valid      (tcmd_valid),
         .tcmd_ready      (tcmd_ready),
         .tcmd_data       (tcmd_data),
@@ -147,6 +148,7 @@ module cve_cascade (
     cve_xform u_xform (
         .clk            (gated_clk),
         .rst_n          (reset_n),
+        .test_enable    (scan_en),
         .in_valid       (item_valid),
         .in_has_record  (item_has_record),
         .in_first       (item_first),
@@ -203,6 +205,7 @@ module cve_cascade (
     cve_raster u_raster (
         .clk           (gated_clk),
         .rst_n         (reset_n),
+        .test_enable   (scan_en),
         .in_valid      (shape_valid),
         .in_has_record (shape_has_record),
         .in_first      (shape_first),
@@ -277,6 +280,7 @@ module cve_cascade (
     cve_tile_drain u_tile_drain (
         .clk            (gated_clk),
         .rst_n          (reset_n),
+        .test_enable    (scan_en),
         .buffer_done    (buffer_done),
         .read_valid     (drain_read),
         .read_buffer    (drain_buffer),

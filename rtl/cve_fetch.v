@@ -7,6 +7,7 @@
 module cve_fetch (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
 
     // tile commands
     input  wire          tcmd_valid,
@@ -251,26 +252,56 @@ module cve_fetch (
         return_record <= record_data[222:0];
     end
 
+    // Record buffer: each entry loads on its own gated clock. Credits keep the
+    // count within RECORD_DEPTH, so a returned record always finds a free entry.
+    reg  [2:0]   record_write;
+    reg  [2:0]   record_read;
+    reg  [3:0]   record_count;
+    wire [RECORD_DEPTH*223-1:0] record_entries;
     wire         record_pop;
-    wire         record_empty;
-    wire         record_full;
-    wire [3:0]   record_count;
+    wire         record_empty = (record_count == 4'd0);
 
-    cve_fifo #(
-        .WIDTH     (223),
-        .DEPTH     (RECORD_DEPTH),
-        .ADDR_BITS (3)
-    ) u_record_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (return_valid),
-        .push_data (return_record),
-        .pop       (record_pop),
-        .pop_data  (out_record),
-        .empty     (record_empty),
-        .full      (record_full),
-        .count     (record_count)
-    );
+    genvar e;
+
+    generate
+        for (e = 0; e < RECORD_DEPTH; e = e + 1) begin : g_record
+            wire entry_clk;
+
+            cve_clock_gate u_cg_entry (
+                .clk         (clk),
+                .enable      (return_valid && (record_write == e)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            reg [222:0] entry;
+
+            always @(posedge entry_clk) begin
+                entry <= return_record;
+            end
+
+            assign record_entries[223*e +: 223] = entry;
+        end
+    endgenerate
+
+    assign out_record = record_entries[223*record_read +: 223];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_write <= 3'd0;
+            record_read  <= 3'd0;
+            record_count <= 4'd0;
+        end else begin
+            if (return_valid)
+                record_write <= record_write + 3'd1;
+            if (record_pop)
+                record_read <= record_read + 3'd1;
+            if (return_valid && !record_pop)
+                record_count <= record_count + 4'd1;
+            else if (record_pop && !return_valid)
+                record_count <= record_count - 4'd1;
+        end
+    end
 
     // tag FIFO: has a record, first of its tile, last of its tile
     wire       tag_pop;

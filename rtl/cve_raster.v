@@ -9,6 +9,7 @@
 module cve_raster (
     input  wire                        clk,
     input  wire                        rst_n,
+    input  wire                        test_enable,
 
     // transformed record
     input  wire                        in_valid,
@@ -55,8 +56,6 @@ module cve_raster (
 
     localparam integer SAMPLES = `CVE_SAMPLES;
     localparam integer PHASES  = 16 / SAMPLES;
-    localparam integer ROWS    = SAMPLES / 4;
-    localparam [4:0]   ROW_STEP = SAMPLES / 4;
 
     genvar k;
     genvar s;
@@ -147,23 +146,31 @@ module cve_raster (
         end
     end
 
-    always @(posedge clk) begin
-        if (take && in_blocks) begin
-            cur_bu_lo <= in_bu_lo;
-            cur_bu_hi <= in_bu_hi;
-            cur_bv_hi <= in_bv_hi;
-            cur_last  <= in_last;
-            cur_a     <= in_a;
-            cur_b     <= in_b;
-            cur_a3    <= in_a3;
-            cur_b3    <= in_b3;
-            cur_c     <= in_c;
-            cur_zx    <= in_zx;
-            cur_zy    <= in_zy;
-            cur_zx3   <= in_zx3;
-            cur_zy3   <= in_zy3;
-            cur_zt    <= in_zt;
-        end
+    // the current record's registers load on a gated clock
+    wire cur_clk;
+
+    cve_clock_gate u_cg_current (
+        .clk         (clk),
+        .enable      (take && in_blocks),
+        .test_enable (test_enable),
+        .gated_clk   (cur_clk)
+    );
+
+    always @(posedge cur_clk) begin
+        cur_bu_lo <= in_bu_lo;
+        cur_bu_hi <= in_bu_hi;
+        cur_bv_hi <= in_bv_hi;
+        cur_last  <= in_last;
+        cur_a     <= in_a;
+        cur_b     <= in_b;
+        cur_a3    <= in_a3;
+        cur_b3    <= in_b3;
+        cur_c     <= in_c;
+        cur_zx    <= in_zx;
+        cur_zy    <= in_zy;
+        cur_zx3   <= in_zx3;
+        cur_zy3   <= in_zy3;
+        cur_zt    <= in_zt;
     end
 
     // block stage: value at the first sample of the issue's rows
@@ -175,7 +182,19 @@ module cve_raster (
     wire [54:0]     src_zt = walking ? cur_zt : in_zt;
 
     wire [4:0] column = {pos_bu, 2'b00};
-    wire [4:0] row    = {pos_bv, 2'b00} + {3'b000, pos_phase} * ROW_STEP;
+    wire [1:0] phase_row;
+    wire [4:0] row    = {pos_bv, phase_row};
+
+    // first row of the phase within the block
+    generate
+        if (PHASES == 1) begin : g_one_phase
+            assign phase_row = 2'd0;
+        end else if (PHASES == 2) begin : g_two_phases
+            assign phase_row = {pos_phase[0], 1'b0};
+        end else begin : g_four_phases
+            assign phase_row = pos_phase;
+        end
+    endgenerate
 
     // Block values are clamped because the sample steps are below 2^35 for an edge
     // and 2^50 for depth, so a clamped value keeps every sample's sign and depth.

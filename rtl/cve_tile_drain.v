@@ -7,6 +7,7 @@
 module cve_tile_drain (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          test_enable,
 
     // buffers
     input  wire [1:0]    buffer_done,
@@ -31,7 +32,8 @@ module cve_tile_drain (
     reg  [4:0]   pair;
     reg  [1:0]   third;
     reg          read_pending;
-    reg  [255:0] rest;
+    reg  [127:0] rest_low;
+    reg  [127:0] rest_high;
 
     reg          skid_valid;
     reg  [255:0] skid_data;
@@ -46,16 +48,35 @@ module cve_tile_drain (
     always @* begin
         case (third)
             2'd0:    beat = read_data[255:0];
-            2'd1:    beat = {read_data[127:0], rest[127:0]};
-            default: beat = rest;
+            2'd1:    beat = {read_data[127:0], rest_low};
+            default: beat = {rest_high, rest_low};
         endcase
     end
 
-    always @(posedge clk) begin
-        if (push && (third == 2'd0))
-            rest[127:0] <= read_data[383:256];
-        if (push && (third == 2'd1))
-            rest <= read_data[383:128];
+    // rest of the row: low half after either row, high half after the odd row
+    wire rest_low_clk;
+    wire rest_high_clk;
+
+    cve_clock_gate u_cg_rest_low (
+        .clk         (clk),
+        .enable      (push && (third != 2'd2)),
+        .test_enable (test_enable),
+        .gated_clk   (rest_low_clk)
+    );
+
+    cve_clock_gate u_cg_rest_high (
+        .clk         (clk),
+        .enable      (push && (third == 2'd1)),
+        .test_enable (test_enable),
+        .gated_clk   (rest_high_clk)
+    );
+
+    always @(posedge rest_low_clk) begin
+        rest_low <= third[0] ? read_data[255:128] : read_data[383:256];
+    end
+
+    always @(posedge rest_high_clk) begin
+        rest_high <= read_data[383:256];
     end
 
     assign consume        = push && (third != 2'd2);
@@ -98,23 +119,33 @@ module cve_tile_drain (
             tile_valid <= 1'b0;
             tile_last  <= 1'b0;
             skid_valid <= 1'b0;
-            skid_last  <= 1'b0;
         end else begin
             if (advance) begin
                 tile_valid <= skid_valid || push;
                 tile_last  <= skid_valid ? skid_last : (push && final_beat);
             end
             skid_valid <= (skid_valid || push) && tile_valid && !tile_ready;
-            if (!skid_valid)
-                skid_last <= final_beat;
         end
     end
 
+    // The port register keeps a load enable, because its enable comes from tile_ready.
     always @(posedge clk) begin
         if (advance)
             tile_data <= skid_valid ? skid_data : beat;
-        if (!skid_valid)
-            skid_data <= beat;
+    end
+
+    wire skid_clk;
+
+    cve_clock_gate u_cg_skid (
+        .clk         (clk),
+        .enable      (!skid_valid),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= beat;
+        skid_last <= final_beat;
     end
 
     assign busy = active || skid_valid || tile_valid;

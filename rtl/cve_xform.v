@@ -6,6 +6,7 @@
 module cve_xform (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_enable,
 
     // item from the fetch unit
     input  wire             in_valid,
@@ -68,6 +69,40 @@ module cve_xform (
 
     assign in_take = advance1;
 
+    // Each stage's registers run on a clock gated by its load, in place of a load enable per flop.
+    wire stage1_clk;
+    wire stage2_clk;
+    wire stage3_clk;
+    wire stage4_clk;
+
+    cve_clock_gate u_cg_stage1 (
+        .clk         (clk),
+        .enable      (load1),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
+    cve_clock_gate u_cg_stage2 (
+        .clk         (clk),
+        .enable      (load2),
+        .test_enable (test_enable),
+        .gated_clk   (stage2_clk)
+    );
+
+    cve_clock_gate u_cg_stage3 (
+        .clk         (clk),
+        .enable      (load3),
+        .test_enable (test_enable),
+        .gated_clk   (stage3_clk)
+    );
+
+    cve_clock_gate u_cg_stage4 (
+        .clk         (clk),
+        .enable      (load4),
+        .test_enable (test_enable),
+        .gated_clk   (stage4_clk)
+    );
+
     always @(posedge clk) begin
         if (!rst_n) begin
             valid1    <= 1'b0;
@@ -128,24 +163,22 @@ module cve_xform (
     wire [15:0] y1 = rec_y0 - rec_a[15:0];
     wire [15:0] y2 = rec_y0 - rec_a[15:0] - rec_a[32:17];
 
-    always @(posedge clk) begin
-        if (load1) begin
-            s1_has_record <= in_has_record;
-            s1_first      <= in_first;
-            s1_last       <= in_last;
-            s1_empty      <= rec_empty;
-            s1_a          <= rec_a;
-            s1_b          <= rec_b;
-            s1_x          <= {x2, x1, rec_x0};
-            s1_y          <= {y2, y1, rec_y0};
-            s1_z0         <= rec_z0;
-            s1_gx         <= rec_gx;
-            s1_gy         <= rec_gy;
-        end
+    always @(posedge stage1_clk) begin
+        s1_has_record <= in_has_record;
+        s1_first      <= in_first;
+        s1_last       <= in_last;
+        s1_empty      <= rec_empty;
+        s1_a          <= rec_a;
+        s1_b          <= rec_b;
+        s1_x          <= {x2, x1, rec_x0};
+        s1_y          <= {y2, y1, rec_y0};
+        s1_z0         <= rec_z0;
+        s1_gx         <= rec_gx;
+        s1_gy         <= rec_gy;
     end
 
-    always @(posedge clk) begin
-        if (load1 && in_first) begin
+    always @(posedge stage1_clk) begin
+        if (in_first) begin
             s1_step     <= in_step;
             s1_inv_step <= in_inv_step;
             s1_origin_x <= in_origin_x;
@@ -216,25 +249,23 @@ module cve_xform (
     wire signed [16:0] box_y_lo = y_min - $signed(s1_origin_y);
     wire signed [16:0] box_y_hi = y_max - $signed(s1_origin_y);
 
-    always @(posedge clk) begin
-        if (load2) begin
-            s2_has_record <= s1_has_record;
-            s2_first      <= s1_first;
-            s2_last       <= s1_last;
-            s2_empty      <= s1_empty;
-            s2_a          <= s1_a;
-            s2_b          <= s1_b;
-            s2_dx         <= dx;
-            s2_dy         <= dy;
-            s2_z0         <= s1_z0;
-            s2_gx         <= s1_gx;
-            s2_gy         <= s1_gy;
-            s2_box        <= {box_y_hi, box_y_lo, box_x_hi, box_x_lo};
-        end
+    always @(posedge stage2_clk) begin
+        s2_has_record <= s1_has_record;
+        s2_first      <= s1_first;
+        s2_last       <= s1_last;
+        s2_empty      <= s1_empty;
+        s2_a          <= s1_a;
+        s2_b          <= s1_b;
+        s2_dx         <= dx;
+        s2_dy         <= dy;
+        s2_z0         <= s1_z0;
+        s2_gx         <= s1_gx;
+        s2_gy         <= s1_gy;
+        s2_box        <= {box_y_hi, box_y_lo, box_x_hi, box_x_lo};
     end
 
-    always @(posedge clk) begin
-        if (load2 && s1_first) begin
+    always @(posedge stage2_clk) begin
+        if (s1_first) begin
             s2_step     <= s1_step;
             s2_inv_step <= s1_inv_step;
             s2_tile_x   <= s1_tile_x;
@@ -434,24 +465,22 @@ module cve_xform (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (load3) begin
-            s3_has_record <= s2_has_record;
-            s3_first      <= s2_first;
-            s3_last       <= s2_last;
-            s3_empty      <= s2_empty;
-            s3_a_pair     <= a_pair;
-            s3_b_pair     <= b_pair;
-            s3_c_pair     <= c_pair;
-            s3_zx_pair    <= zx_pair;
-            s3_zy_pair    <= zy_pair;
-            s3_zt_pair    <= zt_pair;
-            s3_box_pair   <= box_pair;
-        end
+    always @(posedge stage3_clk) begin
+        s3_has_record <= s2_has_record;
+        s3_first      <= s2_first;
+        s3_last       <= s2_last;
+        s3_empty      <= s2_empty;
+        s3_a_pair     <= a_pair;
+        s3_b_pair     <= b_pair;
+        s3_c_pair     <= c_pair;
+        s3_zx_pair    <= zx_pair;
+        s3_zy_pair    <= zy_pair;
+        s3_zt_pair    <= zt_pair;
+        s3_box_pair   <= box_pair;
     end
 
-    always @(posedge clk) begin
-        if (load3 && s2_first)
+    always @(posedge stage3_clk) begin
+        if (s2_first)
             s3_clear <= s2_clear;
     end
 
@@ -517,32 +546,30 @@ module cve_xform (
     wire [2:0] bu_hi = (rel_x_hi > 26'sd31) ? 3'd7 : rel_x_hi[4:2];
     wire [2:0] bv_hi = (rel_y_hi > 26'sd31) ? 3'd7 : rel_y_hi[4:2];
 
-    always @(posedge clk) begin
-        if (load4) begin
-            out_has_record <= s3_has_record;
-            out_first      <= s3_first;
-            out_last       <= s3_last;
-            out_empty      <= s3_empty;
-            out_none       <= none_x || none_y;
-            out_bu_lo      <= bu_lo;
-            out_bu_hi      <= bu_hi;
-            out_bv_lo      <= bv_lo;
-            out_bv_hi      <= bv_hi;
-            out_a          <= a_sum;
-            out_b          <= b_sum;
-            out_a3         <= a3_sum;
-            out_b3         <= b3_sum;
-            out_c          <= c_sum;
-            out_zx         <= zx_full[47:0];
-            out_zy         <= zy_full[47:0];
-            out_zx3        <= zx_three;
-            out_zy3        <= zy_three;
-            out_zt         <= zt_sum;
-        end
+    always @(posedge stage4_clk) begin
+        out_has_record <= s3_has_record;
+        out_first      <= s3_first;
+        out_last       <= s3_last;
+        out_empty      <= s3_empty;
+        out_none       <= none_x || none_y;
+        out_bu_lo      <= bu_lo;
+        out_bu_hi      <= bu_hi;
+        out_bv_lo      <= bv_lo;
+        out_bv_hi      <= bv_hi;
+        out_a          <= a_sum;
+        out_b          <= b_sum;
+        out_a3         <= a3_sum;
+        out_b3         <= b3_sum;
+        out_c          <= c_sum;
+        out_zx         <= zx_full[47:0];
+        out_zy         <= zy_full[47:0];
+        out_zx3        <= zx_three;
+        out_zy3        <= zy_three;
+        out_zt         <= zt_sum;
     end
 
-    always @(posedge clk) begin
-        if (load4 && s3_first)
+    always @(posedge stage4_clk) begin
+        if (s3_first)
             out_clear <= s3_clear;
     end
 
