@@ -59,11 +59,12 @@ set_output_delay {*}$apb_side -max 4000 [get_ports {apb_rdata[*] apb_ready apb_s
 set_output_delay {*}$apb_side -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 
 # Scan chains
-# The chains are idle in functional mode, but their ports still meet registers once
-# stitched; half a core period each way keeps them timed without binding the layout
-set_input_delay {*}$outside -max 370 [get_ports {scan_in[*]}]
+# The chains carry nothing in functional mode, but their ports still meet registers
+# once stitched. A chain passed through from a partition crosses two levels of wire
+# to the south edge, so the outside takes 100 ps each way; shift mode has its own budget.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Clock-domain crossings
