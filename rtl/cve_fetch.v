@@ -3,7 +3,7 @@
 // takes a snapshot of the applied configuration. The request stage holds the newest
 // RECORD until the next command shows whether it ends the tile, so that the first and
 // last flags travel with the records, and it requests a record only when the record
-// FIFO has room for every reply still to come.
+// buffer has room for every reply still to come.
 module cve_fetch (
     input  wire          clk,
     input  wire          rst_n,
@@ -237,7 +237,7 @@ module cve_fetch (
             skid_slot <= held_slot;
     end
 
-    // record input register and FIFO
+    // record input register, loaded every cycle
     reg          return_valid;
     reg  [222:0] return_record;
 
