@@ -86,7 +86,8 @@
   "model": "tb/cve_ref_model.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "cve_cascade"
   ],
   "platform": "asap7",
   "flow": {

@@ -23,10 +23,10 @@ set partition_master  cve_cascade
 set partition_channel 12.0
 set partition_halo    1.0
 set partition_corners {
-    g_cascade[0].u_cascade {NW R0}
-    g_cascade[1].u_cascade {NE MY}
-    g_cascade[2].u_cascade {SW MX}
-    g_cascade[3].u_cascade {SE R180}
+    u_cascade0 {NW R0}
+    u_cascade1 {NE MY}
+    u_cascade2 {SW MX}
+    u_cascade3 {SE R180}
 }
 set column_min_width 120.0
 
