@@ -565,4 +565,6 @@ The cascade also loads ``cfg_*`` as it accepts a TILE command with
 offers such a command. Between fetch acceptance and return at most 16
 requests are outstanding, and the cascade accepts a fetch only when its
 record buffer has room for every outstanding reply. A cascade holds at most
-16 RECORD commands that it has accepted and not yet requested.
+16 RECORD commands that it has accepted and not yet requested, and requests
+each RECORD without waiting for a later command, since a triangle may wait
+before setup for that fetch.

@@ -1,9 +1,10 @@
 // Tile-command grammar and record fetch for one cascade.
 // Accepted commands are filtered into TILE, RECORD and END entries, and each TILE
-// takes a snapshot of the applied configuration. The request stage holds the newest
-// RECORD until the next command shows whether it ends the tile, so that the first and
-// last flags travel with the records, and it requests a record only when the record
-// buffer has room for every reply still to come.
+// takes a snapshot of the applied configuration. A RECORD is requested as it leaves
+// the command queue, and only when the record buffer has room for every reply still to
+// come. Its first and last flags follow once the next command shows whether it ends
+// the tile; holding the request until then could deadlock against a triangle that
+// waits for this fetch before setup.
 module cve_fetch (
     input  wire          clk,
     input  wire          rst_n,
@@ -188,9 +189,9 @@ module cve_fetch (
     wire emit_first  = held_valid ? held_first : 1'b1;
 
     wire tag_full;
-    wire emit_ok = !tag_full && (!emit_record || ((credit < RECORD_DEPTH) && !skid_valid));
-    wire proceed = !command_empty && (!emit || emit_ok);
-    wire request = proceed && emit_record;
+    wire emit_ok = (!emit || !tag_full) && (!head_record || ((credit < RECORD_DEPTH) && !skid_valid));
+    wire proceed = !command_empty && emit_ok;
+    wire request = proceed && head_record;
 
     assign command_pop = proceed;
 
@@ -232,9 +233,9 @@ module cve_fetch (
 
     always @(posedge clk) begin
         if (!fetch_valid || fetch_ready)
-            fetch_slot <= skid_valid ? skid_slot : held_slot;
+            fetch_slot <= skid_valid ? skid_slot : head_slot;
         if (!skid_valid)
-            skid_slot <= held_slot;
+            skid_slot <= head_slot;
     end
 
     // record input register, loaded every cycle
