@@ -565,6 +565,43 @@ north-south, may cross a partition. M8 and M9 carry power only.
 The APB pins sit in the channel because no horizontal layer may cross a
 partition.
 
+As laid out
+~~~~~~~~~~~
+
+The outlines above follow the estimates. The flow sizes both levels from the
+synthesized area instead, so the first layout at ``SAMPLES`` = 4 (run record
+2026-12-22-place-first) differs as below. The partition's cells after the
+scan swap take about 8,600 um2 rather than 6,600, so at 62% its core grows
+to 136.5 x 133.4 um, and the die grows with it to keep the 12 um channels
+and a column of at least 120 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As laid out
+   * - Partition outline
+     - 123 x 124 um
+     - 136.5 x 133.4 um
+   * - Top outline
+     - 390 x 260 um
+     - 418.2 x 278.8 um (3:2)
+   * - Column width
+     - 120 um or more
+     - 122 um
+   * - Channels
+     - 12 um or less
+     - 12.0 um, and 11.98 um between the two partitions of a side
+   * - Crossbar band
+     - 20 um
+     - 36 um, since at 20 um its record buses overflowed 2,354 global-route
+       edges at placement
+   * - Partition pin layers
+     - M4 and M6
+     - M4 only, because in the MX and R180 copies the tracks of both layers
+       cannot line up with the pins
+
 Power
 -----
 
@@ -710,8 +747,27 @@ with the same script (run record 2026-12-22-samples).
 Layout adds buffers for fan-out, timing and hold, about 10 to 15% on
 ASAP7, so every choice places more than 275,000 cells, and 4 comes nearest.
 ``SAMPLES`` is therefore 4. The sustained-rate bounds above ease by a factor
-of four, and the depth loop writes each row in four masked writes. The
-placed counts are filled in from the placement runs in ``runs/``.
+of four, and the depth loop writes each row in four masked writes.
+
+Later RTL changes at ``SAMPLES`` = 4 (clock gates in place of load enables in
+the partition) brought the counts of the first placement (run record
+2026-12-22-place-first, commit ``f67ff6b``) to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+   * - ``cve_cascade``
+     - 54,379
+     - 58,760
+   * - ``cve_top``
+     - 44,652
+     - 52,676
+   * - Engine (4 x partition + top)
+     - 262,168
+     - 287,716
 
 Checks
 ------

@@ -36,3 +36,30 @@ its record.
      - not run
      - not run
      - 6,318
+   * - `2026-12-22-samples <2026-12-22-samples.rst>`_
+     - ``cve_cascade``
+     - synthesis at SAMPLES 16, 8, 4
+     - +3, -162, -132
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,386, 9,277, 8,915
+   * - `2026-12-22-place-first <2026-12-22-place-first.rst>`_
+     - ``cve_cascade``
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,838
+   * - `2026-12-22-place-first <2026-12-22-place-first.rst>`_
+     - ``cve_top``
+     - placement
+     - +33.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,780
