@@ -120,6 +120,12 @@ check-macro: synth $(foreach level,$(LEVELS),$(equiv_netlist_$(level)))
 CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro early equiv
 check: $(CHECK_TARGETS)
 
+# Small pictures of the placed levels for the documents
+images: pictures
+	mkdir -p doc/images
+	convert $(BUILD)/cve_top/cve_top.png -resize 600x -colors 64 doc/images/cve_top_placed.png
+	convert $(BUILD)/cve_cascade/cve_cascade.png -resize 400x -colors 64 doc/images/cve_cascade_placed.png
+
 # The test command of the README: every check of a landing, from a clean checkout
 ci:
 	$(MAKE) -j3 check

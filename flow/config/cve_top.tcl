@@ -101,6 +101,17 @@ set vt_swap_slack   15
 set vt_swap_batch   500
 set vt_swap_updates 300
 
-# picture
-set picture_layers     {M9}
+# clock tree
+# No root gate: each unit gates its own branch, and the partitions' clock
+# pins are sinks that carry their own latency from the routed views.
+set root_clock_gate   ""
+set macro_clock_pins  {clk}
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    40
+set setup_margin      0
+set hold_margin       0
+
+# picture: cells and macros, no grid layers, so the placement shows
+set picture_layers     {}
 set picture_resolution 0.5
