@@ -5,9 +5,12 @@ The plan was reviewed twice by engineers who had no part in it and worked
 from the requirements and the plan alone. The first review came before any
 design work, and the second came after the fixes of the first. Each row
 below is a fault that was shown with a concrete case, and the fix that the
-Shebelle-CVE plan and the Shebelle-CVE interface now carry. None of the tests
-and runs named here had been run when this table was written, and their
-results go to runs/.
+Shebelle-CVE plan and the Shebelle-CVE interface now carry. At commit ``f67ff6b`` every bench run
+named here passes in the sign-off's bench check: R1, R2, R5 and R9 in run
+``test=review``, S1, S3, S4 and S5 in run ``test=second``, R3 and R4 in run
+``test=workload``, R6 in run ``test=row0``. The Murphi models' results are in
+the models document. S2 and the hierarchy script of R8 wait for the first
+clock tree.
 
 .. list-table::
    :header-rows: 1
