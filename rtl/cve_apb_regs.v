@@ -125,6 +125,11 @@ module cve_apb_regs (
     assign apb_slverr = !legal;
     assign apb_rdata  = apb_write ? 32'd0 : read_value;
 
+    // Lane fields are written by a loop over constant lanes. A part-select at step_lane
+    // becomes a shift by a negative amount in the netlist that Yosys writes, and that is
+    // simulated wrongly by Verilator, so lanes 1 to 3 lost their writes in mutation runs.
+    integer write_lane;
+
     // staging writes
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
@@ -135,12 +140,14 @@ module cve_apb_regs (
         end else if (write_now) begin
             if (at_clear)
                 stage_clear_depth <= apb_wdata[23:0];
-            if (at_step)
-                stage_step[16*step_lane +: 16] <= apb_wdata[15:0];
-            if (at_inv_step)
-                stage_inv_step[24*step_lane +: 24] <= apb_wdata[23:0];
-            if (at_origin)
-                stage_origin[32*step_lane +: 32] <= apb_wdata;
+            for (write_lane = 0; write_lane < 4; write_lane = write_lane + 1) begin
+                if (at_step && step_lane == write_lane)
+                    stage_step[16*write_lane +: 16] <= apb_wdata[15:0];
+                if (at_inv_step && step_lane == write_lane)
+                    stage_inv_step[24*write_lane +: 24] <= apb_wdata[23:0];
+                if (at_origin && step_lane == write_lane)
+                    stage_origin[32*write_lane +: 32] <= apb_wdata;
+            end
         end
     end
 
