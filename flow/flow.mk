@@ -83,8 +83,9 @@ inputs_cve_cascade-abstract = $(BUILD)/cve_cascade/4_place.odb $(BUILD)/cve_casc
 $(PARTITION_ABSTRACT)/cve_cascade.lef: $(STAMPS)/cve_cascade-abstract.sum
 	$(call flow_env,cve_cascade) FLOW_CORNER=SS $(pnr_cmd) flow/write_abstract.tcl > $(BUILD)/cve_cascade/abstract_SS.log 2>&1
 	$(call flow_env,cve_cascade) FLOW_CORNER=FF $(pnr_cmd) flow/write_abstract.tcl > $(BUILD)/cve_cascade/abstract_FF.log 2>&1
+	$(call flow_env,cve_cascade) FLOW_CORNER=TT $(pnr_cmd) flow/write_abstract.tcl > $(BUILD)/cve_cascade/abstract_TT.log 2>&1
 
-$(PARTITION_ABSTRACT)/cve_cascade_SS.lib $(PARTITION_ABSTRACT)/cve_cascade_FF.lib: $(PARTITION_ABSTRACT)/cve_cascade.lef ;
+$(PARTITION_ABSTRACT)/cve_cascade_SS.lib $(PARTITION_ABSTRACT)/cve_cascade_FF.lib $(PARTITION_ABSTRACT)/cve_cascade_TT.lib: $(PARTITION_ABSTRACT)/cve_cascade.lef ;
 
 # The check must fail on the placed partition under broken settings
 # (tests/cases/check_floorplan_bad.tcl), and name both faults.

@@ -79,4 +79,4 @@ def = "build/cve_top/4_place.def"
 [[macro]]
 name = "cve_cascade"
 lef = "build/cve_cascade/abstract/cve_cascade.lef"
-lib = { slow = "build/cve_cascade/abstract/cve_cascade_SS.lib", fast = "build/cve_cascade/abstract/cve_cascade_FF.lib" }
+lib = { slow = "build/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/cve_cascade/abstract/cve_cascade_FF.lib" }
