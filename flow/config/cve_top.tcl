@@ -112,6 +112,12 @@ set clock_max_skew    40
 set setup_margin      0
 set hold_margin       0
 
+# routing
+# A global route that misses setup by more than route_setup_floor ends the
+# run before the detailed route.
+set global_route_adjustment 0.25
+set route_setup_floor       -40
+
 # picture: cells and macros, no grid layers, so the placement shows
 set picture_layers     {}
 set picture_resolution 0.5

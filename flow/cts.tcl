@@ -1,0 +1,165 @@
+# Clock tree: root gate at the clock entry, tree under a skew limit, macro
+# clock pins on the register tree, repair with the built clock
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir late_stages.tcl]
+
+read_corner_libraries
+read_db [file join $results 4_place.odb]
+read_timing $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+# root gate
+# The partition's clock enters through one gate. It stands beside the clock
+# pin, so that the whole tree hangs below it and the ungated branch stays short.
+if {$root_clock_gate ne ""} {
+    set gate [find_instance $root_clock_gate]
+    set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set gate_width [microns [[$gate getMaster] getWidth]]
+    set die [$block getDieArea]
+    set x [expr {min($pin_x, [microns [$die xMax]] - $root_gate_inset) - $gate_width}]
+    set y [snap_down $pin_y $row_height]
+    place_inst -name [$gate getName] -location [list [snap_down $x 0.054] $y]
+    detailed_placement
+    $gate setPlacementStatus FIRM
+    puts [format "Root gate %s at (%.2f, %.2f), clock pin at (%.2f, %.2f)" \
+        $root_clock_gate {*}[lmap value [$gate getLocation] { microns $value }] $pin_x $pin_y]
+}
+
+# macro clock pins off the tree
+# The tree builder gives macros a tree of their own, clocked well before the
+# registers beside them. Their clock pins are taken off here and joined to
+# the nearest leaf of the register tree once it is built.
+set macro_clocks {}
+foreach master $macro_masters {
+    foreach inst [instances_of_master $master] {
+        foreach pin $macro_clock_pins {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            lappend macro_clocks [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "Macro clock pins off the tree: [llength $macro_clocks]"
+
+# tree
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -apply_ndr root_only -no_inverters
+report_cts
+
+# macro clock pins onto the register tree
+# Each macro gets a leaf buffer of its own beside its clock pins, fed from
+# the net above the register leaf nearest to them, so that the macro is
+# clocked with the registers around it. Clock gates start branches of their
+# own and are not followed.
+proc register_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set is_leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && [get_property $cell is_buffer]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set by_macro {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    dict lappend by_macro [[$iterm getInst] getName] $entry
+}
+set halo_dbu [dbu $macro_halo]
+dict for {name entries} $by_macro {
+    set inst [$block findInst $name]
+    set net_name [lindex $entries 0 1]
+    if {![info exists leaves($net_name)]} {
+        set leaves($net_name) [register_leaves [$block findNet $net_name]]
+    }
+    lassign [[lindex $entries 0 0] getAvgXY] found x y
+
+    set best ""
+    foreach leaf $leaves($net_name) {
+        lassign [[net_driver $leaf] getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set feed [[[[net_driver $best] getInst] findITerm A] getNet]
+    set feed_buffer [[net_driver $feed] getInst]
+    if {[$feed_buffer findITerm A] ne "NULL"} {
+        set feed [[$feed_buffer findITerm A] getNet]
+    }
+    set leaf_buffer [[net_driver $best] getInst]
+    set pins {}
+    foreach entry $entries {
+        [lindex $entry 0] connect $feed
+        lappend pins [get_pins $name/[[[lindex $entry 0] getMTerm] getName]]
+    }
+
+    # beside the pins, outside the halo, on the side the pins face
+    set master [$leaf_buffer getMaster]
+    set box [$inst getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {[$box xMin] - $halo_dbu - [$master getWidth]}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $halo_dbu}]
+    }
+    insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+        -location [list [microns $buffer_x] [microns $y]] \
+        -buffer_name macro_clock -net_name macro_clock
+}
+detailed_placement
+puts "Macro clock pins joined to the register tree: [llength $macro_clocks] pins of [dict size $by_macro] macros"
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew
+
+# repair with the built clock
+# The SDC is read again so that port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_timing $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+repair_setup $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+return_slvt $slvt_share
+detailed_placement
+check_placement -verbose
+
+save_stage 5_cts
+set stage 5_cts
+estimate_parasitics -placement
+source [file join $flow_dir report_stage.tcl]

@@ -1,0 +1,122 @@
+# Sessions after placement: setup timed at SS, hold at FF
+
+proc read_corner_libraries {} {
+    define_corners SS FF
+    read_lef [platform_file "lef/asap7_tech_1x_*.lef"]
+    foreach flavour $::vt_flavors {
+        read_lef [platform_file "lef/asap7sc7p5t_28_${flavour}_1x_*.lef"]
+    }
+    foreach master $::macro_masters {
+        read_lef [platform_file "lef/$master.lef"]
+    }
+    foreach view [block_views SS] {
+        read_lef [lindex $view 0]
+    }
+    foreach corner {SS FF} {
+        foreach file [corner_liberty $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# The SDC propagates the clocks and counts port budgets from the tree once
+# clock_tree_built is set.
+proc load_built_stage {stage} {
+    read_corner_libraries
+    read_db [file join $::results $stage.odb]
+    set ::clock_tree_built 1
+    read_timing $::env(FLOW_SDC)
+}
+
+# M8 and M9 carry no resistance in the platform's rules, which stops
+# estimates and drop analysis on nets that touch them.
+proc set_upper_layer_rc {} {
+    foreach {layer resistance} $::upper_layer_resistance {
+        if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance $::upper_layer_capacitance
+        }
+    }
+}
+
+# Latency of the clock at every register clock pin, late and at SS, from
+# the clock port: {pin latency}
+proc sink_latencies {clock} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set found {}
+    set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+    foreach pin $sinks {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            lappend found [list [get_full_name $pin] $late]
+        }
+    }
+    return $found
+}
+
+# SLVT cells with the most slack go back to LVT, in batches, until SLVT is
+# at most share of the logic cells. A batch that takes the worst setup slack
+# below its level at the start is undone and tried at half the size.
+proc return_slvt {share} {
+    set cells [llength [logic_instances]]
+    set slvt {}
+    foreach inst [get_cells *] {
+        if {[string match *_ASAP7_75t_SL [get_property $inst ref_name]]} {
+            set outputs [get_pins -of_objects $inst -filter "direction == output"]
+            set slack [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+            if {$slack >= $::vt_swap_slack} {
+                lappend slvt [list $slack $inst]
+            }
+        }
+    }
+    set total [llength [lsearch -all -glob [lmap inst [get_cells *] { get_property $inst ref_name }] *_ASAP7_75t_SL]]
+    set excess [expr {$total - int($share * $cells)}]
+    set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+    set candidates [lmap entry [lsort -real -decreasing -index 0 $slvt] { lindex $entry 1 }]
+    set batch_size $::vt_swap_batch
+    set swapped 0
+    set updates 0
+    while {$excess > 0 && [llength $candidates] && [incr updates] <= $::vt_swap_updates} {
+        set batch [lrange $candidates 0 [expr {min($excess, $batch_size) - 1}]]
+        set masters [lmap inst $batch { get_property $inst ref_name }]
+        foreach inst $batch master $masters {
+            replace_cell $inst [lindex [get_lib_cells */[regsub {_SL$} $master _L]] 0]
+        }
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor} {
+            incr swapped [llength $batch]
+            incr excess -[llength $batch]
+            set candidates [lrange $candidates [llength $batch] end]
+            set batch_size [expr {min($::vt_swap_batch, 2 * $batch_size)}]
+            continue
+        }
+        foreach inst $batch master $masters {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        }
+        if {[llength $batch] == 1} {
+            set candidates [lrange $candidates 1 end]
+        } else {
+            set batch_size [expr {[llength $batch] / 2}]
+        }
+    }
+    puts "SLVT share: $swapped cells back to LVT, [expr {$total - $swapped}] SLVT of $cells cells"
+}
+
+# Setup repair with every flavour resizes most of the design and leaves SLVT
+# near 40% of the cells. It runs first on LVT and RVT alone, and SLVT is
+# then offered, at high effort, to the paths that still fail.
+proc repair_setup {margin} {
+    set_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use $::dont_use
+    set_effort high
+    repair_timing -setup -setup_margin $margin
+    set_effort normal
+}

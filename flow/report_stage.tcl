@@ -1,0 +1,75 @@
+# Stage report after the clock tree: the placed figures, hold at FF, and
+# insertion delay and skew at SS. Sourced with stage set and the design
+# loaded, parasitics estimated or extracted.
+
+set report_file [file join $results $stage.rpt]
+source [file join $flow_dir .. scripts report_placed.tcl]
+
+# hold at FF
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+# insertion delay and skew at SS
+# Latency is the late arrival of the clock edge, derates included, at every
+# register clock pin and macro clock pin of the level's clock.
+set latencies [sink_latencies $clock_port]
+foreach master $macro_masters {
+    foreach inst [instances_of_master $master] {
+        foreach pin $macro_clock_pins {
+            set name "[$inst getName]/$pin"
+            with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins $name]]
+            if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+                lappend latencies [list $name $late]
+            }
+        }
+    }
+}
+set values [lmap entry $latencies { lindex $entry 1 }]
+set insertion [tcl::mathfunc::max {*}$values]
+set earliest  [tcl::mathfunc::min {*}$values]
+set ordered [lsort -real -index 1 $latencies]
+
+set lines {}
+lappend lines [format "hold_wns_ps      %.1f" [expr {min(0.0, $hold_wns)}]]
+lappend lines [format "hold_slack_ps    %.1f" $hold_wns]
+lappend lines [format "hold_tns_ps      %.1f" $hold_tns]
+lappend lines [format "clock_sinks      %d" [llength $values]]
+lappend lines [format "insertion_ps     %.1f" $insertion]
+lappend lines [format "earliest_ps      %.1f" $earliest]
+lappend lines [format "sink_spread_ps   %.1f" [expr {$insertion - $earliest}]]
+lappend lines [format "earliest_sink    %s" [lindex $ordered 0 0]]
+lappend lines [format "latest_sink      %s" [lindex $ordered end 0]]
+
+# routing figures, where the stage has them
+foreach name {global_setup global_hold antenna_violations route_violations wiring_faults} {
+    if {[info exists $name]} {
+        lappend lines [format "%-16s %s" $name [set $name]]
+    }
+}
+
+# The top's blocks are no sinks here; their clock pins are listed apart.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+        with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins [$inst getName]/$clock_port]]
+        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            lappend lines [format "block_pin_ps     %.1f %s" $late [$inst getName]]
+        }
+    }
+}
+
+# The stage's figures go under the placed ones, ahead of the paths.
+set stream [open $report_file r]
+set placed [read $stream]
+close $stream
+set split [string first "\n\n" $placed]
+set stream [open $report_file w]
+puts $stream [string range $placed 0 $split-1]
+puts $stream [join $lines \n]
+puts -nonewline $stream [string range $placed $split end]
+close $stream
+puts [join $lines \n]
+
+report_clock_skew -scenes SS >> $report_file
+report_clock_latency -scenes SS >> $report_file
+report_checks -path_delay min -scenes FF -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -scenes FF -digits 1 >> $report_file

@@ -1,0 +1,76 @@
+# Routing: global route judged on overflow and slack, antenna check,
+# detailed route, repair on extracted wires
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir late_stages.tcl]
+
+load_built_stage 5_cts
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+
+# global route
+# Without -allow_congestion a route that keeps overflow stops the run here.
+global_route -congestion_report_file [file join $results 6_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+puts [format "Global route: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+global_route -start_incremental
+repair_design
+repair_setup $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# The detailed route takes most of the run, so a global route that misses
+# setup by more than route_setup_floor stops here, with its database kept.
+set global_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set global_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Global route after repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $global_setup \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $global_hold]
+write_db [file join $results 6_global.odb]
+if {$global_setup < $route_setup_floor} {
+    report_checks -path_delay max -group_path_count 20 -format end
+    error [format "setup at global route is %.1f ps, below %.1f ps: not worth a detailed route" \
+        $global_setup $route_setup_floor]
+}
+
+# antennas
+# The technology LEF states no antenna rules and the library has no diode,
+# so a violation found here stops the run rather than pass unrepaired.
+set antenna_violations [check_antennas -report_file [file join $results 6_antenna.rpt]]
+if {$antenna_violations > 0} {
+    repair_antennas -jumper_only
+    set antenna_violations [check_antennas -report_file [file join $results 6_antenna.rpt]]
+    if {$antenna_violations > 0} {
+        error "$antenna_violations antenna violations left after repair"
+    }
+}
+
+# detailed route
+set drc_report [file join $results 6_route_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+# repair on extracted wires
+# The repair rounds add no SLVT; cells with slack then go back to LVT, which
+# keeps their footprint and needs no new wires.
+set rules [file join $platform_dir rcx_patterns.rules]
+set_extraction_rules_file $rules
+set_dont_use *_ASAP7_75t_SL
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use
+return_slvt $slvt_share
+
+# router violations and opens
+set stream [open $drc_report r]
+set route_violations [regexp -all {violation type} [read $stream]]
+close $stream
+set wiring_faults [check_wiring]
+puts "Router violations: $route_violations, wiring faults: $wiring_faults"
+
+save_stage 6_route
+set stage 6_route
+extract_parasitics -ext_model_file $rules -for_timing
+source [file join $flow_dir report_stage.tcl]
