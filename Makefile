@@ -117,7 +117,19 @@ model:
 check-macro: synth $(foreach level,$(LEVELS),$(equiv_netlist_$(level)))
 	scripts/check_withdrawn_macro.sh $(BUILD)
 
-CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro early equiv
+# The same check must fail on a netlist that names the withdrawn macro
+check-macro-bad:
+	rm -rf $(BUILD)/check_bad_macro
+	mkdir -p $(BUILD)/check_bad_macro/cve_cascade $(BUILD)/check_bad_macro/cve_top
+	printf 'module cve_cascade;\n  fakeregfile_128x64 u_ram ();\nendmodule\n' > $(BUILD)/check_bad_macro/cve_cascade/bad.v
+	printf 'module cve_top;\nendmodule\n' > $(BUILD)/check_bad_macro/cve_top/clean.v
+	if scripts/check_withdrawn_macro.sh $(BUILD)/check_bad_macro 2> $(BUILD)/check_bad_macro/log; then \
+		echo "check-macro-bad: the check passed a netlist that names the withdrawn macro" >&2; exit 1; \
+	fi
+	grep -q "bad.v names fakeregfile_128x64" $(BUILD)/check_bad_macro/log
+	@echo "check-macro-bad: the check failed on the bad netlist, as it must"
+
+CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro check-macro-bad early equiv
 check: $(CHECK_TARGETS)
 
 # Small pictures of the placed levels for the documents

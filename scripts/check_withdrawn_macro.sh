@@ -6,8 +6,9 @@ build=${1:-build}
 withdrawn=fakeregfile_128x64
 status=0
 
-# Netlists of every level and stage; the kit copy holds models, not netlists
-mapfile -t netlists < <(find -L "$build" -path "$build/platform" -prune -o -type f \
+# Netlists of every level and stage; the kit copy holds models, not netlists,
+# and the check's own broken cases lie in check_bad* folders
+mapfile -t netlists < <(find -L "$build" \( -path "$build/platform" -o -path "$build/check_bad*" \) -prune -o -type f \
     \( -name "*.v" -o -name "*.v.gz" -o -name "*.sv" -o -name "*.def" -o -name "*.def.gz" \) -print | sort)
 
 if [ ${#netlists[@]} -eq 0 ]; then
@@ -16,7 +17,8 @@ if [ ${#netlists[@]} -eq 0 ]; then
 fi
 
 for level in cve_cascade cve_top; do
-    if ! printf '%s\n' "${netlists[@]}" | grep -q "/$level/"; then
+    # a here-string, since grep -q would end a pipe early and pipefail count that
+    if ! grep -q "/$level/" <<< "$(printf '%s\n' "${netlists[@]}")"; then
         echo "FAIL: no netlist of $level under $build" >&2
         status=1
     fi
