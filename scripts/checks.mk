@@ -1,0 +1,195 @@
+# The project's own checks: reset from X, scan shift, threshold mix and
+# utilization. Each has a broken case, which passes only when the check
+# fails on it with the expected message.
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 3
+CHECK_TIMEOUT_S ?= 900
+check_run = timeout $(CHECK_TIMEOUT_S)
+
+OWN_CHECKS := check-reset-x check-reset-x-bad check-scan check-scan-bad check-vt check-vt-bad \
+	check-utilization check-utilization-bad
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+CHECK_TARGETS += $(OWN_CHECKS)
+
+$(OWN_CHECKS): FLOW_THREADS = $(CHECK_THREADS)
+
+# Reset from X
+# Every seed runs twice: once from X, and once with the registers of
+# cve_top drawn at random. The seed also moves the phase of pclk.
+RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_X_BENCH := tests/reset_x/cve_reset_x_tb.sv
+RESET_X_PATCH := tests/reset_x/tile_valid_reset_removed.patch
+RESET_X_MODELS := $(sort $(wildcard tech/models/*.v)) tb/models/icg_cell.v
+
+check-reset-x: $(RTL) $(RTL_HEADERS) $(RESET_X_BENCH)
+	@rm -rf $(CHECKS)/reset_x
+	@mkdir -p $(CHECKS)/reset_x
+	@printf '%s\n' +incdir+rtl $(RTL) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(CHECKS)/reset_x/files.f
+	@failed=0; \
+	for seed in $(RESET_X_SEEDS); do \
+		for start in x random; do \
+			log=$(CHECKS)/reset_x/$$start-$$seed.log; \
+			options=""; \
+			if [ $$start = random ]; then options="$(call sim_random_start,$$seed,cve_top)"; fi; \
+			if $(check_run) $(call sim_cmd,$(CHECKS)/reset_x/files.f,cve_reset_x_tb,$$seed) $$options > $$log 2>&1 \
+				&& grep -q "^reset_x PASS" $$log; then \
+				echo "check-reset-x: start $$start, seed $$seed: pass"; \
+			else \
+				grep "^reset_x" $$log | head -5 || true; \
+				echo "check-reset-x: start $$start, seed $$seed: fail, see $$log"; \
+				failed=1; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-reset-x PASS"; else echo "check-reset-x FAIL"; exit 1; fi
+
+check-reset-x-bad: $(RTL) $(RTL_HEADERS) $(RESET_X_BENCH) $(RESET_X_PATCH)
+	@rm -rf $(CHECKS)/reset_x_bad
+	@mkdir -p $(CHECKS)/reset_x_bad
+	@cp -r rtl $(CHECKS)/reset_x_bad/
+	@patch -s -p1 -d $(CHECKS)/reset_x_bad < $(RESET_X_PATCH)
+	@printf '%s\n' +incdir+$(CHECKS)/reset_x_bad/rtl $(addprefix $(CHECKS)/reset_x_bad/,$(RTL)) \
+		$(RESET_X_MODELS) $(RESET_X_BENCH) > $(CHECKS)/reset_x_bad/files.f
+	@log=$(CHECKS)/reset_x_bad/x-1.log; \
+	$(check_run) $(call sim_cmd,$(CHECKS)/reset_x_bad/files.f,cve_reset_x_tb,1) > $$log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^reset_x FAIL" $$log && grep -q "^reset_x: .* unknown: .*u_cascade0.tile_valid" $$log; then \
+		grep "^reset_x" $$log | head -2; \
+		echo "check-reset-x-bad PASS: the check failed on the RTL without the tile_valid reset, as it must"; \
+	else \
+		tail -5 $$log; \
+		echo "check-reset-x-bad FAIL: the check did not fail on the RTL without the tile_valid reset (exit $$status)"; \
+		exit 1; \
+	fi
+
+# Scan shift
+# The kit's cell models come in RVT only, so the LVT and SLVT twins are
+# copies with the suffix changed and the shared primitives left out.
+SCAN_MACRO_MODELS := tech/models/fakeregfile_64x64.v tech/models/fakeram_256x128.v
+SCAN_BENCH := scripts/scan_bench.tcl tests/scan/scan_check.svh
+scan_cells := $(CHECKS)/scan/cells
+
+$(scan_cells)/ready: $(PLATFORM)/ready
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for model in $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM)/verilog/stdcell/empty.v; do \
+		name=$$(basename $$model .v); \
+		cp $$model $(@D)/$$name.v; \
+		for flavour in L SL; do \
+			awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $$model \
+				| sed -E "s/^(\s*module\s+\S+)_ASAP7_75t_R\b/\1_ASAP7_75t_$$flavour/" > $(@D)/$${name}_$$flavour.v; \
+		done; \
+	done
+	touch $@
+
+# $(1) level, $(2) folder, $(3) netlists, $(4) chain list, $(5) partition chain list or -
+scan_run = mkdir -p $(2) \
+	&& tclsh scripts/scan_bench.tcl $(1) $(firstword $(3)) $(4) $(5) $(2)/scan_tb.sv > $(2)/scan.log 2>&1 \
+	&& printf '%s\n' +incdir+tests/scan $(scan_cells)/*.v $(SCAN_MACRO_MODELS) $(3) $(2)/scan_tb.sv > $(2)/files.f \
+	&& $(check_run) $(call sim_cmd,$(2)/files.f,scan_tb,1) $(sim_netlist_options) >> $(2)/scan.log 2>&1
+
+scan_inputs = $(BUILD)/$(1)/4_place.v $(BUILD)/$(1)/4_place.chains
+
+check-scan: $(scan_cells)/ready $(SCAN_BENCH) $(call scan_inputs,cve_cascade) $(call scan_inputs,cve_top)
+	@rm -rf $(CHECKS)/scan/cve_cascade $(CHECKS)/scan/cve_top
+	@failed=0; \
+	for level in cve_cascade cve_top; do \
+		log=$(CHECKS)/scan/$$level/scan.log; \
+		if [ $$level = cve_top ]; then \
+			( $(call scan_run,cve_top,$(CHECKS)/scan/cve_top,$(BUILD)/cve_top/4_place.v $(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_top/4_place.chains,$(BUILD)/cve_cascade/4_place.chains) ) \
+				&& status=0 || status=$$?; \
+		else \
+			( $(call scan_run,cve_cascade,$(CHECKS)/scan/cve_cascade,$(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_cascade/4_place.chains,-) ) \
+				&& status=0 || status=$$?; \
+		fi; \
+		if [ $$status -eq 0 ] && grep -q "^scan PASS" $$log; then \
+			grep "^scan flops" $$log; \
+			echo "check-scan: $$level: $$(grep -c '^scan scan_in' $$log) chains pass"; \
+		else \
+			grep "^scan FAIL" $$log 2>/dev/null | head -12 || true; \
+			echo "check-scan: $$level: fail (exit $$status), see $$log"; \
+			failed=1; \
+		fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-scan PASS"; else echo "check-scan FAIL"; exit 1; fi
+
+# The broken case swaps the scan inputs of two flops on different chains
+# in a copy of the partition's netlist (tests/cases/check_scan_bad.tcl).
+check-scan-bad: $(scan_cells)/ready $(SCAN_BENCH) tests/cases/check_scan_bad.tcl $(call scan_inputs,cve_cascade)
+	@rm -rf $(CHECKS)/scan_bad
+	@mkdir -p $(CHECKS)/scan_bad
+	@tclsh tests/cases/check_scan_bad.tcl $(BUILD)/cve_cascade/4_place.chains $(BUILD)/cve_cascade/4_place.v \
+		$(CHECKS)/scan_bad/4_place.v
+	@log=$(CHECKS)/scan_bad/scan.log; \
+	( $(call scan_run,cve_cascade,$(CHECKS)/scan_bad,$(CHECKS)/scan_bad/4_place.v,$(BUILD)/cve_cascade/4_place.chains,-) ) \
+		&& status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^scan FAIL: scan_in\[2\] reaches scan_out\[2\] through [0-9]* flops" $$log \
+		&& grep -q "^scan FAIL: scan_in\[5\] reaches scan_out\[5\]" $$log; then \
+		grep "^scan FAIL: scan_in" $$log; \
+		echo "check-scan-bad PASS: the check failed on the netlist with two chain links swapped, as it must"; \
+	else \
+		tail -5 $$log; \
+		echo "check-scan-bad FAIL: the check did not fail on the netlist with two chain links swapped (exit $$status)"; \
+		exit 1; \
+	fi
+
+# Threshold mix, at most 35% SLVT per level
+check-vt: scripts/check_vt.tcl $(BUILD)/cve_cascade/4_place.v $(BUILD)/cve_top/4_place.v
+	@failed=0; \
+	for level in cve_cascade cve_top; do \
+		tclsh scripts/check_vt.tcl $$level $(BUILD)/$$level/4_place.v || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-vt PASS"; else echo "check-vt FAIL"; exit 1; fi
+
+check-vt-bad: scripts/check_vt.tcl tests/cases/check_vt_over.v
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/check_vt.tcl vt_over tests/cases/check_vt_over.v > $(CHECKS)/check_vt_bad.log 2>&1 \
+		&& status=0 || status=$$?; \
+	cat $(CHECKS)/check_vt_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^check_vt FAIL vt_over: SLVT 40.0% of 10 cells" $(CHECKS)/check_vt_bad.log; then \
+		echo "check-vt-bad PASS: the check failed on the netlist at 40% SLVT, as it must"; \
+	else \
+		echo "check-vt-bad FAIL: the check did not fail on the netlist at 40% SLVT (exit $$status)"; \
+		exit 1; \
+	fi
+
+# Utilization: the partition is checked at its floorplan, the rest reported
+# (scripts/check_floorplan.tcl holds the placed partition to its own band)
+utilization_stages := 1_floorplan 4_place
+
+check-utilization: scripts/check_utilization.tcl \
+		$(foreach level,$(LEVELS),$(foreach stage,$(utilization_stages),$(BUILD)/$(level)/$(stage).odb))
+	@mkdir -p $(CHECKS)/utilization
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(foreach stage,$(utilization_stages), \
+	log=$(CHECKS)/utilization/$(level)-$(stage).log; \
+	$(call flow_env,$(level)) FLOW_STAGE=$(stage) $(check_run) $(pnr_cmd) scripts/check_utilization.tcl > $$log 2>&1 \
+		&& status=0 || status=$$?; \
+	grep "^check_utilization" $$log || echo "check-utilization: $(level) $(stage) printed no figure, see $$log"; \
+	if [ $$status -ne 0 ] || ! grep -q "^check_utilization $(level) $(stage) " $$log; then failed=1; fi;)) \
+	if [ $$failed = 0 ]; then echo "check-utilization PASS"; else echo "check-utilization FAIL"; exit 1; fi
+
+# The broken case floorplans the partition from a copy of the flow whose
+# settings size the core for 50% (tests/cases/check_utilization_bad.tcl).
+check-utilization-bad: scripts/check_utilization.tcl tests/cases/check_utilization_bad.tcl \
+		$(PLATFORM)/ready $(BUILD)/cve_cascade/synth/netlist.done
+	@rm -rf $(CHECKS)/utilization_bad
+	@mkdir -p $(CHECKS)/utilization_bad
+	@cp -r flow $(CHECKS)/utilization_bad/
+	@cat tests/cases/check_utilization_bad.tcl >> $(CHECKS)/utilization_bad/flow/config/cve_cascade.tcl
+	@$(call flow_env,cve_cascade) FLOW_RESULTS=$(CHECKS)/utilization_bad $(check_run) $(pnr_cmd) \
+		$(CHECKS)/utilization_bad/flow/floorplan_cve_cascade.tcl > $(CHECKS)/utilization_bad/1_floorplan.log 2>&1 \
+		|| { tail -5 $(CHECKS)/utilization_bad/1_floorplan.log; echo "check-utilization-bad FAIL: the floorplan of the broken case did not run"; exit 1; }
+	@log=$(CHECKS)/utilization_bad/check.log; \
+	$(call flow_env,cve_cascade) FLOW_RESULTS=$(CHECKS)/utilization_bad FLOW_STAGE=1_floorplan $(check_run) $(pnr_cmd) \
+		scripts/check_utilization.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	grep "^check_utilization" $$log || true; \
+	if [ $$status -ne 0 ] && grep -q "^check_utilization FAIL cve_cascade 1_floorplan: .*, outside 62% +- 3" $$log; then \
+		echo "check-utilization-bad PASS: the check failed on the partition sized for 50%, as it must"; \
+	else \
+		echo "check-utilization-bad FAIL: the check did not fail on the partition sized for 50% (exit $$status)"; \
+		exit 1; \
+	fi
