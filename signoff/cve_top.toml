@@ -10,12 +10,18 @@ model = ["tech/models/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tech/models/fakeram_256x128.v"]
 
-# The sixteen-sample configuration: a tile ending on row 0, and random traffic
+# Samples of the extra runs. The mutation runs simulate a netlist read at the header's
+# four samples, so a bench built for sixteen fails there with no mutant on. The
+# sixteen-sample configuration runs in coverage with -D extra_samples=16.
+[vars]
+extra_samples = "4"
+
+# A tile ending on row 0, and random traffic
 [[extra_bench]]
 top = "cve_tb"
 files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb.sv"]
 inc = ["rtl"]
-defines = ["CVE_SAMPLES=16"]
+defines = ["CVE_SAMPLES=$extra_samples"]
 plusargs = ["+test=row0 +seed=2", "+test=random +seed=4"]
 
 # Modes, each with its own constraints
