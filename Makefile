@@ -130,6 +130,10 @@ check-macro-bad:
 	@echo "check-macro-bad: the check failed on the bad netlist, as it must"
 
 CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro check-macro-bad early equiv
+
+# The project's own checks of what the sign-off does not measure
+include scripts/checks.mk
+
 check: $(CHECK_TARGETS)
 
 # Small pictures of the placed levels for the documents
