@@ -15,3 +15,6 @@ synth_cmd = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
 # Equivalence: tools/equiv.sh writes the reference and the job, and runs the check
 EQUIV_CMD = tools/equiv.sh
 EQUIV_BUDGET_S ?= 3000
+
+# Layout: the router's own commands for the clock tree and routed repair
+PNR_HOOKS := tools/pnr_hooks.tcl
