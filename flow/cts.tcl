@@ -50,8 +50,7 @@ puts "Macro clock pins off the tree: [llength $macro_clocks]"
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -apply_ndr root_only -no_inverters
+build_clock_tree
 report_cts
 
 # macro clock pins onto the register tree
@@ -144,7 +143,7 @@ dict for {name entries} $by_macro {
 detailed_placement
 puts "Macro clock pins joined to the register tree: [llength $macro_clocks] pins of [dict size $by_macro] macros"
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_tree
 
 # repair with the built clock
 # The SDC is read again so that port budgets count from the tree's mean arrival.

@@ -104,3 +104,74 @@ check-floorplan-bad: $(BUILD)/cve_cascade/4_place.odb
 	fi
 
 CHECK_TARGETS += check-floorplan check-floorplan-bad
+
+# Clock tree, routing and the finished layout, each stage from the database
+# before it. The partition's finished views and GDS are handed over in
+# HANDOFF, and the top's stages take the partition by these routed views.
+HANDOFF := $(BUILD)/handoff
+LATE_STAGES := 5_cts 6_route 7_final
+late_common := flow/late_stages.tcl flow/report_stage.tcl scripts/report_placed.tcl $(PNR_HOOKS)
+stage_script_5_cts = flow/cts.tcl $(late_common)
+stage_script_6_route = flow/route.tcl $(late_common)
+stage_script_7_final = flow/final.tcl $(late_common)
+stage_before_5_cts := 4_place
+stage_before_6_route := 5_cts
+stage_before_7_final := 6_route
+late_env = $(call flow_env,$(1)) FLOW_BLOCKS=$(HANDOFF) FLOW_HANDOFF=$(HANDOFF) FLOW_HOOKS=$(PNR_HOOKS)
+
+PARTITION_VIEWS := $(HANDOFF)/cve_cascade/abstract
+late_blocks_cve_cascade :=
+late_blocks_cve_top := $(PARTITION_VIEWS)/cve_cascade.lef $(PARTITION_VIEWS)/cve_cascade_SS.lib \
+	$(PARTITION_VIEWS)/cve_cascade_FF.lib
+
+# GDS: the platform's cells, and the partition's own GDS at the top. The
+# memory models have no layout and stay empty.
+KLAYOUT ?= klayout
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+gds_sources_cve_cascade := $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+gds_sources_cve_top := $(gds_sources_cve_cascade) $(HANDOFF)/cve_cascade/cve_cascade.gds
+gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef $(late_blocks_$(1))
+
+.PHONY: cts route final
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_route.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) $(PARTITION_VIEWS)/cve_cascade.lef
+
+define late_rules
+$(foreach stage,$(LATE_STAGES),
+needs_$(1)-$(stage) = $(BUILD)/$(1)/$(stage_before_$(stage)).odb $(late_blocks_$(1))
+inputs_$(1)-$(stage) = $(BUILD)/$(1)/$(stage_before_$(stage)).odb $(BUILD)/$(1)/synth/$(1).func.sdc \
+	$(late_blocks_$(1)) $(FLOW_COMMON) flow/config/$(1).tcl $(call stage_script_$(stage),$(1))
+
+$(BUILD)/$(1)/$(stage).odb: $(STAMPS)/$(1)-$(stage).sum
+	$(call late_env,$(1)) $(pnr_cmd) $(firstword $(call stage_script_$(stage),$(1))) > $(BUILD)/$(1)/$(stage).log 2>&1
+)
+
+$(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.v $(BUILD)/$(1)/7_final.spef: $(BUILD)/$(1)/7_final.odb ;
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_final.def flow/stream_gds.py $(filter $(HANDOFF)/%,$(gds_sources_$(1)))
+	$(KLAYOUT) -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def=$(BUILD)/$(1)/7_final.def \
+		-rd lefs="$(call gds_lefs,$(1))" -rd gds="$(gds_sources_$(1))" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+		-rd top=$(1) -rd out=$$@ -r flow/stream_gds.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# Partition hand-off: LEF, a timing view per corner in a session of its own,
+# GDS and netlist of the finished layout
+needs_cve_cascade-views = $(BUILD)/cve_cascade/7_final.odb
+inputs_cve_cascade-views = $(BUILD)/cve_cascade/7_final.odb $(BUILD)/cve_cascade/7_final.spef \
+	$(BUILD)/cve_cascade/synth/cve_cascade.func.sdc \
+	$(FLOW_COMMON) flow/config/cve_cascade.tcl flow/write_views.tcl
+
+$(PARTITION_VIEWS)/cve_cascade.lef: $(STAMPS)/cve_cascade-views.sum
+	mkdir -p $(@D)
+	$(foreach corner,SS FF TT,$(call late_env,cve_cascade) FLOW_CORNER=$(corner) $(pnr_cmd) flow/write_views.tcl \
+		> $(BUILD)/cve_cascade/views_$(corner).log 2>&1 &&) true
+
+$(PARTITION_VIEWS)/cve_cascade_SS.lib $(PARTITION_VIEWS)/cve_cascade_FF.lib $(PARTITION_VIEWS)/cve_cascade_TT.lib: \
+	$(PARTITION_VIEWS)/cve_cascade.lef ;
+
+$(HANDOFF)/cve_cascade/cve_cascade.gds: $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.v
+	mkdir -p $(@D)
+	cp $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.v $(@D)/

@@ -28,13 +28,15 @@ proc load_built_stage {stage} {
     read_timing $::env(FLOW_SDC)
 }
 
-# M8 and M9 carry no resistance in the platform's rules, which stops
-# estimates and drop analysis on nets that touch them.
+# M8 and M9 carry no resistance in the platform's estimates, which stops
+# drop analysis on the top's mesh. upper_layer_rc gives {resistance
+# capacitance} per um for each layer that needs them.
 proc set_upper_layer_rc {} {
-    foreach {layer resistance} $::upper_layer_resistance {
-        if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
-            set_layer_rc -layer $layer -resistance $resistance -capacitance $::upper_layer_capacitance
-        }
+    if {![info exists ::upper_layer_rc]} {
+        return
+    }
+    dict for {layer values} $::upper_layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
     }
 }
 
@@ -116,7 +118,40 @@ proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $::dont_use
-    set_effort high
-    repair_timing -setup -setup_margin $margin
-    set_effort normal
+    at_high_effort {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
+# Steps that the router's own commands do better are taken from the hooks
+# file of the tool include (FLOW_HOOKS). The plain commands below stand in
+# for them without it.
+proc build_clock_tree {} {
+    clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer -apply_ndr root_only
+}
+
+proc balance_clock_tree {} {
+}
+
+proc at_high_effort {body} {
+    uplevel 1 $body
+}
+
+# Without a repair on routed wires the stage keeps the routed timing as it is.
+proc repair_on_routes {rules drc_report} {
+}
+
+proc check_wires {} {
+    return unchecked
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+# Extracted parasitics for the timer, through a SPEF file of the stage
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
 }

@@ -54,23 +54,20 @@ detailed_route -output_drc $drc_report -verbose 1
 # repair on extracted wires
 # The repair rounds add no SLVT; cells with slack then go back to LVT, which
 # keeps their footprint and needs no new wires.
-set rules [file join $platform_dir rcx_patterns.rules]
-set_extraction_rules_file $rules
 set_dont_use *_ASAP7_75t_SL
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+repair_on_routes [file join $platform_dir rcx_patterns.rules] $drc_report
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use
+extract_for_timing [file join $results 6_route.spef]
 return_slvt $slvt_share
 
 # router violations and opens
 set stream [open $drc_report r]
 set route_violations [regexp -all {violation type} [read $stream]]
 close $stream
-set wiring_faults [check_wiring]
+set wiring_faults [check_wires]
 puts "Router violations: $route_violations, wiring faults: $wiring_faults"
 
 save_stage 6_route
 set stage 6_route
-extract_parasitics -ext_model_file $rules -for_timing
 source [file join $flow_dir report_stage.tcl]

@@ -97,6 +97,10 @@ set hold_margin       5
 set global_route_adjustment 0.25
 set route_setup_floor       -40
 
+# finished layout
+# Plain fillers only: decaps put in after routing can break spacing to wires.
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # picture: cells and macros, no grid layers, so the placement shows
 set picture_layers     {}
 set picture_resolution 0.25

@@ -118,6 +118,13 @@ set hold_margin       0
 set global_route_adjustment 0.25
 set route_setup_floor       -40
 
+# finished layout
+# Plain fillers only: decaps put in after routing can break spacing to
+# wires. The M8 and M9 values are the extraction rules' resistance with
+# M7's capacitance, in kohm and fF per um.
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set upper_layer_rc {M8 {0.0084 0.147} M9 {0.0089 0.147}}
+
 # picture: cells and macros, no grid layers, so the placement shows
 set picture_layers     {}
 set picture_resolution 0.5
