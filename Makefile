@@ -105,7 +105,7 @@ early-$(1): $$(early_input_$(1))
 
 check-signoff-$(1):
 	@test -f signoff/$(1).toml || { echo "check: signoff/$(1).toml is missing" >&2; exit 1; }
-	signoff run signoff/$(1).toml --only lock,design,bench
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(1).function -j 4
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
