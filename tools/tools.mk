@@ -18,3 +18,6 @@ EQUIV_BUDGET_S ?= 3000
 
 # Layout: the router's own commands for the clock tree and routed repair
 PNR_HOOKS := tools/pnr_hooks.tcl
+
+# Flow gate: the layout tool's own messages that scripts/flow_gate.tcl looks for
+GATE_HOOKS := tools/gate_hooks.tcl
