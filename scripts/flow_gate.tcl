@@ -36,6 +36,7 @@ if {[info exists ::env(GATE_HOOKS)] && $::env(GATE_HOOKS) ne ""} {
 array set figure {}
 array set failed {}
 array set details {}
+array set skipped {}
 foreach check $checks {
     set details($check) {}
 }
@@ -50,6 +51,12 @@ proc result {check text} {
     if {![info exists ::failed($check)]} {
         set ::failed($check) 0
     }
+}
+
+proc skip {check text} {
+    set ::figure($check) $text
+    set ::failed($check) 0
+    set ::skipped($check) 1
 }
 
 proc clean {name} {
@@ -230,7 +237,7 @@ if {$routed} {
     result unrouted [format "%d signal nets of two or more pins, %d without wires, wiring check %s" \
         $signal_nets [llength [lsearch -all $details(unrouted) "* has no wires *"]] $wiring_faults]
 } else {
-    result unrouted "not routed yet, unchecked"
+    skip unrouted "the level is not routed yet"
 }
 
 # router violations, in the route stage's report and in a fresh check
@@ -257,7 +264,7 @@ if {$routed} {
     }
     result drc [join $counts ", "]
 } else {
-    result drc "not routed yet, unchecked"
+    skip drc "the level is not routed yet"
 }
 
 # constraint coverage
@@ -388,10 +395,14 @@ if {[file readable $pending_file]} {
 # verdict
 set failing {}
 set open {}
+set unchecked {}
 foreach check $checks {
     set key $level-flow-$check
     set listed [dict exists $pending $key]
-    if {!$failed($check)} {
+    if {[info exists skipped($check)]} {
+        set status skip
+        lappend unchecked $check
+    } elseif {!$failed($check)} {
         set status pass
         if {$listed} {
             puts "flow_gate warning: signoff/pending lists $key, but the check passes; the row is stale"
@@ -433,4 +444,11 @@ if {[llength $failing]} {
     puts "flow_gate FAIL $level: [join $failing {, }]"
     exit 1
 }
-puts "flow_gate PASS $level[expr {[llength $open] ? " with open: [join $open {, }]" : ""}]"
+set remarks {}
+if {[llength $open]} {
+    lappend remarks "open: [join $open {, }]"
+}
+if {[llength $unchecked]} {
+    lappend remarks "not checked: [join $unchecked {, }]"
+}
+puts "flow_gate PASS $level[expr {[llength $remarks] ? " ([join $remarks {; }])" : ""}]"
