@@ -69,9 +69,14 @@ module cve_apb_regs (
         .sync_out (acknowledge_sync)
     );
 
-    cve_sync u_needed_sync (
+    // The core's request for its set reads as set while the core is in reset, and its
+    // synchronizer is held by the core reset alone. Cleared by cross_rst_n, it read 0 for two
+    // pclk cycles after rst_n, so STATUS.core_wait dropped while the core still waited.
+    cve_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_needed_sync (
         .clk      (pclk),
-        .rst_n    (cross_rst_n),
+        .rst_n    (core_rst_n),
         .async_in (config_needed),
         .sync_out (needed_sync)
     );

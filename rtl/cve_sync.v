@@ -1,5 +1,7 @@
 // Two-flop synchronizer for one level signal
-module cve_sync (
+module cve_sync #(
+    parameter RESET_VALUE = 1'b0
+) (
     input  wire clk,
     input  wire rst_n,
     input  wire async_in,
@@ -11,8 +13,8 @@ module cve_sync (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
+            stage1 <= RESET_VALUE;
+            stage2 <= RESET_VALUE;
         end else begin
             stage1 <= async_in;
             stage2 <= stage1;
