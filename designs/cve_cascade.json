@@ -68,7 +68,8 @@
       "+test=reset +seed=1",
       "+test=review +seed=1",
       "+test=second +seed=1",
-      "+test=row0 +seed=1"
+      "+test=row0 +seed=1",
+      "+test=corners +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -179,9 +179,11 @@ package cve_ref_model;
             bit covered;
 
             records++;
+            if (record.empty)
+                return;
             visit = visited_blocks(record, cfg, tile_x, tile_y);
             blocks += $countones(visit);
-            if (record.empty || visit == '0)
+            if (visit == '0)
                 return;
 
             vertices(record, x, y);

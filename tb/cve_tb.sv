@@ -1238,6 +1238,215 @@ module cve_tb;
         wait_drained();
     endtask
 
+    // ------------------------------------------------------------------
+    // Corner cases: reciprocal rounding, the whole step range, a stalled
+    // fetch with its slot named again, a full tile queue, a pending set
+    // through preset_n, and the counters after rst_n
+    // ------------------------------------------------------------------
+
+    // Normalized areas whose quotient 2^32 / m lies within 8 of an integer, and 2^15
+    function automatic void close_quotients(ref int areas [$]);
+        longint remainder;
+        areas.delete();
+        for (longint m = 'h8000; m < 'h10000; m++) begin
+            remainder = (64'd1 << 32) % m;
+            if (m == 'h8000 || remainder < 8 || m - remainder <= 8)
+                areas.push_back(int'(m));
+        end
+    endfunction
+
+    // A steep triangle with area 2m, so that its normalized area is m; vertex 1 sits
+    // one unit off the first edge to reach every area with small integer sides
+    function automatic logic [255:0] area_triangle(int slot, cascade_config_t cfg, int tile_x, int tile_y, int m);
+        longint x [3];
+        longint y [3];
+        longint z [3];
+        longint area = 2 * longint'(m);
+        longint width = longint'($ceil($sqrt(real'(area))));
+        longint height = (area + width - 1) / width;
+        x[0] = traffic.to_light(32.0 * tile_x + 2.0, cfg.ox, cfg.step);
+        y[0] = traffic.to_light(32.0 * tile_y + 2.0, cfg.oy, cfg.step);
+        x[1] = x[0] + width;
+        y[1] = y[0] + 1;
+        x[2] = x[0] + width * height - area;
+        y[2] = y[0] + height;
+        z[0] = random.range('h200000, 'h400000);
+        z[1] = z[0] + random.range('h100000, 'h200000);
+        z[2] = z[0] + random.range(-'h80000, 'h80000);
+        return traffic.word_from_light(slot, x, y, z);
+    endfunction
+
+    // Each cascade gets a step from its own quarter of the range, with origins that keep some tiles in reach
+    function automatic config_set_t wide_step_set(int rotation);
+        config_set_t set = traffic.random_set();
+        int low [4] = '{'h800, 'h1000, 'h2000, 'h6000};
+        int high [4] = '{'hFFF, 'h1FFF, 'h5FFF, 'hFFFF};
+        for (int c = 0; c < 4; c++) begin
+            int band = (c + rotation) % 4;
+            set.cascade[c].step = random.range(low[band], high[band]);
+            set.cascade[c].inv_step = ((64'd1 << 25) / set.cascade[c].step + 1) / 2;
+            set.cascade[c].ox = random.range(-31000, -29500);
+            set.cascade[c].oy = random.range(-31000, -29500);
+        end
+        return set;
+    endfunction
+
+    task automatic test_corners();
+        config_set_t set;
+        config_set_t next;
+        int areas [$];
+        int slot;
+        int old_slot;
+        int tile_x;
+        int tile_y;
+        int c;
+        int gap = 300;
+        int first_tile;
+        longint number;
+        longint start_cycle [4];
+        longint last_cycle [4];
+        longint z [3];
+        logic [31:0] eval [4];
+        logic [31:0] span [4];
+        logic [31:0] status;
+        bit waited;
+        int quiet;
+
+        power_up();
+        u_drain.mode = u_drain.ALWAYS;
+
+        // Reciprocal rounding: one steep triangle per tile at sixteen units a sample
+        set = traffic.random_set();
+        for (int k = 0; k < 4; k++) begin
+            set.cascade[k].step = 'h1000;
+            set.cascade[k].inv_step = 'h1000;
+            set.cascade[k].ox = -30000;
+            set.cascade[k].oy = -30000;
+        end
+        commit(set);
+        close_quotients(areas);
+        foreach (areas[k]) begin
+            c = k % 4;
+            tile_x = random.range(2, 60);
+            tile_y = random.range(2, 60);
+            slot = traffic.take_slot();
+            traffic.slot_written[slot] = traffic.put_triangle(area_triangle(slot, set.cascade[c], tile_x, tile_y, areas[k]));
+            traffic.command(traffic.tile_command(c, tile_x, tile_y, k < 4));
+            traffic.command(traffic.record_command(c, slot), traffic.slot_written[slot]);
+            traffic.command(traffic.end_command(c));
+            if (k % 8 == 7)
+                wait_drained();
+        end
+        wait_drained();
+
+        // Steps from 8 to 255 units a sample, every cascade in every quarter of the range
+        for (int pass = 0; pass < 4; pass++) begin
+            set = wide_step_set(pass);
+            commit(set);
+            traffic.random_pass(set, 2, 6, 1'b0);
+            wait_drained();
+        end
+
+        // A triangle waits for the fetch of an older RECORD of its slot behind a busy
+        // cascade, and the slot is named again while it waits
+        c = random.range(0, 3);
+        set.cascade[c] = sb.applied[c];
+        old_slot = traffic.take_slot();
+        z = '{5, 5, 5};
+        traffic.random_tile(set.cascade[c], tile_x, tile_y);
+        number = traffic.put_triangle(traffic.box_triangle(old_slot, set.cascade[c], tile_x, tile_y, 0, 0, 2, 2, z));
+        traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0), number);
+        for (int r = 0; r < 12; r++)
+            traffic.record_shape(c, COVER, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
+        traffic.command(traffic.record_command(c, old_slot), number);
+        number = traffic.put_triangle(traffic.box_triangle(old_slot, set.cascade[c], tile_x, tile_y, 5, 5, 2, 2, z),
+                                      u_binner.stream.commands_queued);
+        traffic.command(traffic.record_command(c, old_slot), number);
+        traffic.command(traffic.end_command(c));
+        wait_drained();
+
+        // More tiles than the tile queue holds, behind a stopped drain
+        u_drain.mode = u_drain.STOPPED;
+        c = random.range(0, 3);
+        set.cascade[c] = sb.applied[c];
+        for (int t = 0; t < 9; t++) begin
+            traffic.random_tile(set.cascade[c], tile_x, tile_y);
+            traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0));
+            if (t % 2 == 0)
+                traffic.record_shape(c, BOX, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
+            traffic.command(traffic.end_command(c));
+        end
+        cycles(600);
+        u_drain.mode = u_drain.ALWAYS;
+        wait_drained();
+
+        // A set committed after the pass has started everywhere stays pending through preset_n
+        set = traffic.random_set();
+        commit(set);
+        traffic.probe_tiles(1'b1);
+        wait_drained();
+        next = traffic.random_set();
+        commit(next);
+        apb_reset();
+        check_registers();
+        traffic.probe_tiles(1'b1);
+        wait_drained();
+
+        // STATUS.core_wait after rst_n: set until the set has loaded, then clear for good.
+        // Reads start at three phases, so that one samples each pclk cycle after the release.
+        for (int phase = 0; phase < 3; phase++) begin
+            fork
+                core_reset();
+                begin
+                    @(negedge rst_n);
+                    pclk_cycles(phase);
+                    waited = 0;
+                    quiet = 0;
+                    for (int poll = 0; poll < 300 && quiet < 8; poll++) begin
+                        read(STATUS, status);
+                        if (status[1] === 1'b1) begin
+                            if (waited && quiet > 0)
+                                sb.error($sformatf("STATUS.core_wait set again %0d reads after it cleared", quiet));
+                            waited = 1;
+                            quiet = 0;
+                        end else if (waited) begin
+                            quiet++;
+                        end
+                    end
+                end
+            join
+            wait_config();
+        end
+
+        // Counters since that rst_n: three cascades draw, then after a gap all four
+        first_tile = drained.size();
+        for (int k = 1; k < 4; k++) begin
+            start_cycle[k] = cycle;
+            traffic.shaped_tile(k, sb.applied[k], 1'b0, '{COVER, BOX});
+        end
+        wait_drained();
+        cycles(gap);
+        start_cycle[0] = cycle;
+        for (int k = 0; k < 4; k++)
+            traffic.shaped_tile(k, sb.applied[k], 1'b0, '{COVER});
+        wait_drained();
+        for (int t = first_tile; t < drained.size(); t++)
+            last_cycle[drained[t].cascade] = drained[t].last_cycle;
+        snapshot();
+        for (int k = 0; k < 4; k++) begin
+            read('h100 + 8 * k, eval[k]);
+            read('h104 + 8 * k, span[k]);
+            if (eval[k] != sb.blocks[k] * 16 / SAMPLES)
+                sb.error($sformatf("EVAL[%0d] %0d, expected %0d", k, eval[k], sb.blocks[k] * 16 / SAMPLES));
+            if (span[k] > last_cycle[k] - start_cycle[k])
+                sb.error($sformatf("SPAN[%0d] %0d, longer than the %0d cycles from its first command to its last beat",
+                                   k, span[k], last_cycle[k] - start_cycle[k]));
+            if (k != 0 && span[k] < eval[k] + gap)
+                sb.error($sformatf("SPAN[%0d] %0d with EVAL %0d, missing the %0d idle cycles", k, span[k], eval[k],
+                                   gap));
+        end
+    endtask
+
     // Test selection
     initial begin
         #0;
@@ -1250,6 +1459,7 @@ module cve_tb;
             "review": test_review();
             "second": test_second();
             "row0": test_row0();
+            "corners": test_corners();
             default: sb.error($sformatf("unknown test %s", test_name));
         endcase
         wait_drained();
