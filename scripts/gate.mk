@@ -26,7 +26,8 @@ gate_run = timeout $(GATE_TIMEOUT_S) $(pnr_cmd) scripts/flow_gate.tcl
 GATE_TARGETS := $(foreach level,$(LEVELS),gate-$(level))
 .PHONY: gate gate-bad $(GATE_TARGETS)
 gate: $(GATE_TARGETS)
-gate-bad $(GATE_TARGETS): FLOW_THREADS = $(GATE_THREADS)
+# private keeps the flow's own thread count for stages that the gate makes
+gate-bad $(GATE_TARGETS): private FLOW_THREADS = $(GATE_THREADS)
 
 $(GATE_TARGETS): gate-%: $(BUILD)/%/$(GATE_STAGE).odb scripts/flow_gate.tcl $(GATE_HOOKS) $(wildcard $(GATE_PENDING))
 	@mkdir -p $(GATE_DIR)/$*
