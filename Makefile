@@ -134,6 +134,9 @@ CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro c
 # The project's own checks of what the sign-off does not measure
 include scripts/checks.mk
 
+# The flow's gate on each level's last database: constraints, macros, supplies, routing, slack
+include scripts/gate.mk
+
 check: $(CHECK_TARGETS)
 
 # Small pictures of the placed levels for the documents
