@@ -28,6 +28,11 @@ if {$root_clock_gate ne ""} {
         $root_clock_gate {*}[lmap value [$gate getLocation] { microns $value }] $pin_x $pin_y]
 }
 
+# port buffers
+# Every port that switches meets a buffer of its own, so that its load and
+# drive do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+
 # macro clock pins off the tree
 # The tree builder gives macros a tree of their own, clocked well before the
 # registers beside them. Their clock pins are taken off here and joined to
@@ -54,10 +59,10 @@ build_clock_tree
 report_cts
 
 # macro clock pins onto the register tree
-# Each macro gets a leaf buffer of its own beside its clock pins, fed from
-# the net above the register leaf nearest to them, so that the macro is
-# clocked with the registers around it. Clock gates start branches of their
-# own and are not followed.
+# Each macro gets a leaf buffer of its own beside its clock pins. It is fed
+# from the net above the register leaf nearest to the pins, or from the net
+# above that, whichever brings the macro's clock closer to those registers'.
+# Clock gates start branches of their own and are not followed.
 proc register_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -93,6 +98,15 @@ proc net_driver {net} {
     return NULL
 }
 
+proc register_clock_pin {net} {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {![$iterm isOutputSignal] && [get_property [get_pins $name] is_register_clock]} {
+            return $name
+        }
+    }
+}
+
 set by_macro {}
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
@@ -105,7 +119,8 @@ dict for {name entries} $by_macro {
     if {![info exists leaves($net_name)]} {
         set leaves($net_name) [register_leaves [$block findNet $net_name]]
     }
-    lassign [[lindex $entries 0 0] getAvgXY] found x y
+    set first_pin [lindex $entries 0 0]
+    lassign [$first_pin getAvgXY] found x y
 
     set best ""
     foreach leaf $leaves($net_name) {
@@ -116,15 +131,15 @@ dict for {name entries} $by_macro {
             set best_distance $distance
         }
     }
-    set feed [[[[net_driver $best] getInst] findITerm A] getNet]
-    set feed_buffer [[net_driver $feed] getInst]
-    if {[$feed_buffer findITerm A] ne "NULL"} {
-        set feed [[$feed_buffer findITerm A] getNet]
-    }
     set leaf_buffer [[net_driver $best] getInst]
+    set feeds [list [[$leaf_buffer findITerm A] getNet]]
+    set feed_driver [[net_driver [lindex $feeds 0]] getInst]
+    if {[$feed_driver findITerm A] ne "NULL"} {
+        lappend feeds [[$feed_driver findITerm A] getNet]
+    }
     set pins {}
     foreach entry $entries {
-        [lindex $entry 0] connect $feed
+        [lindex $entry 0] connect [lindex $feeds 0]
         lappend pins [get_pins $name/[[[lindex $entry 0] getMTerm] getName]]
     }
 
@@ -139,6 +154,23 @@ dict for {name entries} $by_macro {
     insert_buffer -buffer_cell [$master getName] -load_pins $pins \
         -location [list [microns $buffer_x] [microns $y]] \
         -buffer_name macro_clock -net_name macro_clock
+    set buffer_input [[net_driver [$first_pin getNet]] getInst]
+    set buffer_input [$buffer_input findITerm A]
+
+    set reference [register_clock_pin $best]
+    set pin_name $name/[[$first_pin getMTerm] getName]
+    set chosen ""
+    foreach feed $feeds {
+        $buffer_input connect $feed
+        estimate_parasitics -placement
+        set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - [late_clock_arrival [get_pins $reference]])}]
+        if {$chosen eq "" || $gap < $chosen_gap} {
+            set chosen $feed
+            set chosen_gap $gap
+        }
+    }
+    $buffer_input connect $chosen
+    puts [format "Macro %s: leaf buffer on %s, %.1f ps from %s" $name [$chosen getName] $chosen_gap $reference]
 }
 detailed_placement
 puts "Macro clock pins joined to the register tree: [llength $macro_clocks] pins of [dict size $by_macro] macros"

@@ -40,13 +40,19 @@ proc set_upper_layer_rc {} {
     }
 }
 
-# Latency of the clock at every register clock pin, late and at SS, from
-# the clock port: {pin latency}
+# Late arrival of the clock edge at a pin object, at SS, from the clock port
+proc late_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    error "no clock arrival at [get_full_name $pin]"
+}
+
+# Latency of the clock at every register clock pin: {pin latency}
 proc sink_latencies {clock} {
-    set head "([get_name [get_clocks $clock]] ^) r "
     set found {}
-    set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
-    foreach pin $sinks {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[get_property $cell is_macro]} {
             continue
@@ -54,11 +60,7 @@ proc sink_latencies {clock} {
         if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
             continue
         }
-        with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
-        set at [string first $head $text]
-        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
-            lappend found [list [get_full_name $pin] $late]
-        }
+        lappend found [list [get_full_name $pin] [late_clock_arrival $pin]]
     }
     return $found
 }

@@ -12,18 +12,16 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 # insertion delay and skew at SS
 # Latency is the late arrival of the clock edge, derates included, at every
 # register clock pin and macro clock pin of the level's clock.
-set latencies [sink_latencies $clock_port]
+set latencies [dict create {*}[concat {*}[sink_latencies $clock_port]]]
 foreach master $macro_masters {
     foreach inst [instances_of_master $master] {
         foreach pin $macro_clock_pins {
-            set name "[$inst getName]/$pin"
-            with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins $name]]
-            if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-                lappend latencies [list $name $late]
-            }
+            set object [get_pins [$inst getName]/$pin]
+            dict set latencies [get_full_name $object] [late_clock_arrival $object]
         }
     }
 }
+set latencies [lmap {pin latency} $latencies { list $pin $latency }]
 set values [lmap entry $latencies { lindex $entry 1 }]
 set insertion [tcl::mathfunc::max {*}$values]
 set earliest  [tcl::mathfunc::min {*}$values]
@@ -50,10 +48,8 @@ foreach name {global_setup global_hold antenna_violations route_violations wirin
 # The top's blocks are no sinks here; their clock pins are listed apart.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} {
-        with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins [$inst getName]/$clock_port]]
-        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-            lappend lines [format "block_pin_ps     %.1f %s" $late [$inst getName]]
-        }
+        set late [late_clock_arrival [get_pins [$inst getName]/$clock_port]]
+        lappend lines [format "block_pin_ps     %.1f %s" $late [$inst getName]]
     }
 }
 

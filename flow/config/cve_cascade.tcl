@@ -80,14 +80,14 @@ set vt_swap_batch   500
 set vt_swap_updates 300
 
 # clock tree
-# The tree is built of LVT buffers from the root gate down, under a skew
-# limit that leaves 5 ps of the 45 ps share for routing.
+# The tree is built of LVT buffers from the root gate down. Its skew limit
+# leaves 15 ps of the 45 ps share for routing, which added 12 to 14 ps.
 set root_clock_gate   u_cg_root.u_icg
 set root_gate_inset   1.0
 set macro_clock_pins  {wclk rclk}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew    40
+set clock_max_skew    30
 set setup_margin      0
 set hold_margin       5
 

@@ -103,12 +103,14 @@ set vt_swap_updates 300
 
 # clock tree
 # No root gate: each unit gates its own branch, and the partitions' clock
-# pins are sinks that carry their own latency from the routed views.
+# pins are sinks that carry their own latency from the routed views. At 40
+# ps the top's registers and memories spread over 71 ps by the timer; 25
+# leaves room for the long wires of the column.
 set root_clock_gate   ""
 set macro_clock_pins  {clk}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew    40
+set clock_max_skew    25
 set setup_margin      0
 set hold_margin       0
 
