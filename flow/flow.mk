@@ -57,8 +57,8 @@ $(BUILD)/$(1)/$(stage).odb: $(STAMPS)/$(1)-$(stage).sum
 # The placed database also gives the DEF, the netlist and the chain list.
 $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/4_place.v $(BUILD)/$(1)/4_place.chains: $(BUILD)/$(1)/4_place.odb ;
 
-# Equivalence and the early sign-off take the placed design.
-equiv_netlist_$(1) := $(BUILD)/$(1)/4_place.v
+# Equivalence takes the finished netlist, and the early sign-off the placed design.
+equiv_netlist_$(1) := $(BUILD)/$(1)/7_final.v
 equiv_scan_$(1) := stitched
 early_input_$(1) := $(BUILD)/$(1)/4_place.def
 
