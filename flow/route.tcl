@@ -52,8 +52,10 @@ set drc_report [file join $results 6_route_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
 # repair on extracted wires
-# The repair rounds add no SLVT; cells with slack then go back to LVT, which
-# keeps their footprint and needs no new wires.
+# The routed tree is evened out first, since routing spreads its sinks by
+# 10 to 15 ps. The repair rounds add no SLVT; cells with slack then go back
+# to LVT, which keeps their footprint and needs no new wires.
+balance_clock_tree
 set_dont_use *_ASAP7_75t_SL
 repair_on_routes [file join $platform_dir rcx_patterns.rules] $drc_report
 unset_dont_use *_ASAP7_75t_SL
