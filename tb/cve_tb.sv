@@ -1296,7 +1296,6 @@ module cve_tb;
         config_set_t next;
         int areas [$];
         int slot;
-        int old_slot;
         int tile_x;
         int tile_y;
         int c;
@@ -1347,28 +1346,46 @@ module cve_tb;
             wait_drained();
         end
 
-        // A triangle waits for the fetch of an older RECORD of its slot behind a busy
-        // cascade, and the slot is named again while it waits
-        c = random.range(0, 3);
-        set.cascade[c] = sb.applied[c];
-        old_slot = traffic.take_slot();
-        z = '{5, 5, 5};
-        traffic.random_tile(set.cascade[c], tile_x, tile_y);
-        number = traffic.put_triangle(traffic.box_triangle(old_slot, set.cascade[c], tile_x, tile_y, 0, 0, 2, 2, z));
-        traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0), number);
-        for (int r = 0; r < 12; r++)
-            traffic.record_shape(c, COVER, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
-        traffic.command(traffic.record_command(c, old_slot), number);
-        number = traffic.put_triangle(traffic.box_triangle(old_slot, set.cascade[c], tile_x, tile_y, 5, 5, 2, 2, z),
-                                      u_binner.stream.commands_queued);
-        traffic.command(traffic.record_command(c, old_slot), number);
-        traffic.command(traffic.end_command(c));
-        wait_drained();
+        // Twenty triangles in a row each wait for the fetch of an older RECORD of their
+        // slot, held back by a 16-block record ahead of it, and each slot is named again
+        // after its triangle. Nine records fill the pipeline first, so that two rounds a
+        // cascade put the older RECORDs in every shadow entry, odd ones and even ones.
+        for (int k = 0; k < 8; k++) begin
+            int renamed [20];
+            longint written [20];
+            longint far [3];
+            c = k / 2;
+            set.cascade[c] = sb.applied[c];
+            traffic.random_tile(set.cascade[c], tile_x, tile_y);
+            z = '{5, 5, 5};
+            for (int r = 0; r < 20; r++) begin
+                renamed[r] = traffic.take_slot();
+                written[r] = traffic.put_triangle(traffic.box_triangle(renamed[r], set.cascade[c], tile_x, tile_y,
+                                                                       r % 8, r / 8, 1, 1, z));
+            end
+            traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0), written[19]);
+            for (int r = 0; r < 29; r++) begin
+                if (r >= 9)
+                    traffic.command(traffic.record_command(c, renamed[r - 9]), written[r - 9]);
+                slot = traffic.take_slot();
+                far = '{random.range('h800000, 'hFFFFFF), random.range('h800000, 'hFFFFFF), random.range('h800000, 'hFFFFFF)};
+                number = traffic.put_triangle(traffic.box_triangle(slot, set.cascade[c], tile_x, tile_y, 2, 2, 4, 4, far),
+                                              u_binner.stream.commands_queued);
+                traffic.command(traffic.record_command(c, slot), number);
+            end
+            for (int r = 0; r < 20; r++)
+                written[r] = traffic.put_triangle(traffic.box_triangle(renamed[r], set.cascade[c], tile_x, tile_y,
+                                                                       r % 8, 4 + r / 8, 1, 1, z),
+                                                  u_binner.stream.commands_queued);
+            for (int r = 0; r < 20; r++)
+                traffic.command(traffic.record_command(c, renamed[r]), written[r]);
+            traffic.command(traffic.end_command(c));
+            wait_drained();
+        end
 
         // More tiles than the tile queue holds, behind a stopped drain
         u_drain.mode = u_drain.STOPPED;
         c = random.range(0, 3);
-        set.cascade[c] = sb.applied[c];
         for (int t = 0; t < 9; t++) begin
             traffic.random_tile(set.cascade[c], tile_x, tile_y);
             traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0));
