@@ -63,3 +63,21 @@ its record.
      - not run
      - not run
      - 7,780
+   * - `2026-12-22-route-first <2026-12-22-route-first.rst>`_
+     - ``cve_cascade``
+     - finished database (routed)
+     - +13.5
+     - 0
+     - +7.5 (FF)
+     - 0 after detailed route
+     - 0
+     - 9,676
+   * - `2026-12-22-route-first <2026-12-22-route-first.rst>`_
+     - ``cve_top``
+     - finished database (routed)
+     - +1.4
+     - 0
+     - +5.7 (FF)
+     - 2,528 tracks at global route
+     - 0
+     - 8,803
