@@ -1383,16 +1383,18 @@ module cve_tb;
             wait_drained();
         end
 
-        // More tiles than the tile queue holds, behind a stopped drain
+        // Sixteen tiles in every cascade behind a stopped drain: the two buffers, the raster,
+        // the transform stages and the tile queue fill, and the rest wait as commands
         u_drain.mode = u_drain.STOPPED;
-        c = random.range(0, 3);
-        for (int t = 0; t < 9; t++) begin
-            traffic.random_tile(set.cascade[c], tile_x, tile_y);
-            traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0));
-            if (t % 2 == 0)
-                traffic.record_shape(c, BOX, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
-            traffic.command(traffic.end_command(c));
-        end
+        for (int t = 0; t < 16; t++)
+            for (int k = 0; k < 4; k++) begin
+                set.cascade[k] = sb.applied[k];
+                traffic.random_tile(set.cascade[k], tile_x, tile_y);
+                traffic.command(traffic.tile_command(k, tile_x, tile_y, 1'b0));
+                if (t % 4 == 0)
+                    traffic.record_shape(k, BOX, traffic.take_slot(), set.cascade[k], tile_x, tile_y);
+                traffic.command(traffic.end_command(k));
+            end
         cycles(600);
         u_drain.mode = u_drain.ALWAYS;
         wait_drained();
