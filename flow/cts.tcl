@@ -182,7 +182,7 @@ balance_clock_tree
 set ::clock_tree_built 1
 read_timing $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -112,6 +112,16 @@ proc return_slvt {share} {
     puts "SLVT share: $swapped cells back to LVT, [expr {$total - $swapped}] SLVT of $cells cells"
 }
 
+# The functional SDC holds scan_en at 0, and repair leaves a port under case
+# analysis with all its loads. It is lifted for the repair, so the scan
+# enable tree stays within its slew limit too; the margin covers what the
+# routed wires add to the estimate.
+proc repair_limits {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    repair_design -slew_margin $::repair_slew_margin
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
 # Setup repair with every flavour resizes most of the design and leaves SLVT
 # near 40% of the cells. It runs first on LVT and RVT alone, and SLVT is
 # then offered, at high effort, to the paths that still fail.

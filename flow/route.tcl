@@ -15,7 +15,7 @@ puts [format "Global route: setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 global_route -start_incremental
-repair_design
+repair_limits
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

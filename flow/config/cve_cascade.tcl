@@ -90,6 +90,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    30
 set setup_margin      0
 set hold_margin       5
+set repair_slew_margin 10
 
 # routing
 # A global route that misses setup by more than route_setup_floor ends the

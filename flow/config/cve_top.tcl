@@ -113,6 +113,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 set setup_margin      0
 set hold_margin       0
+set repair_slew_margin 10
 
 # routing
 # A global route that misses setup by more than route_setup_floor ends the
