@@ -49,6 +49,13 @@ fi
 # Synthesis stages guide the search; nothing in them is believed
 if [ -d "$EQUIV_STAGES" ]; then
     cp -r "$EQUIV_STAGES" "$work/in/stages"
+    # The stages name the black boxes without defining them, and a stage that
+    # can't be read drops out of the ladder: give each the boxes' ports
+    if [ -s "$work/in/ref.v.boxes" ]; then
+        for stage in "$work"/in/stages/*.v; do
+            cat "$work/in/ref.v.boxes" >> "$stage"
+        done
+    fi
 fi
 
 # An x in the RTL lets any value of the netlist pass only where the findings show one
@@ -83,6 +90,12 @@ lib_list=$(printf "'%s', " "${libs[@]}")
     echo "# scan_en is held low: in shift the chains replace the function, which the scan"
     echo "# simulation checks instead"
     echo "constants: {scan_en: 0}"
+    if [ "$level" = cve_top ]; then
+        echo "# Both levels start from reset, as the specification requires of every use;"
+        echo "# without it no relation between the two designs' registers was found in 800 s"
+        echo "reset: {rst_n: 0, preset_n: 0}"
+        echo "reset_cycles: 16"
+    fi
     if [ "$scan" = stitched ]; then
         echo "# scan_out is tied low in the RTL and driven by the last flop of each chain once the"
         echo "# chains are stitched, so it is taken off the reference and off this copy of the netlist"
