@@ -62,3 +62,11 @@ between them, which the kit's DRC may flag.
 Not run on these layouts: the whole sign-off (DRC, LVS, IR drop, power,
 parasitic timing by the sign-off's own extraction), flat timing across the
 hierarchy, and the idle-power measurement.
+
+In the same CI run the partition's finished netlist proved equal to its RTL,
+but the top's ended inconclusive after 803 s (exit 2, "no relation between
+the registers was found"). The synthesis stages that guide the search named
+the partition without defining it, so none of them was read. With the
+partition's box added to every stage and the top proved from reset (commit
+``4d4c025``), the top's finished netlist proved equal in under a minute of
+search, and ``make equiv`` passed at both levels on that commit.
