@@ -139,6 +139,9 @@ include scripts/gate.mk
 
 check: $(CHECK_TARGETS)
 
+# Whole sign-off of both levels and the own checks on its results
+include scripts/signoff.mk
+
 # Small pictures of the placed levels for the documents
 images: pictures
 	mkdir -p doc/images

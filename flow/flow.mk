@@ -175,3 +175,6 @@ $(PARTITION_VIEWS)/cve_cascade_SS.lib $(PARTITION_VIEWS)/cve_cascade_FF.lib $(PA
 $(HANDOFF)/cve_cascade/cve_cascade.gds: $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.v
 	mkdir -p $(@D)
 	cp $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.v $(@D)/
+
+# The top's sign-off configuration names the partition's hand-off views
+early-cve_top: $(PARTITION_VIEWS)/cve_cascade.lef $(HANDOFF)/cve_cascade/cve_cascade.gds

@@ -48,4 +48,5 @@ reason = "scan chains are stitched after placement, so the scan outputs differ f
 
 [files]
 synth = "build/cve_cascade/synth/cve_cascade.v"
-def = "build/cve_cascade/4_place.def"
+def = "build/cve_cascade/7_final.def"
+gds = "build/cve_cascade/cve_cascade.gds"

@@ -79,10 +79,12 @@ reason = "scan chains are stitched after placement, so the scan outputs differ f
 
 [files]
 synth = "build/cve_top/synth/cve_top.v"
-def = "build/cve_top/4_place.def"
+def = "build/cve_top/7_final.def"
+gds = "build/cve_top/cve_top.gds"
 
-# The hardened partition, by its abstract and timing views from the placed database
+# The hardened partition, by its hand-off views from the finished layout
 [[macro]]
 name = "cve_cascade"
-lef = "build/cve_cascade/abstract/cve_cascade.lef"
-lib = { slow = "build/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/cve_cascade/abstract/cve_cascade_FF.lib" }
+lef = "build/handoff/cve_cascade/abstract/cve_cascade.lef"
+gds = "build/handoff/cve_cascade/cve_cascade.gds"
+lib = { slow = "build/handoff/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/handoff/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/handoff/cve_cascade/abstract/cve_cascade_FF.lib" }
