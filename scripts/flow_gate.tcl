@@ -429,7 +429,7 @@ foreach check $checks {
     }
 }
 dict for {key reason} $pending {
-    if {[regsub "^$level-flow-" $key ""] ni $checks} {
+    if {[regsub "^$level-flow-" $key "" check] && $check ni $checks} {
         puts "flow_gate warning: signoff/pending lists $key, which names no check of the gate"
     }
 }
