@@ -33,12 +33,25 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Scan chains
-# The tester drives and samples the chains on clk; 3 ns each way is far inside the 10 ns shift cycle
+# The tester drives and samples the chains at the shift rate; 3 ns each way is far inside the 10 ns
+# shift cycle. The last chain (scan_in[39] to scan_out[39]) holds the APB registers and shifts on
+# pclk, so its ports count from pclk and every other chain's from clk.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set apb_side [at_mean_arrival pclk]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 3000 [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max 3000 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_side -max 3000 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$apb_side -max 3000 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[39]}]
 
 # Functional ports keep their functional budgets
 set_input_delay {*}$outside -max 400 [get_ports {tri_valid tri_data[*]}]
@@ -53,7 +66,6 @@ set_input_delay {*}$outside -max 370 [get_ports drain_ready]
 set_input_delay {*}$outside -min 0 [get_ports drain_ready]
 set_output_delay {*}$outside -max 370 [get_ports {drain_valid drain_data[*] drain_cascade[*] drain_last}]
 set_output_delay {*}$outside -min 0 [get_ports {drain_valid drain_data[*] drain_cascade[*] drain_last}]
-set apb_side [at_mean_arrival pclk]
 set_input_delay {*}$apb_side -max 4000 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
 set_input_delay {*}$apb_side -min 0 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
 set_output_delay {*}$apb_side -max 4000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
