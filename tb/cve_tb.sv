@@ -1240,8 +1240,8 @@ module cve_tb;
 
     // ------------------------------------------------------------------
     // Corner cases: reciprocal rounding, the whole step range, a stalled
-    // fetch with its slot named again, a full tile queue, a pending set
-    // through preset_n, and the counters after rst_n
+    // fetch with its slot named again, a full shadow list, a full tile
+    // queue, a pending set through preset_n, and the counters after rst_n
     // ------------------------------------------------------------------
 
     // Normalized areas whose quotient 2^32 / m lies within 8 of an integer, and 2^15
@@ -1310,6 +1310,13 @@ module cve_tb;
         logic [31:0] status;
         bit waited;
         int quiet;
+        int shared_slot;
+        int ahead [$];
+        int behind [$];
+        longint old_write;
+        longint new_write;
+        int other_x;
+        int other_y;
 
         power_up();
         u_drain.mode = u_drain.ALWAYS;
@@ -1382,6 +1389,43 @@ module cve_tb;
             traffic.command(traffic.end_command(c));
             wait_drained();
         end
+
+        // Cascade 1's shadow list fills. Its first fetch names a slot whose rewrite waits at
+        // setup for cascade 0's older RECORD of it, and cascade 0 is held by a stopped drain
+        // with both buffers full, so 45 more RECORDs of cascade 1 pile up until the shadow
+        // count, not the command FIFO, takes cmd_ready down.
+        u_drain.mode = u_drain.STOPPED;
+        for (int k = 0; k < 2; k++)
+            set.cascade[k] = sb.applied[k];
+        for (int t = 0; t < 2; t++)
+            traffic.shaped_tile(0, set.cascade[0], 1'b0, '{BOX});
+        traffic.random_tile(set.cascade[0], tile_x, tile_y);
+        traffic.random_tile(set.cascade[1], other_x, other_y);
+        shared_slot = traffic.take_slot();
+        old_write = traffic.put_triangle(traffic.shaped_triangle(TINY, shared_slot, set.cascade[0], tile_x, tile_y));
+        for (int r = 0; r < 34; r++) begin
+            ahead.push_back(traffic.take_slot());
+            void'(traffic.put_triangle(traffic.shaped_triangle(BOX, ahead[r], set.cascade[0], tile_x, tile_y)));
+        end
+        for (int r = 0; r < 45; r++) begin
+            behind.push_back(traffic.take_slot());
+            void'(traffic.put_triangle(traffic.shaped_triangle(TINY, behind[r], set.cascade[1], other_x, other_y)));
+        end
+        traffic.command(traffic.tile_command(0, tile_x, tile_y, 1'b0));
+        foreach (ahead[r])
+            traffic.command(traffic.record_command(0, ahead[r]), traffic.slot_written[ahead[r]]);
+        traffic.command(traffic.record_command(0, shared_slot), old_write);
+        traffic.command(traffic.end_command(0));
+        new_write = traffic.put_triangle(traffic.shaped_triangle(BOX, shared_slot, set.cascade[1], other_x, other_y),
+                                         u_binner.stream.commands_queued);
+        traffic.command(traffic.tile_command(1, other_x, other_y, 1'b0));
+        traffic.command(traffic.record_command(1, shared_slot), new_write);
+        foreach (behind[r])
+            traffic.command(traffic.record_command(1, behind[r]), traffic.slot_written[behind[r]]);
+        traffic.command(traffic.end_command(1));
+        cycles(1500);
+        u_drain.mode = u_drain.ALWAYS;
+        wait_drained();
 
         // Sixteen tiles in every cascade behind a stopped drain: the two buffers, the raster,
         // the transform stages and the tile queue fill, and the rest wait as commands
