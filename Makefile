@@ -105,7 +105,7 @@ early-$(1): $$(early_input_$(1))
 
 check-signoff-$(1):
 	@test -f signoff/$(1).toml || { echo "check: signoff/$(1).toml is missing" >&2; exit 1; }
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(1).function -j 4
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(1).function -j 4
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -130,6 +130,12 @@ check-macro-bad:
 	@echo "check-macro-bad: the check failed on the bad netlist, as it must"
 
 CHECK_TARGETS += $(foreach level,$(LEVELS),check-signoff-$(level)) check-macro check-macro-bad early equiv
+
+# The top's extra runs built with SAMPLES = 16; coverage is the check that runs them
+check-samples16-cve_top:
+	signoff run signoff/cve_top.toml --only coverage -D extra_samples=16 --out $(BUILD)/signoff/cve_top.samples16 -j 4
+
+CHECK_TARGETS += check-samples16-cve_top
 
 # The project's own checks of what the sign-off does not measure
 include scripts/checks.mk

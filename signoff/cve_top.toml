@@ -16,13 +16,14 @@ model = ["tech/models/fakeram_256x128.v"]
 [vars]
 extra_samples = "4"
 
-# A tile ending on row 0, and random traffic
+# A tile ending on row 0, random traffic, and the sustained run, whose drain handovers
+# only come close to a full port at sixteen samples
 [[extra_bench]]
 top = "cve_tb"
 files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb.sv"]
 inc = ["rtl"]
 defines = ["CVE_SAMPLES=$extra_samples"]
-plusargs = ["+test=row0 +seed=2", "+test=random +seed=4"]
+plusargs = ["+test=row0 +seed=2", "+test=random +seed=4", "+test=workload +seed=2"]
 
 # Modes, each with its own constraints
 [[mode]]
