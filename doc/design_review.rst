@@ -9,8 +9,11 @@ Shebelle-CVE plan and the Shebelle-CVE interface now carry. At commit ``f67ff6b`
 named here passes in the sign-off's bench check: R1, R2, R5 and R9 in run
 ``test=review``, S1, S3, S4 and S5 in run ``test=second``, R3 and R4 in run
 ``test=workload``, R6 in run ``test=row0``. The Murphi models' results are in
-the models document. S2 and the hierarchy script of R8 wait for the first
-clock tree.
+the models document. At commit ``8ae6398`` these runs pass again, and
+``test=row0`` also passes at 16 samples in the extra run that CI builds with
+``SAMPLES`` = 16. Both levels now have a clock tree, but the hierarchy skew
+and insertion script named by R8 and S2 has not been written, so S2 and that
+part of R8 are open.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +105,8 @@ clock tree.
      - Partitions are 124 um high, leaving 12 um. The clock pin sits in the
        middle of the pin edge, 140 um of route from the centre, and the
        top's 260 ps share is checked against that route.
-     - Floorplan check in CI (channels, pin sides), hierarchy skew and
-       insertion script after the first clock tree
+     - Floorplan check in CI (channels, pin sides). Open: no hierarchy
+       skew and insertion script exists
    * - R9
      - minor
      - ``rst_n`` in mid-drain left a partial tile on the port with nothing
@@ -137,8 +140,8 @@ clock tree.
      - The budgets still count from our mean arrival. The tree is built to
        a target of 640 ps at SS at the port registers, within the port-skew
        window (610 to 640 ps), a lower limit beside the cap.
-     - Hierarchy skew and insertion script after the first clock tree, not
-       yet built
+     - Open: no hierarchy skew and insertion script exists, so nothing
+       checks the 610 to 640 ps window
    * - S3
      - serious
      - A commit during a pass reached some cascades before their pass-start
