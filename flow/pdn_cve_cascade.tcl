@@ -32,7 +32,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # depth macros, supply pins on M4
 define_pdn_grid -name depth_macros -voltage_domains CORE -macro -cells $depth_macro_master \
     -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid depth_macros -layer M5 -width [dict get $strap_m5_macro width] \
+    -spacing [dict get $strap_m5_macro spacing] -pitch [dict get $strap_m5_macro pitch] \
+    -offset [dict get $strap_m5_macro offset]
 add_pdn_connect -grid depth_macros -layers {M4 M5}
+add_pdn_connect -grid depth_macros -layers {M5 M6}
 
 pdngen
 

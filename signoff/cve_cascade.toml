@@ -46,6 +46,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the scan outputs differ from the RTL's tied-low outputs"
 
+# Record bits 255:223 are reserved in the record format, and the cascade
+# field of the tile command (bits 1:0) only steers the command to its
+# partition at the top. Neither has a load inside the partition.
+[[allow]]
+what = "unread_input"
+names = [
+  "record_data[223]", "record_data[224]", "record_data[225]", "record_data[226]", "record_data[227]", "record_data[228]",
+  "record_data[229]", "record_data[230]", "record_data[231]", "record_data[232]", "record_data[233]", "record_data[234]",
+  "record_data[235]", "record_data[236]", "record_data[237]", "record_data[238]", "record_data[239]", "record_data[240]",
+  "record_data[241]", "record_data[242]", "record_data[243]", "record_data[244]", "record_data[245]", "record_data[246]",
+  "record_data[247]", "record_data[248]", "record_data[249]", "record_data[250]", "record_data[251]", "record_data[252]",
+  "record_data[253]", "record_data[254]", "record_data[255]", "tcmd_data[0]", "tcmd_data[1]",
+]
+reason = "reserved record bits and the tile command's cascade field, which the partition never reads"
+
 [files]
 synth = "build/cve_cascade/synth/cve_cascade.v"
 def = "build/cve_cascade/7_final.def"

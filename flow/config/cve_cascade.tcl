@@ -50,6 +50,11 @@ set strap_m5         {width 0.12 spacing 0.072 pitch 5.4}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.4}
 set strap_edge_clear 1.5
 
+# Each depth macro draws its current through the vias where M5 crosses its
+# M4 pins. At the core's 5.4 um pitch one via carried over half of it and
+# the drop there reached 1.8%, so the macros get M5 straps of their own.
+set strap_m5_macro   {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+
 # scan
 set scan_chains         8
 set scan_port_offset    0
