@@ -62,10 +62,21 @@ set_output_delay {*}$apb_side -min 0 [get_ports {apb_rdata[*] apb_ready apb_slve
 # The chains carry nothing in functional mode, but their ports still meet registers
 # once stitched. A chain passed through from a partition crosses two levels of wire
 # to the south edge, so the outside takes 100 ps each way; shift mode has its own budget.
-set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The last chain holds the APB registers, so its ports count from pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_side -max 100 [get_ports {scan_in[39]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$apb_side -max 100 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[39]}]
 
 # Clock-domain crossings
 # Every path between clk and pclk ends in a synchronizer or a handshake register that is
