@@ -1,5 +1,6 @@
 # Clock tree: root gate at the clock entry, tree under a skew limit, macro
-# clock pins on the register tree, repair with the built clock
+# clock pins on the register tree, the top's delay chains, repair with the
+# built clock
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir late_stages.tcl]
@@ -176,6 +177,254 @@ detailed_placement
 puts "Macro clock pins joined to the register tree: [llength $macro_clocks] pins of [dict size $by_macro] macros"
 estimate_parasitics -placement
 balance_clock_tree
+
+# delay chains
+# At the top, the tree builder clocks the partitions' pins so that their
+# registers line up with ours, and our own sinks land well before the
+# neighbouring clusters. Clock buffers are chained after the balanced tree:
+# at the clock port, until the partitions' pins reach their target, and
+# where our own sinks leave the partitions' paths, until our registers and
+# memories reach theirs. Arrivals are taken midway between early and late
+# at SS, as sign-off takes them.
+proc mid_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    error "no clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [mid_clock_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Every tenth register of the clock, and every macro, stands for our sinks.
+proc own_sink_sample {} {
+    set sample {}
+    set index 0
+    foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+            continue
+        }
+        if {[incr index] % 10 == 0} {
+            lappend sample $pin
+        }
+    }
+    foreach master $::macro_masters {
+        foreach inst [instances_of_master $master] {
+            foreach name $::macro_clock_pins {
+                lappend sample [get_pins [$inst getName]/$name]
+            }
+        }
+    }
+    return $sample
+}
+
+proc is_partition {inst} {
+    expr {[[$inst getMaster] getName] in $::hardened_blocks}
+}
+
+# Nets from the clock port to any partition clock pin, by name, each with
+# its depth in buffers below the port
+proc partition_clock_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_partition $inst]} {
+            continue
+        }
+        set chain {}
+        set iterm [$inst findITerm $::clock_port]
+        while {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+            lappend chain $net
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set iterm [[$driver getInst] findITerm A]
+        }
+        set depth [llength $chain]
+        foreach net $chain {
+            dict set nets [$net getName] [incr depth -1]
+        }
+    }
+    return $nets
+}
+
+# Loads of a net on the partitions' paths, and the loads that leave them
+proc split_loads {net on_paths} {
+    set staying {}
+    set leaving {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set out [$inst findITerm Y]
+        if {[is_partition $inst] || ($out ne "NULL" && [dict exists $on_paths [[$out getNet] getName]])} {
+            lappend staying $iterm
+        } else {
+            lappend leaving $iterm
+        }
+    }
+    list $staying $leaving
+}
+
+# Nets of the partitions' paths where our own sinks leave them
+proc own_branches {} {
+    set on_paths [partition_clock_nets]
+    set branches {}
+    dict for {name depth} $on_paths {
+        set net [[ord::get_db_block] findNet $name]
+        lassign [split_loads $net $on_paths] staying leaving
+        if {[llength $leaving]} {
+            lappend branches [list $depth $net]
+        }
+    }
+    lsort -integer -decreasing -index 0 $branches
+}
+
+# The partitions' side of a net goes to a twin of its driver, in the same
+# place, so that the driver's own input net becomes the branch point.
+proc twin_driver {net} {
+    set block [ord::get_db_block]
+    lassign [split_loads $net [partition_clock_nets]] staying leaving
+    set driver [[net_driver $net] getInst]
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_partition]
+    $twin setOrient [$driver getOrient]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [$net getName]_partition]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $staying {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+}
+
+# One clock buffer between a net and some of its loads, beside the net's
+# driver, or beside the clock pin for the port's net
+proc delay_stage {loads master name} {
+    set net [[lindex $loads 0] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        set box [lindex [[lindex [[[ord::get_db_block] findBTerm $::clock_port] getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$driver getAvgXY] found x y
+    }
+    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $master -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name $name -net_name $name
+}
+
+# Adds stages to a chain while the mean arrival at pins stays more than
+# half a stage short of target, then gives the stage nearest the driver
+# whichever clock buffer brings the mean closest. Returns the number of
+# stages.
+proc delay_chain {loads master name pins target} {
+    set now [mean_arrival $pins]
+    set step 0.0
+    set stages {}
+    while {$target - $now > $step / 2.0} {
+        delay_stage $loads $master $name
+        lappend stages [[net_driver [[lindex $loads 0] getNet]] getInst]
+        estimate_parasitics -placement
+        set later [mean_arrival $pins]
+        set step [expr {$later - $now}]
+        set now $later
+        if {$step <= 0.0} {
+            error "a stage of $name moved the mean arrival by $step ps"
+        }
+    }
+    if {[llength $stages]} {
+        closest_cell [lindex $stages 0] $pins $target
+    }
+    llength $stages
+}
+
+# Gives an instance the clock buffer that brings the mean arrival at pins
+# closest to target.
+proc closest_cell {inst pins target} {
+    set cell [get_cells [$inst getName]]
+    set best ""
+    foreach master [lsort -unique [concat $::clock_buffers [[$inst getMaster] getName]]] {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $pins] - $target)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $master
+            set best_gap $gap
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    estimate_parasitics -placement
+}
+
+if {[llength $hardened_blocks] && [info exists top_sink_target]} {
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {[is_partition $inst]} {
+            lappend block_pins [get_pins [$inst getName]/$clock_port]
+        }
+    }
+    set own_sinks [own_sink_sample]
+    set pins_before [mean_arrival $block_pins]
+    set own_before [mean_arrival $own_sinks]
+
+    # one branch point
+    # A chain on each of several branches would leave its delay outside the
+    # common path of paths between the branches, where the derates count it
+    # twice. The deepest branch point moves up until one is left.
+    set twins 0
+    while {[llength [set branches [own_branches]]] > 1} {
+        twin_driver [lindex $branches 0 1]
+        incr twins
+    }
+    estimate_parasitics -placement
+
+    set port_loads [[[$block findBTerm $clock_port] getNet] getITerms]
+    set root_stages [delay_chain $port_loads $clock_root_buffer clock_delay_root $block_pins $partition_pin_target]
+
+    set top_stages 0
+    if {[llength $branches]} {
+        set branch [lindex $branches 0 1]
+        lassign [split_loads $branch [partition_clock_nets]] staying leaving
+        set driver [net_driver $branch]
+        set master [expr {$driver eq "NULL" ? $clock_root_buffer : [[[$driver getInst] getMaster] getName]}]
+        set top_stages [delay_chain $leaving $master clock_delay_top $own_sinks $top_sink_target]
+    }
+
+    # Each partition pin's own driver takes the clock buffer that brings
+    # the pin closest to its target, which evens out the branches that the
+    # twins and the chains have loaded differently.
+    set by_driver {}
+    foreach pin $block_pins {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set net [[$inst findITerm $clock_port] getNet]
+        dict lappend by_driver [[[net_driver $net] getInst] getName] $pin
+    }
+    dict for {name pins} $by_driver {
+        closest_cell [$block findInst $name] $pins $partition_pin_target
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "Delay chains: %d twin drivers, %d stages at the clock port, %d where our sinks branch off" \
+        $twins $root_stages $top_stages]
+    puts [format "Partition clock pins %.1f -> %.1f ps, own sinks %.1f -> %.1f ps (mean, mid arrival at SS)" \
+        $pins_before [mean_arrival $block_pins] $own_before [mean_arrival $own_sinks]]
+}
 
 # repair with the built clock
 # The SDC is read again so that port budgets count from the tree's mean arrival.
