@@ -3,6 +3,12 @@
 # mode and corner a session (scripts/flat_timing.tcl,
 # scripts/clock_hierarchy.tcl). Each has a broken case, which passes only
 # when the check fails on it with the expected message.
+#
+# Keys in signoff/pending: cve_engine-flat-setup-MODE-CORNER and
+# cve_engine-flat-hold-MODE-CORNER, for MODE func or shift and CORNER SS or
+# FF, and cve_engine-clock-CHECK, for CHECK insertion, partition-pin,
+# partition-insertion, skew, partition-skew, top-skew or port-registers.
+# Nets without parasitics and clock sinks without an arrival always fail.
 
 HIER_DIR := $(BUILD)/hier
 HIER_THREADS := 4
@@ -46,6 +52,7 @@ $(HIER_LIBERTY_DIR)/%.lib: $(PLATFORM)/ready
 
 # $(1) mode, $(2) corner, $(3) work folder, $(4) pending list, $(5) SDC files
 hier_env = HIER_DESIGN=cve_engine HIER_TOP=cve_top HIER_PARTITION=cve_cascade HIER_MODE=$(1) HIER_CORNER=$(2) \
+	HIER_MACROS="fakeram_256x128 fakeregfile_64x64" \
 	HIER_LIBERTY="$(call hier_liberty,$(2))" HIER_SDC="$(5)" \
 	HIER_TOP_NETLIST=$(call hier_netlist,$(HIER_TOP_DIR)) HIER_PARTITION_NETLIST=$(call hier_netlist,$(HIER_PARTITION_DIR)) \
 	HIER_TOP_SPEF=$(call hier_spef,$(HIER_TOP_DIR),$(2)) HIER_PARTITION_SPEF=$(call hier_spef,$(HIER_PARTITION_DIR),$(2)) \
