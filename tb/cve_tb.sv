@@ -1240,7 +1240,8 @@ module cve_tb;
 
     // ------------------------------------------------------------------
     // Corner cases: reciprocal rounding, the whole step range, a stalled
-    // fetch with its slot named again, a full shadow list, a full tile
+    // fetch with its slot named again, a full shadow list, newer RECORDs
+    // of a waiting triangle's slot on every shadow entry, a full tile
     // queue, a pending set through preset_n, and the counters after rst_n
     // ------------------------------------------------------------------
 
@@ -1317,6 +1318,7 @@ module cve_tb;
         longint new_write;
         int other_x;
         int other_y;
+        longint filler;
 
         power_up();
         u_drain.mode = u_drain.ALWAYS;
@@ -1426,6 +1428,44 @@ module cve_tb;
         cycles(1500);
         u_drain.mode = u_drain.ALWAYS;
         wait_drained();
+
+        // A triangle waits at the entry register for an older RECORD of its slot in a stalled
+        // cascade, while forty newer RECORDs of the slot, in the next tile, queue behind it and
+        // pass through most shadow entries before the older is granted. A newer one granted
+        // before the rewrite draws the old triangle's nearer depth. Each round pushes 84
+        // RECORDs, so the three rounds of a cascade start a third of the list apart.
+        for (int k = 0; k < 12; k++) begin
+            c = k / 3;
+            set.cascade[c] = sb.applied[c];
+            u_drain.mode = u_drain.STOPPED;
+            for (int t = 0; t < 2; t++)
+                traffic.shaped_tile(c, set.cascade[c], 1'b0, '{BOX});
+            traffic.random_tile(set.cascade[c], tile_x, tile_y);
+            traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0));
+            for (int r = 0; r < 40; r++)
+                traffic.record_shape(c, TINY, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
+            traffic.random_tile(set.cascade[c], other_x, other_y);
+            shared_slot = traffic.take_slot();
+            z = '{3, 3, 3};
+            old_write = traffic.put_triangle(traffic.box_triangle(shared_slot, set.cascade[c], other_x, other_y, 1, 1, 1, 1,
+                                                                  z), u_binner.stream.commands_queued);
+            traffic.command(traffic.record_command(c, shared_slot), old_write);
+            slot = traffic.take_slot();
+            number = traffic.put_triangle(traffic.shaped_triangle(TINY, slot, set.cascade[c], tile_x, tile_y),
+                                          u_binner.stream.commands_queued);
+            filler = traffic.put_command(traffic.record_command(c, slot), number);
+            traffic.command(traffic.end_command(c));
+            z = '{7, 7, 7};
+            new_write = traffic.put_triangle(traffic.box_triangle(shared_slot, set.cascade[c], other_x, other_y, 6, 6, 1,
+                                                                  1, z), filler);
+            traffic.command(traffic.tile_command(c, other_x, other_y, 1'b0));
+            for (int r = 0; r < 40; r++)
+                traffic.command(traffic.record_command(c, shared_slot), new_write);
+            traffic.command(traffic.end_command(c));
+            cycles(600);
+            u_drain.mode = u_drain.ALWAYS;
+            wait_drained();
+        end
 
         // Sixteen tiles in every cascade behind a stopped drain: the two buffers, the raster,
         // the transform stages and the tile queue fill, and the rest wait as commands
