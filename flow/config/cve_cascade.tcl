@@ -46,7 +46,10 @@ set tap_distance 25
 # power grid
 set supply_pin_layer M6
 set rail_width       0.018
-set strap_m5         {width 0.12 spacing 0.072 pitch 5.4}
+# M5 at half the M6 pitch, because rows that end at a macro's halo are fed
+# from one side only. At 5.4 um a row end beside a macro clock buffer
+# dropped 8.1 mV (1.16%).
+set strap_m5         {width 0.12 spacing 0.072 pitch 2.7}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.4}
 set strap_edge_clear 1.5
 
