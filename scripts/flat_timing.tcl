@@ -278,6 +278,7 @@ foreach {check side} {setup max hold min} {
     if {$worst < 0.0} {
         fault $check [format "worst %s slack %.2f ps, TNS %.2f ps over %d endpoints" $check $worst $total $count]
         report_checks -path_delay $side -group_path_count $listed_limit -format end
+        report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 2
     }
 
     set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count $boundary_paths \

@@ -81,8 +81,9 @@ check-flat-timing: scripts/flat_timing.tcl $(hier_needs) constraints/cve_top.fun
 	if [ $$failed = 0 ]; then echo "check-flat-timing PASS"; else echo "check-flat-timing FAIL"; exit 1; fi
 
 # The broken case cuts the clock period from 740 to 700 ps in a copy of the
-# functional SDC and times it at SS. Its pending list holds a row of hold,
-# which passes and must be called stale, and a row that names no check.
+# functional SDC and times it at SS. Its pending list holds a row that names
+# no check. Hold may fail too at 700 ps (a pclk register's scan input read
+# -12.8 ps), so only setup is required in the verdict.
 HIER_FLAT_BAD := $(HIER_DIR)/flat_bad
 check-flat-timing-bad: scripts/flat_timing.tcl $(call hier_liberty,SS) $(hier_inputs) constraints/cve_top.func.sdc \
 		tests/cases/flat_timing_bad.pending
@@ -96,9 +97,8 @@ check-flat-timing-bad: scripts/flat_timing.tcl $(call hier_liberty,SS) $(hier_in
 	$(call hier_env,func,SS,$(HIER_FLAT_BAD),tests/cases/flat_timing_bad.pending,$(HIER_FLAT_BAD)/cve_top.func.sdc) \
 		$(hier_run) scripts/flat_timing.tcl > $$log 2>&1 && status=0 || status=$$?; \
 	grep "^flat_timing" $$log | grep -v " boundary: " || true; \
-	if [ $$status -ne 0 ] && grep -q "^flat_timing FAIL cve_engine func SS: setup$$" $$log \
+	if [ $$status -ne 0 ] && grep -q "^flat_timing FAIL cve_engine func SS: setup" $$log \
 		&& grep -q "^flat_timing cve_engine func SS setup: worst setup slack -" $$log \
-		&& grep -q "^flat_timing warning: signoff/pending lists cve_engine-flat-hold-func-SS, but the check passes" $$log \
 		&& grep -q "^flat_timing warning: signoff/pending lists cve_engine-flat-setup-func-TT, which names no check" $$log; then \
 		echo "check-flat-timing-bad PASS: the check failed on the clock cut to 700 ps, as it must"; \
 	else \
@@ -124,23 +124,25 @@ check-clock-hierarchy: scripts/clock_hierarchy.tcl scripts/flat_timing.tcl $(cal
 # The broken case puts twelve buffers between the top's tree and the clock
 # pin of u_cascade2, in a copy of the top's netlist
 # (tests/cases/clock_hierarchy_bad.tcl). The chain's nets have no
-# parasitics, which this check does not judge.
+# parasitics, which this check does not judge. Its pending list holds a row
+# of the skew inside a partition, which passes and must be called stale.
 HIER_CLOCK_BAD := $(HIER_DIR)/clock_bad
 check-clock-hierarchy-bad: scripts/clock_hierarchy.tcl scripts/flat_timing.tcl tests/cases/clock_hierarchy_bad.tcl \
-		$(call hier_liberty,SS) $(hier_inputs) constraints/cve_top.func.sdc
+		tests/cases/clock_hierarchy_bad.pending $(call hier_liberty,SS) $(hier_inputs) constraints/cve_top.func.sdc
 	@rm -rf $(HIER_CLOCK_BAD)
 	@mkdir -p $(HIER_CLOCK_BAD)
 	@tclsh tests/cases/clock_hierarchy_bad.tcl $(call hier_netlist,$(HIER_TOP_DIR)) u_cascade2 12 \
 		$(HIER_CLOCK_BAD)/cve_top.v > $(HIER_CLOCK_BAD)/break.log 2>&1 \
 		|| { cat $(HIER_CLOCK_BAD)/break.log; echo "check-clock-hierarchy-bad FAIL: the broken netlist was not written"; exit 1; }
 	@log=$(HIER_CLOCK_BAD)/clock.log; \
-	$(call hier_env,func,SS,$(HIER_CLOCK_BAD),-,constraints/cve_top.func.sdc) \
+	$(call hier_env,func,SS,$(HIER_CLOCK_BAD),tests/cases/clock_hierarchy_bad.pending,constraints/cve_top.func.sdc) \
 		HIER_TOP_NETLIST=$(HIER_CLOCK_BAD)/cve_top.v \
 		$(hier_run) scripts/clock_hierarchy.tcl > $$log 2>&1 && status=0 || status=$$?; \
 	grep "^clock_hierarchy" $$log || true; \
 	if [ $$status -ne 0 ] && grep -q "^clock_hierarchy FAIL cve_engine: .*partition-pin" $$log \
 		&& grep -q "^clock_hierarchy cve_engine partition-pin: u_cascade2/clk at [0-9.]* ps, over 260 ps" $$log \
-		&& ! grep -q "^clock_hierarchy cve_engine partition-pin: u_cascade[013]/clk" $$log; then \
+		&& ! grep -q "^clock_hierarchy cve_engine partition-pin: u_cascade[013]/clk" $$log \
+		&& grep -q "^clock_hierarchy warning: signoff/pending lists cve_engine-clock-partition-skew, but the check passes" $$log; then \
 		echo "check-clock-hierarchy-bad PASS: the check failed on the late clock of u_cascade2, as it must"; \
 	else \
 		tail -5 $$log; \
