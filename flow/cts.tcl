@@ -361,7 +361,6 @@ proc closest_cell {inst pins target} {
     set best ""
     foreach master [lsort -unique [concat $::clock_buffers [[$inst getMaster] getName]]] {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        estimate_parasitics -placement
         set gap [expr {abs([mean_arrival $pins] - $target)}]
         if {$best eq "" || $gap < $best_gap} {
             set best $master
@@ -369,7 +368,83 @@ proc closest_cell {inst pins target} {
         }
     }
     replace_cell $cell [lindex [get_lib_cells */$best] 0]
-    estimate_parasitics -placement
+}
+
+# Clock buffers of our own tree below the branch point, top level first,
+# each with a sample of the register and macro clock pins it reaches.
+# Clock gates are followed, not listed.
+proc own_tree {loads} {
+    set order {}
+    set pending $loads
+    while {[llength $pending]} {
+        set next {}
+        foreach iterm $pending {
+            set inst [$iterm getInst]
+            set out [$inst findITerm Y]
+            if {$out eq "NULL"} {
+                set out [$inst findITerm GCLK]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend order $inst
+            }
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$out getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend next $load
+                }
+            }
+        }
+        set pending $next
+    }
+    set tree {}
+    foreach inst [lreverse $order] {
+        set sinks {}
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set below [$load getInst]
+            if {[dict exists $tree [$below getName]]} {
+                lappend sinks {*}[dict get $tree [$below getName]]
+            } elseif {[$below findITerm Y] eq "NULL" && [$below findITerm GCLK] eq "NULL"} {
+                lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
+            } elseif {[$below findITerm GCLK] ne "NULL"} {
+                lappend sinks {*}[gate_sinks $below $tree]
+            }
+        }
+        dict set tree [$inst getName] [spaced $sinks 24]
+    }
+    lmap inst $order { list $inst [dict get $tree [$inst getName]] }
+}
+
+proc gate_sinks {gate tree} {
+    set sinks {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set below [$load getInst]
+        if {[dict exists $tree [$below getName]]} {
+            lappend sinks {*}[dict get $tree [$below getName]]
+        } elseif {[$below findITerm Y] eq "NULL"} {
+            lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+# At most count items of a list, evenly spaced
+proc spaced {items count} {
+    set length [llength $items]
+    if {$length <= $count} {
+        return $items
+    }
+    set picked {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend picked [lindex $items [expr {$i * $length / $count}]]
+    }
+    return $picked
 }
 
 if {[llength $hardened_blocks] && [info exists top_sink_target]} {
@@ -393,6 +468,30 @@ if {[llength $hardened_blocks] && [info exists top_sink_target]} {
         incr twins
     }
     estimate_parasitics -placement
+
+    # our sinks evened out
+    # The builder holds the partitions' registers, through their views, to
+    # its skew limit too, and leaves our own sinks 35 ps apart, the crossbar
+    # band at the die centre latest. From the top level down, each clock
+    # buffer of our tree takes the cell that brings the sinks below it
+    # closest to the mean of all of them.
+    set resized 0
+    if {[llength $branches]} {
+        lassign [split_loads [lindex $branches 0 1] [partition_clock_nets]] staying leaving
+        set mean [mean_arrival $own_sinks]
+        foreach entry [own_tree $leaving] {
+            lassign $entry inst pins
+            if {![llength $pins] || abs([mean_arrival $pins] - $mean) < $clock_trim_tolerance} {
+                continue
+            }
+            set before [[$inst getMaster] getName]
+            closest_cell $inst $pins $mean
+            if {[[$inst getMaster] getName] ne $before} {
+                incr resized
+            }
+        }
+        estimate_parasitics -placement
+    }
 
     set port_loads [[[$block findBTerm $clock_port] getNet] getITerms]
     set root_stages [delay_chain $port_loads $clock_root_buffer clock_delay_root $block_pins $partition_pin_target]
@@ -418,10 +517,32 @@ if {[llength $hardened_blocks] && [info exists top_sink_target]} {
     dict for {name pins} $by_driver {
         closest_cell [$block findInst $name] $pins $partition_pin_target
     }
+
+    # The balance after the detailed route counts the partitions' registers
+    # too, and delays the partitions' paths to close the gap that the chains
+    # open on purpose. Every cell and net from the clock port to the
+    # partition pins, and along our chain, is held as built.
+    set held [dict keys [partition_clock_nets]]
+    if {[llength $branches]} {
+        set net [[lindex $leaving 0] getNet]
+        while {[set driver [net_driver $net]] ne "NULL" && [$net getName] ni $held} {
+            lappend held [$net getName]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    foreach name $held {
+        set net [$block findNet $name]
+        $net setDoNotTouch 1
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+        }
+    }
+
     detailed_placement
     estimate_parasitics -placement
-    puts [format "Delay chains: %d twin drivers, %d stages at the clock port, %d where our sinks branch off" \
-        $twins $root_stages $top_stages]
+    puts [format "Delay chains: %d twin drivers, %d clock buffers resized, %d stages at the clock port, %d where our sinks branch off" \
+        $twins $resized $root_stages $top_stages]
     puts [format "Partition clock pins %.1f -> %.1f ps, own sinks %.1f -> %.1f ps (mean, mid arrival at SS)" \
         $pins_before [mean_arrival $block_pins] $own_before [mean_arrival $own_sinks]]
 }

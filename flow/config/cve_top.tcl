@@ -118,6 +118,7 @@ set clock_max_skew    25
 # pins under their 260 ps share. The routed tree read 6 ps later.
 set top_sink_target      620
 set partition_pin_target 245
+set clock_trim_tolerance 3
 
 set setup_margin      0
 set hold_margin       0
