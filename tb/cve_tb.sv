@@ -1242,7 +1242,8 @@ module cve_tb;
     // Corner cases: reciprocal rounding, the whole step range, a stalled
     // fetch with its slot named again, a full shadow list, newer RECORDs
     // of a waiting triangle's slot on every shadow entry, a full tile
-    // queue, a pending set through preset_n, and the counters after rst_n
+    // queue, a pending set through preset_n, the counters after rst_n, and
+    // a depth that clamps at the tile origin
     // ------------------------------------------------------------------
 
     // Normalized areas whose quotient 2^32 / m lies within 8 of an integer, and 2^15
@@ -1548,6 +1549,28 @@ module cve_tb;
                 sb.error($sformatf("SPAN[%0d] %0d with EVAL %0d, missing the %0d idle cycles", k, span[k], eval[k],
                                    gap));
         end
+
+        // A sliver in the far corner of light space, drawn in tile (0, 0) at the widest step,
+        // so that the depth at the tile origin clamps both ways
+        set = traffic.random_set();
+        for (int k = 0; k < 4; k++) begin
+            set.cascade[k].step = 'hFFFF;
+            set.cascade[k].inv_step = ((64'd1 << 25) / 'hFFFF + 1) / 2;
+            set.cascade[k].ox = -32768;
+            set.cascade[k].oy = -32768;
+        end
+        commit(set);
+        for (int k = 0; k < 8; k++) begin
+            longint x [3] = '{32767 - 2 * (k / 4), 32766, 32767};
+            longint y [3] = '{32767, 32767, 32766};
+            z = k < 4 ? '{0, 'hFFFFFF, 'hFFFFFF} : '{'hFFFFFF, 0, 0};
+            slot = traffic.take_slot();
+            traffic.slot_written[slot] = traffic.put_triangle(traffic.word_from_light(slot, x, y, z));
+            traffic.command(traffic.tile_command(k % 4, 0, 0, k < 4));
+            traffic.command(traffic.record_command(k % 4, slot), traffic.slot_written[slot]);
+            traffic.command(traffic.end_command(k % 4));
+        end
+        wait_drained();
     endtask
 
     // Test selection
