@@ -9,11 +9,13 @@ Shebelle-CVE plan and the Shebelle-CVE interface now carry. At commit ``f67ff6b`
 named here passes in the sign-off's bench check: R1, R2, R5 and R9 in run
 ``test=review``, S1, S3, S4 and S5 in run ``test=second``, R3 and R4 in run
 ``test=workload``, R6 in run ``test=row0``. The Murphi models' results are in
-the models document. At commit ``8ae6398`` these runs pass again, and
+the models document. At commit ``b77b180`` these runs pass again, and
 ``test=row0`` also passes at 16 samples in the extra run that CI builds with
-``SAMPLES`` = 16. Both levels now have a clock tree, but the hierarchy skew
-and insertion script named by R8 and S2 has not been written, so S2 and that
-part of R8 are open.
+``SAMPLES`` = 16. The sign-off's gate-level simulation (R1) passes on both
+synthesized netlists, on the routed partition and on the placed top. The
+hierarchy clock check that R8 and S2 name exists but is not yet part of
+``make check`` and was not run for this table. S2 is a miss, since at its
+landing that check put the top's port registers at 452 to 481 ps.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +107,8 @@ part of R8 are open.
      - Partitions are 124 um high, leaving 12 um. The clock pin sits in the
        middle of the pin edge, 140 um of route from the centre, and the
        top's 260 ps share is checked against that route.
-     - Floorplan check in CI (channels, pin sides). Open: no hierarchy
-       skew and insertion script exists
+     - Floorplan check in CI (channels, pin sides), hierarchy clock check
+       (partition pins and insertion), not yet in CI
    * - R9
      - minor
      - ``rst_n`` in mid-drain left a partial tile on the port with nothing
@@ -140,8 +142,8 @@ part of R8 are open.
      - The budgets still count from our mean arrival. The tree is built to
        a target of 640 ps at SS at the port registers, within the port-skew
        window (610 to 640 ps), a lower limit beside the cap.
-     - Open: no hierarchy skew and insertion script exists, so nothing
-       checks the 610 to 640 ps window
+     - Hierarchy clock check (port registers within 610 to 640 ps), not
+       yet in CI. Miss: 452 to 481 ps at the check's landing
    * - S3
      - serious
      - A commit during a pass reached some cascades before their pass-start
