@@ -34,6 +34,30 @@ foreach window {busy idle} {
     lappend windows $window [need_file POWER_[string toupper $window]_SAIF]
 }
 
+# Window times from the workload's FIGURE lines
+set times {}
+set stream [open [need_file POWER_WINDOWS] r]
+foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} {
+        dict set times {*}$line
+    }
+}
+close $stream
+foreach window {busy idle} {
+    foreach edge {start end} {
+        if {![dict exists $times ${window}_${edge}_ns]} {
+            puts "idle_power FAIL: no ${window}_${edge}_ns among the window times"
+            exit 1
+        }
+    }
+}
+puts "idle_power simulated: the workload of the top's testbench on $top_netlist, with $cascade_netlist\
+    in each of u_cascade0 to u_cascade3, cell models from the kit without timing"
+foreach window {busy idle} {
+    puts [format "idle_power %s window: %.1f ns to %.1f ns" $window \
+        [dict get $times ${window}_start_ns] [dict get $times ${window}_end_ns]]
+}
+
 foreach library $libraries {
     if {![file readable $library]} {
         puts "idle_power FAIL: Liberty file $library cannot be read"
@@ -56,8 +80,11 @@ foreach cascade $cascades {
     read_spef -path [get_name $cascade] $cascade_spef
 }
 
-set ::clock_tree_built 1
+# The constraints are read as before the clock tree, which skips their
+# port delays from clock arrival (a slow search, and of no use to power),
+# and the clocks are then propagated so that the clock pins get real slews.
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # Sum of one group's column in report_power's table
 proc group_power {text group} {
@@ -80,6 +107,17 @@ foreach {window saif} $windows {
     set stream [open $saif r]
     set text [string map {\\. . \\[ [ \\] ] \\$ $} [read $stream]]
     close $stream
+
+    # The file must span its window
+    set length [expr {[dict get $times ${window}_end_ns] - [dict get $times ${window}_start_ns]}]
+    if {![regexp {\(TIMESCALE 1 ps\)} $text] || ![regexp {\(DURATION (\d+)\)} $text -> duration]} {
+        puts "idle_power FAIL: $window: $saif gives no duration in ps"
+        exit 1
+    }
+    if {abs($duration / 1000.0 - $length) > 0.1} {
+        puts "idle_power FAIL: $window: $saif spans [expr {$duration / 1000.0}] ns, the window $length ns"
+        exit 1
+    }
     set plain [file rootname $saif].names.saif
     set stream [open $plain w]
     puts -nonewline $stream $text

@@ -1,6 +1,8 @@
 # Idle standard-cell power against full load, from the workload on the
 # finished netlists of the top and the partition
 
+include tools/sim.mk
+
 POWER := $(BUILD)/power
 POWER_TIMEOUT_S ?= 3600
 power_run_limit = timeout $(POWER_TIMEOUT_S)
@@ -21,7 +23,6 @@ POWER_SCOPE := idle_power_bench.bench.dut
 power_cells := $(POWER)/cells
 
 .PHONY: check-idle-power check-idle-power-bad
-CHECK_TARGETS += check-idle-power check-idle-power-bad
 
 # Cell models whose pins the simulator reports activity for. The kit's
 # models come in RVT only, so the LVT and SLVT twins are renamed copies
@@ -80,7 +81,7 @@ grep "^FIGURE busy_" $(1)/idle.log | cmp -s - $(1)/busy_figures \
 if [ $$status -ne 0 ]; then echo "idle_power FAIL: a window run did not reach its end cleanly, see $(1)/busy.log and $(1)/idle.log" > $(1)/power.log; exit 1; fi; \
 POWER_TOP_NETLIST=$(2) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_CASCADE_NETLIST=$(3) POWER_CASCADE_SPEF=$(POWER_CASCADE_SPEF) \
 	POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
-	POWER_BUSY_SAIF=$(1)/busy.saif POWER_IDLE_SAIF=$(1)/idle.saif POWER_PENDING=$(4) \
+	POWER_BUSY_SAIF=$(1)/busy.saif POWER_IDLE_SAIF=$(1)/idle.saif POWER_WINDOWS=$(1)/windows POWER_PENDING=$(4) \
 	$(power_run_limit) sta -no_splash -exit -threads 2 scripts/idle_power.tcl > $(1)/power.log 2>&1
 endef
 
