@@ -96,7 +96,9 @@ set macro_clock_pins  {wclk rclk}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    30
-set setup_margin      0
+# Routing after the last repair took 5 to 8 ps from the transform's
+# paths, and sign-off then missed by 3.3 ps, so repair aims 10 ps high.
+set setup_margin      10
 set hold_margin       5
 set repair_slew_margin 10
 
