@@ -184,20 +184,13 @@ balance_clock_tree
 # neighbouring clusters. Clock buffers are chained after the balanced tree:
 # at the clock port, until the partitions' pins reach their target, and
 # where our own sinks leave the partitions' paths, until our registers and
-# memories reach theirs. Arrivals are taken midway between early and late
-# at SS, as sign-off takes them.
-proc mid_clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    error "no clock arrival at [get_full_name $pin]"
-}
+# memories reach theirs. Arrivals are late arrivals at SS, derates
+# included, as the plan's budgets count them.
 
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [mid_clock_arrival $pin]}]
+        set sum [expr {$sum + [late_clock_arrival $pin]}]
     }
     expr {$sum / [llength $pins]}
 }
@@ -543,7 +536,7 @@ if {[llength $hardened_blocks] && [info exists top_sink_target]} {
     estimate_parasitics -placement
     puts [format "Delay chains: %d twin drivers, %d clock buffers resized, %d stages at the clock port, %d where our sinks branch off" \
         $twins $resized $root_stages $top_stages]
-    puts [format "Partition clock pins %.1f -> %.1f ps, own sinks %.1f -> %.1f ps (mean, mid arrival at SS)" \
+    puts [format "Partition clock pins %.1f -> %.1f ps, own sinks %.1f -> %.1f ps (mean, late arrival at SS)" \
         $pins_before [mean_arrival $block_pins] $own_before [mean_arrival $own_sinks]]
 }
 

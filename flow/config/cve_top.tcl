@@ -112,12 +112,12 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 
-# Arrival targets at SS, midway between early and late, on placement
-# estimates: our registers and memories inside the 610 to 640 ps window
-# where the neighbouring clusters are clocked, and the partitions' clock
-# pins under their 260 ps share. The routed tree read 6 ps later.
-set top_sink_target      620
-set partition_pin_target 245
+# Targets for the mean late arrival at SS, on placement estimates. The
+# routed tree reads about 4 ps later, which centres our port registers in
+# the 610 to 640 ps window where the neighbouring clusters are clocked and
+# keeps the partitions' clock pins under their 260 ps share.
+set top_sink_target      623
+set partition_pin_target 252
 set clock_trim_tolerance 3
 
 set setup_margin      0
