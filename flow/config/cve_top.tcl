@@ -63,10 +63,12 @@ set strap_m7         {width 0.544 spacing 0.256 pitch 10.8}
 set strap_edge_clear 1.5
 
 # M8 and M9 carry VDD and VSS straps of 1.6 um every 4 um. Bump sites of
-# 16 x 16 um on M9 stand 60 um apart for each rail, the VSS sites offset
-# by half a pitch both ways.
+# 16 x 16 um on M9 stand 40 um apart for each rail, the VSS sites offset
+# by half a pitch both ways. At 60 um the partitions' pins dropped 3.9%
+# (VDD) and 4.2% (VSS), with each partition drawing 108 mW where the plan
+# had estimated 45.5 mW.
 set mesh_strap      {width 1.6 spacing 2.4 pitch 8.0}
-set bump_pitch      60.0
+set bump_pitch      40.0
 set bump_size       16.0
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
@@ -112,12 +114,12 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 
-# Targets for the mean late arrival at SS, on placement estimates. The
-# routed tree reads about 4 ps later, which centres our port registers in
-# the 610 to 640 ps window where the neighbouring clusters are clocked and
-# keeps the partitions' clock pins under their 260 ps share.
-set top_sink_target      623
-set partition_pin_target 252
+# Delay chains to the neighbours' insertion are left off. Built to 623 ps
+# for our sinks and 252 ps at the partition pins (mean late arrival at SS),
+# they spread the engine's sinks over 136 ps against 120, put 70 sinks past
+# 640 ps and cost 20 ps of setup at the input ports, because the partitions'
+# earliest registers sit 255 ps below their pins. Setting top_sink_target
+# and partition_pin_target turns them on.
 set clock_trim_tolerance 3
 
 set setup_margin      0
