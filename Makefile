@@ -143,6 +143,12 @@ include scripts/checks.mk
 # The flow's gate on each level's last database: constraints, macros, supplies, routing, slack
 include scripts/gate.mk
 
+# Flat timing and the clock through the hierarchy. A landing times the flow's
+# finished netlists and extraction; make signoff times the sign-off's own.
+HIER_SOURCE ?= flow
+include scripts/hierarchy.mk
+CHECK_TARGETS += $(HIER_TARGETS)
+
 check: $(CHECK_TARGETS)
 
 # Whole sign-off of both levels and the own checks on its results

@@ -6,7 +6,12 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
-SIGNOFF_OWN_CHECKS ?=
+
+# The own checks of the hierarchy read the sign-off's layouts and extraction
+SIGNOFF_OWN_CHECKS := signoff-hierarchy own-checks
+.PHONY: signoff-hierarchy
+signoff-hierarchy: signoff-cve_cascade signoff-cve_top
+	$(MAKE) -k HIER_SOURCE=signoff $(HIER_TARGETS)
 
 signoff_inputs_cve_cascade := $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.def \
 	$(BUILD)/cve_cascade/synth/cve_cascade.v
