@@ -13,9 +13,9 @@ the models document. At commit ``b77b180`` these runs pass again, and
 ``test=row0`` also passes at 16 samples in the extra run that CI builds with
 ``SAMPLES`` = 16. The sign-off's gate-level simulation (R1) passes on both
 synthesized netlists, on the routed partition and on the placed top. The
-hierarchy clock check that R8 and S2 name exists but is not yet part of
-``make check`` and was not run for this table. S2 is a miss, since at its
-landing that check put the top's port registers at 452 to 481 ps.
+hierarchy clock check that R8 and S2 name now runs in CI, but it was not
+run for this table. S2 is a miss, listed in the pending file, since that
+check put the top's port registers at 452 to 481 ps at its landing.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ landing that check put the top's port registers at 452 to 481 ps.
        middle of the pin edge, 140 um of route from the centre, and the
        top's 260 ps share is checked against that route.
      - Floorplan check in CI (channels, pin sides), hierarchy clock check
-       (partition pins and insertion), not yet in CI
+       in CI (partition pins and insertion)
    * - R9
      - minor
      - ``rst_n`` in mid-drain left a partial tile on the port with nothing
@@ -142,8 +142,8 @@ landing that check put the top's port registers at 452 to 481 ps.
      - The budgets still count from our mean arrival. The tree is built to
        a target of 640 ps at SS at the port registers, within the port-skew
        window (610 to 640 ps), a lower limit beside the cap.
-     - Hierarchy clock check (port registers within 610 to 640 ps), not
-       yet in CI. Miss: 452 to 481 ps at the check's landing
+     - Hierarchy clock check in CI (port registers within 610 to 640 ps).
+       Miss: 452 to 481 ps at the check's landing, a pending item
    * - S3
      - serious
      - A commit during a pass reached some cascades before their pass-start
