@@ -6,6 +6,10 @@ the synthesis tool's layout estimate at SS, with the ideal-clock figure after
 the slash; hold, overflow and DRC start with the layout. Each row links to
 its record.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level. It is written by ``signoff run --record`` and not edited by hand; the
+sign-off's record check compares every later run with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -81,3 +85,21 @@ its record.
      - 2,528 tracks at global route
      - 0
      - 8,803
+   * - `2026-12-23-signoff-first <2026-12-23-signoff-first.rst>`_
+     - ``cve_cascade``
+     - whole sign-off, ``d6b88c0``
+     - +5.8
+     - 0
+     - +9.0 (FF)
+     - 0 after detailed route
+     - 0
+     - 9,606
+   * - `2026-12-23-signoff-first <2026-12-23-signoff-first.rst>`_
+     - ``cve_cascade``
+     - whole sign-off, ``3afa539``
+     - +5.4
+     - 0
+     - +8.3 (FF)
+     - 0 after detailed route
+     - 0
+     - 9,631

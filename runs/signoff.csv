@@ -1,0 +1,24 @@
+name,figure,value
+cve_cascade,bench_busy_end_ns,11311.3
+cve_cascade,bench_busy_start_ns,3354.8
+cve_cascade,bench_configured_samples_per_cycle,4
+cve_cascade,bench_cycles,16622
+cve_cascade,bench_idle_end_ns,12299.2
+cve_cascade,bench_idle_start_ns,12003.2
+cve_cascade,bench_sustained_samples_per_cycle,4
+cve_cascade,bench_workload_commands_per_cycle,0.0499
+cve_cascade,bench_workload_min_blocks_per_record,8
+cve_cascade,bench_workload_raster_cycles_per_tile,1792
+cve_cascade,bench_workload_triangles_per_cycle,0.0114
+cve_cascade,cell_area_um2,9631.1
+cve_cascade,core_area_um2,18208
+cve_cascade,die_area_um2,18208
+cve_cascade,excepted_endpoints,0
+cve_cascade,exceptions,2
+cve_cascade,hold_slack_ns,0.00834
+cve_cascade,period_ns,0.74
+cve_cascade,power_mw,108.507
+cve_cascade,setup_slack_ns,0.005398
+cve_cascade,synth_cells,54367
+cve_cascade,timed_endpoints,37210
+cve_cascade,wire_length_um,468660
