@@ -8,3 +8,6 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # Placed netlists run on the kit's cell models with their timing blocks off
 sim_netlist_options := -nospecify
+
+# Activity of scope $(2) (dotted path) as SAIF in $(1), from time $(3) in ticks to the end of the run
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
