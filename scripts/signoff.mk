@@ -8,10 +8,19 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
 
 # The own checks of the hierarchy read the sign-off's layouts and extraction
-SIGNOFF_OWN_CHECKS := signoff-hierarchy own-checks
-.PHONY: signoff-hierarchy
+SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power own-checks
+.PHONY: signoff-hierarchy signoff-idle-power
 signoff-hierarchy: signoff-cve_cascade signoff-cve_top
 	$(MAKE) -k HIER_SOURCE=signoff $(HIER_TARGETS)
+
+# Idle power takes about half an hour and 8 GB a window, so it runs here and
+# not in every landing
+include scripts/power.mk
+signoff-idle-power: signoff-cve_cascade signoff-cve_top
+	$(MAKE) -k check-idle-power check-idle-power-bad \
+		POWER_TOP_NETLIST=$(SIGNOFF_DIR)/cve_top/layout/final.v POWER_TOP_SPEF=$(SIGNOFF_DIR)/cve_top/parasitics/TT.spef \
+		POWER_CASCADE_NETLIST=$(SIGNOFF_DIR)/cve_cascade/layout/final.v \
+		POWER_CASCADE_SPEF=$(SIGNOFF_DIR)/cve_cascade/parasitics/TT.spef
 
 signoff_inputs_cve_cascade := $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.def \
 	$(BUILD)/cve_cascade/synth/cve_cascade.v
