@@ -540,6 +540,93 @@ if {[llength $hardened_blocks] && [info exists top_sink_target]} {
         $pins_before [mean_arrival $block_pins] $own_before [mean_arrival $own_sinks]]
 }
 
+# registers ahead of the root gate
+# The gate's enable register and the reset hold run on the ungated clock.
+# The builder gives them a buffer chain of their own, balanced coarsely
+# against the whole gated tree, and left them 40 ps after the mean of the
+# port registers (limit 37 ps). They move to the net of that chain whose
+# arrival comes nearest the gated registers' mean, and the buffers left
+# driving nothing are removed.
+if {$root_clock_gate ne ""} {
+    set gate [find_instance $root_clock_gate]
+    set root_net [[$gate findITerm CLK] getNet]
+
+    set chain {}
+    set ungated {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend chain $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || $inst eq $gate} {
+                continue
+            }
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && [get_property $cell is_buffer]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend ungated $iterm
+            }
+        }
+    }
+
+    set gated {}
+    set index 0
+    set ungated_names [lmap iterm $ungated { [$iterm getInst] getName }]
+    foreach pin [all_registers -clock $clock_port -edge_triggered -clock_pins] {
+        if {[get_full_name [$pin instance]] ni $ungated_names && [incr index] % 10 == 0} {
+            lappend gated $pin
+        }
+    }
+    set target [mean_arrival $gated]
+    set pins [lmap iterm $ungated { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set before [mean_arrival $pins]
+
+    set best ""
+    foreach net $chain {
+        foreach iterm $ungated {
+            $iterm connect $net
+        }
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $pins] - $target)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    foreach iterm $ungated {
+        $iterm connect $best
+    }
+
+    set removed 0
+    foreach net [lreverse $chain] {
+        set loads [llength [lsearch -all -not -inline [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
+        if {$loads == 0 && $net ne $root_net} {
+            set driver [net_driver $net]
+            set buffer [$driver getInst]
+            $driver disconnect
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+
+    # held through the balance after routing, which would lengthen it again
+    set net $best
+    while {$net ne $root_net} {
+        $net setDoNotTouch 1
+        set driver [[net_driver $net] getInst]
+        $driver setDoNotTouch 1
+        set net [[$driver findITerm A] getNet]
+    }
+    estimate_parasitics -placement
+    puts [format "Ungated registers: %d on %s, %.1f -> %.1f ps against the gated mean of %.1f ps, %d chain buffers removed" \
+        [llength $ungated] [$best getName] $before [mean_arrival $pins] $target $removed]
+}
+
 # repair with the built clock
 # The SDC is read again so that port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
