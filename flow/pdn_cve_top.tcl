@@ -37,7 +37,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # partitions, supply pins on M6
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
     -halo [lrepeat 4 $partition_halo]
+add_pdn_stripe -grid partitions -layer M7 -width [dict get $strap_m7_partition width] \
+    -spacing [dict get $strap_m7_partition spacing] -pitch [dict get $strap_m7_partition pitch] \
+    -offset [dict get $strap_m7_partition offset]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # parameter-buffer macros, supply pins on M4
 define_pdn_grid -name bank_macros -voltage_domains CORE -macro -cells $bank_macro_master \

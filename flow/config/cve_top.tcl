@@ -60,6 +60,10 @@ set rail_width       0.018
 set strap_m5         {width 0.12 spacing 0.072 pitch 5.4}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.4}
 set strap_m7         {width 0.544 spacing 0.256 pitch 10.8}
+# Over the partitions M7 carries only their supply, at four times the
+# density: with the core's 10.8 um pitch the partitions' pins still dropped
+# 2.8% with bump sites every 40 um.
+set strap_m7_partition {width 0.544 spacing 0.256 pitch 2.7 offset 1.0}
 set strap_edge_clear 1.5
 
 # M8 and M9 carry VDD and VSS straps of 1.6 um every 4 um. Bump sites of
