@@ -155,10 +155,12 @@ check: $(CHECK_TARGETS)
 include scripts/signoff.mk
 
 # Small pictures of the placed levels for the documents
-images: pictures
+images: pictures $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_routed.png)
 	mkdir -p doc/images
 	convert $(BUILD)/cve_top/cve_top.png -resize 600x -colors 64 doc/images/cve_top_placed.png
 	convert $(BUILD)/cve_cascade/cve_cascade.png -resize 400x -colors 64 doc/images/cve_cascade_placed.png
+	convert $(BUILD)/cve_top/cve_top_routed.png -resize 600x -colors 64 doc/images/cve_top_routed.png
+	convert $(BUILD)/cve_cascade/cve_cascade_routed.png -resize 400x -colors 64 doc/images/cve_cascade_routed.png
 
 # The test command of the README: every check of a landing, from a clean checkout
 ci:

@@ -150,6 +150,10 @@ $(BUILD)/$(1)/$(stage).odb: $(STAMPS)/$(1)-$(stage).sum
 
 $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.v $(BUILD)/$(1)/7_final.spef: $(BUILD)/$(1)/7_final.odb ;
 
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/7_final.def flow/picture.tcl flow/config/$(1).tcl $(late_blocks_$(1))
+	$(call late_env,$(1)) FLOW_STAGE=7_final FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
+
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_final.def flow/stream_gds.py $(filter $(HANDOFF)/%,$(gds_sources_$(1)))
 	$(KLAYOUT) -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def=$(BUILD)/$(1)/7_final.def \
 		-rd lefs="$(call gds_lefs,$(1))" -rd gds="$(gds_sources_$(1))" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
