@@ -142,8 +142,11 @@ check put the top's port registers at 452 to 481 ps at its landing.
      - The budgets still count from our mean arrival. The tree is built to
        a target of 640 ps at SS at the port registers, within the port-skew
        window (610 to 640 ps), a lower limit beside the cap.
-     - Hierarchy clock check in CI (port registers within 610 to 640 ps).
-       Miss: 452 to 481 ps at the check's landing, a pending item
+     - Hierarchy clock check in CI and ``make signoff`` (port registers
+       within 610 to 640 ps). Open, a pending item: the port registers
+       arrive near 460 ps. Delay chains that reached 598 to 642 ps spread
+       the engine's sinks over 136 ps and passed the 640 ps cap (see
+       Clocks in the plan), so the flow leaves them off.
    * - S3
      - serious
      - A commit during a pass reached some cascades before their pass-start
