@@ -127,7 +127,9 @@ set clock_max_skew    25
 set clock_trim_tolerance 3
 
 set setup_margin      0
-set hold_margin       0
+# Sign-off read hold at FF within 0.3 ps on a scan path of the drain
+# arbiter with no margin in repair.
+set hold_margin       5
 set repair_slew_margin 10
 
 # routing
