@@ -128,8 +128,10 @@ late_blocks_cve_top := $(PARTITION_VIEWS)/cve_cascade.lef $(PARTITION_VIEWS)/cve
 # memory models have no layout and stay empty.
 KLAYOUT ?= klayout
 GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
-gds_sources_cve_cascade := $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
-gds_sources_cve_top := $(gds_sources_cve_cascade) $(HANDOFF)/cve_cascade/cve_cascade.gds
+# The lists are expanded only in the recipe, since the platform's files do
+# not exist yet when a clean checkout reads this file.
+gds_sources_cve_cascade = $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+gds_sources_cve_top = $(gds_sources_cve_cascade) $(HANDOFF)/cve_cascade/cve_cascade.gds
 gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef $(late_blocks_$(1))
 
@@ -156,8 +158,9 @@ $(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/7_final.def flow/picture.tcl flow/c
 
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/7_final.def flow/stream_gds.py $(filter $(HANDOFF)/%,$(gds_sources_$(1)))
 	$(KLAYOUT) -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def=$(BUILD)/$(1)/7_final.def \
-		-rd lefs="$(call gds_lefs,$(1))" -rd gds="$(gds_sources_$(1))" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+		-rd lefs="$$(call gds_lefs,$(1))" -rd gds="$$(gds_sources_$(1))" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 		-rd top=$(1) -rd out=$$@ -r flow/stream_gds.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail $(BUILD)/$(1)/gds.log; exit 1; }
+	@test -s $$@ || { tail $(BUILD)/$(1)/gds.log; echo "$$@ was not written" >&2; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 
