@@ -141,9 +141,11 @@ synth = "build/cve_top/synth/cve_top.v"
 def = "build/cve_top/7_final.def"
 gds = "build/cve_top/cve_top.gds"
 
-# The hardened partition, by its hand-off views from the finished layout
+# The hardened partition, by its hand-off views from the finished layout. Its
+# GDS is named where the partition's own sign-off judged it, which the levels
+# check looks for; the hand-off folder holds an equal copy.
 [[macro]]
 name = "cve_cascade"
 lef = "build/handoff/cve_cascade/abstract/cve_cascade.lef"
-gds = "build/handoff/cve_cascade/cve_cascade.gds"
+gds = "build/cve_cascade/cve_cascade.gds"
 lib = { slow = "build/handoff/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/handoff/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/handoff/cve_cascade/abstract/cve_cascade_FF.lib" }
