@@ -125,7 +125,7 @@ check-clock-hierarchy: scripts/clock_hierarchy.tcl scripts/flat_timing.tcl $(cal
 # pin of u_cascade2, in a copy of the top's netlist
 # (tests/cases/clock_hierarchy_bad.tcl). The chain's nets have no
 # parasitics, which this check does not judge. Its pending list holds a row
-# of the skew inside a partition, which passes and must be called stale.
+# of the top's own skew, which passes and must be called stale.
 HIER_CLOCK_BAD := $(HIER_DIR)/clock_bad
 check-clock-hierarchy-bad: scripts/clock_hierarchy.tcl scripts/flat_timing.tcl tests/cases/clock_hierarchy_bad.tcl \
 		tests/cases/clock_hierarchy_bad.pending $(call hier_liberty,SS) $(hier_inputs) constraints/cve_top.func.sdc
@@ -142,7 +142,7 @@ check-clock-hierarchy-bad: scripts/clock_hierarchy.tcl scripts/flat_timing.tcl t
 	if [ $$status -ne 0 ] && grep -q "^clock_hierarchy FAIL cve_engine: .*partition-pin" $$log \
 		&& grep -q "^clock_hierarchy cve_engine partition-pin: u_cascade2/clk at [0-9.]* ps, over 260 ps" $$log \
 		&& ! grep -q "^clock_hierarchy cve_engine partition-pin: u_cascade[013]/clk" $$log \
-		&& grep -q "^clock_hierarchy warning: signoff/pending lists cve_engine-clock-partition-skew, but the check passes" $$log; then \
+		&& grep -q "^clock_hierarchy warning: signoff/pending lists cve_engine-clock-top-skew, but the check passes" $$log; then \
 		echo "check-clock-hierarchy-bad PASS: the check failed on the late clock of u_cascade2, as it must"; \
 	else \
 		tail -5 $$log; \
