@@ -376,6 +376,19 @@ top's branches are padded to bring each partition's clock pin close to its
 260 ps share. Padding goes below the top units' gates where it can, so that it
 stops with them.
 
+As built, the tree does not reach that window. Chains of clock buffers at
+the clock port and where our own sinks leave the partitions' paths were
+tried (the flow keeps them, switched off, behind ``top_sink_target`` and
+``partition_pin_target``). Built to 623 ps for our sinks and 252 ps at the
+partition pins, they gave our sinks 598 to 642 ps and the pins 250 to
+255 ps, but the partitions' earliest registers sit 255 ps below their pin,
+so the engine's sinks spread over 136 ps, 70 sinks passed 640 ps, and
+setup at the input ports lost about 20 ps to the derates on the longer
+uncommon clock path. The window needs the top's own sinks within 30 ps of
+each other and every partition sink at least 260 ps below its pin. Until
+then the tree keeps the builder's insertion (top sinks near 460 ps,
+partition pins near 180 ps), and the window is an open item.
+
 The top tree runs from ``clk`` at the middle of the north edge down the
 column to the die centre (130 um), then out to the four partition clock
 pins, each in the middle of its partition's pin edge, 72 um across and 68 um
@@ -666,13 +679,46 @@ from a disc of radius a = b/sqrt(pi), and the drop across the mesh is::
      - 11.2 mV
      - 6.7 mV
 
-We take 60 um per rail with 16 x 16 um sites, the VSS grid offset by half a
-pitch in both directions, about 28 sites per rail and 15 mA a site. The mesh
-then takes 4.2 mV (0.6%) and leaves 9.8 mV (1.4%) of the top's share for the
-vias down to M7 and M6, the M7 straps and the top cells' rails. Sign-off is
+At the estimated density 60 um per rail with 16 x 16 um sites would do, the
+VSS grid offset by half a pitch in both directions, the mesh taking 4.2 mV
+(0.6%) and leaving 9.8 mV (1.4%) of the top's share for the vias down to M7
+and M6, the M7 straps and the top cells' rails. At the measured density
+below the sites stand 40 um apart, 77 for VDD and 70 for VSS. Sign-off is
 given each site as points on its own rail's M9 straps within the footprint,
 which is what the formula assumes. A single point per bump would see nearly
 twice the drop (compare the 8 um column).
+
+Measured at sign-off, the grid carries more than this. Each partition draws
+108.5 mW at TT on the workload run, 97.6 mW of it in the depth macros,
+because the kit's register-file view has power of its own (1.345 pJ on each
+edge of ``rclk`` and ``wclk``, 6.6 mW a macro at 1.35 GHz) and the sign-off
+adds the 1.5 mW above to it. That is 6.0 W/mm2 in the partition, twice the
+density the grid was sized for, and the engine draws 479 mW. The grids were
+therefore made denser where the first sign-off runs showed the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Worst drop before
+     - After
+   * - Partition
+     - M5 straps every 1.08 um over each depth macro
+     - 1.79% at a macro's pins
+     - 1.16% at a row end
+   * - Partition
+     - core M5 straps every 2.7 um
+     - 1.16%
+     - 0.60%
+   * - Top
+     - bump sites every 40 um per rail
+     - 3.88% (VDD), 4.24% (VSS)
+     - 2.83%, 2.64%
+   * - Top
+     - M7 straps every 2.7 um over the partitions
+     - 2.83%
+     - 1.45% (VDD), 0.73% (VSS)
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -836,3 +882,12 @@ own scripts cover what the command does not measure.
 
 Each miss that is not yet mended stands in ``signoff/pending`` with its
 figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fa9aa38``, the last change under ``rtl/``.
+At that RTL every bench run passes at both levels and at 4 and 16 samples,
+the partition's lines and branches are fully covered and the top's reach
+100% and 99.6%, and the whole sign-off of both levels asked for no RTL change. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit.

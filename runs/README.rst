@@ -103,3 +103,30 @@ sign-off's record check compares every later run with it.
      - 0 after detailed route
      - 0
      - 9,631
+   * - `2026-12-23-signoff-first <2026-12-23-signoff-first.rst>`_
+     - ``cve_top``
+     - whole sign-off, ``8502fd3``
+     - +8.3
+     - 0
+     - +0.3 (FF)
+     - 1,894 tracks at global route
+     - 0
+     - 8,548
+   * - `2026-12-23-signoff-first <2026-12-23-signoff-first.rst>`_
+     - ``cve_cascade``
+     - whole sign-off, ``f14d434``, PASS
+     - +7.0
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0
+     - 9,644
+   * - `2026-12-23-signoff-first <2026-12-23-signoff-first.rst>`_
+     - ``cve_top``
+     - whole sign-off, ``f14d434``, PASS
+     - +33.6
+     - 0
+     - +8.4 (FF)
+     - 2,617 tracks at global route
+     - 0
+     - 8,726
