@@ -222,8 +222,10 @@ crossbar shadow register's scan input). The flat session's port budgets
 count from the engine's mean clock arrival, which it finds at a partition
 register (241 ps at FF), while the top's sign-off counts from its own port
 registers near 283 ps and passes the same paths. Both misses stand in
-``signoff/pending``. The broken case of the flat check failed as it must
-on this build. The broken clock case ran here
+``signoff/pending``. The broken cases of the flat check (clock cut to
+700 ps) and of the idle-power check (each partition's root gate held open:
+idle 33.32 mW against busy 57.75 mW, 57.7%) failed as they must on this
+build; the idle-power pair took 60 minutes. The broken clock case ran here
 with its previous expectation (a stale row for the partitions' spread,
 which now fails on the flow's extraction) and did not match; with the
 expectation moved to the top's spread (``9a158e0``) it passes in the CI
