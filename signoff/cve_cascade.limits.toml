@@ -30,3 +30,10 @@ top_supply_layer = "M6"
 # Full-load estimate for each 64x64 depth macro; the models carry no power.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at 62% utilization, frozen with the RTL: the scan-swapped cells
+# and twelve depth macros (11,290 um2) over 0.62 give 18,210 um2; the bound
+# allows 0.6 points of utilization below the target.
+[[goal]]
+figure = "die_area_um2"
+max = 18400

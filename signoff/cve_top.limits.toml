@@ -83,3 +83,10 @@ min = 0.99
 figure = "bench_configured_samples_per_cycle"
 min = 4
 max = 16
+
+# Outline, frozen with the RTL: a 3:2 rectangle whose height is two
+# partitions (133.4 um each) and one 12 um channel, 278.8 um, so
+# 418.2 x 278.8 um; the bound allows 0.4% above that.
+[[goal]]
+figure = "die_area_um2"
+max = 117000
