@@ -21,6 +21,8 @@ set reach  [expr {$top_column_width + $top_channel / 2.0}]
 set height [expr {($reach + sqrt($reach * $reach + 24.0 * $core_area)) / 6.0}]
 set height [snap_up $height [expr {2 * $row_height}]]
 set width  [snap_down [expr {$core_area / $height}] 0.432]
+puts [format "Outline solved for %.0f%%: %.3f x %.3f um" [expr {100 * $utilization}] $width $height]
+lassign $outline width height
 puts [format "Outline %.3f x %.3f um: cells %.1f um2, macros %.1f um2, utilization %.3f" \
     $width $height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $height)}]]
 

@@ -2,11 +2,12 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-# The partition is sized at its floorplan, where the specification's 62%
-# holds to three points. Placement adds scan twins and buffers, and the
-# top holds the partitions as macros, so those are reported only.
+# The partition's 62% counts the scan-swapped cells and the macros, so it is
+# held at the scan stage, ahead of placement's buffers and repair, to one
+# point. Taps are reported apart. The top holds the partitions as macros,
+# so its figures are reported only.
 set targets {
-    cve_cascade {1_floorplan {0.62 0.03}}
+    cve_cascade {3_scan {0.62 0.01}}
     cve_top     {}
 }
 set stage $::env(FLOW_STAGE)
@@ -51,7 +52,7 @@ if {$cells == 0} {
     exit 1
 }
 
-set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "check_utilization %s %s %.1f%%: %d cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, core %.2f x %.2f um" \
     $level $stage [expr {100.0 * $utilization}] $cells $cell_area $taps $tap_area $macros $macro_area \
     [microns [$core dx]] [microns [$core dy]]]

@@ -158,9 +158,9 @@ check-vt-bad: scripts/check_vt.tcl tests/cases/check_vt_over.v
 		exit 1; \
 	fi
 
-# Utilization: the partition is checked at its floorplan, the rest reported
+# Utilization: the partition is held at its scan stage, the rest reported
 # (scripts/check_floorplan.tcl holds the placed partition to its own band)
-utilization_stages := 1_floorplan 4_place
+utilization_stages := 1_floorplan 3_scan 4_place
 
 check-utilization: scripts/check_utilization.tcl \
 		$(foreach level,$(LEVELS),$(foreach stage,$(utilization_stages),$(BUILD)/$(level)/$(stage).odb))
@@ -174,22 +174,26 @@ check-utilization: scripts/check_utilization.tcl \
 	if [ $$status -ne 0 ] || ! grep -q "^check_utilization $(level) $(stage) " $$log; then failed=1; fi;)) \
 	if [ $$failed = 0 ]; then echo "check-utilization PASS"; else echo "check-utilization FAIL"; exit 1; fi
 
-# The broken case floorplans the partition from a copy of the flow whose
-# settings size the core for 50% (tests/cases/check_utilization_bad.tcl).
+# The broken case takes the partition through floorplan, grid and scan swap
+# in a copy of the flow whose outline is sized for 50%
+# (tests/cases/check_utilization_bad.tcl).
+utilization_bad := $(CHECKS)/utilization_bad
 check-utilization-bad: scripts/check_utilization.tcl tests/cases/check_utilization_bad.tcl \
 		$(PLATFORM)/ready $(BUILD)/cve_cascade/synth/netlist.done
-	@rm -rf $(CHECKS)/utilization_bad
-	@mkdir -p $(CHECKS)/utilization_bad
-	@cp -r flow $(CHECKS)/utilization_bad/
-	@cat tests/cases/check_utilization_bad.tcl >> $(CHECKS)/utilization_bad/flow/config/cve_cascade.tcl
-	@$(call flow_env,cve_cascade) FLOW_RESULTS=$(CHECKS)/utilization_bad $(check_run) $(pnr_cmd) \
-		$(CHECKS)/utilization_bad/flow/floorplan_cve_cascade.tcl > $(CHECKS)/utilization_bad/1_floorplan.log 2>&1 \
-		|| { tail -5 $(CHECKS)/utilization_bad/1_floorplan.log; echo "check-utilization-bad FAIL: the floorplan of the broken case did not run"; exit 1; }
-	@log=$(CHECKS)/utilization_bad/check.log; \
-	$(call flow_env,cve_cascade) FLOW_RESULTS=$(CHECKS)/utilization_bad FLOW_STAGE=1_floorplan $(check_run) $(pnr_cmd) \
+	@rm -rf $(utilization_bad)
+	@mkdir -p $(utilization_bad)
+	@cp -r flow $(utilization_bad)/
+	@cat tests/cases/check_utilization_bad.tcl >> $(utilization_bad)/flow/config/cve_cascade.tcl
+	@for script in floorplan_cve_cascade pdn_cve_cascade scan_swap; do \
+		$(call flow_env,cve_cascade) FLOW_RESULTS=$(utilization_bad) $(check_run) $(pnr_cmd) \
+			$(utilization_bad)/flow/$$script.tcl > $(utilization_bad)/$$script.log 2>&1 \
+			|| { tail -5 $(utilization_bad)/$$script.log; echo "check-utilization-bad FAIL: $$script of the broken case did not run"; exit 1; }; \
+	done
+	@log=$(utilization_bad)/check.log; \
+	$(call flow_env,cve_cascade) FLOW_RESULTS=$(utilization_bad) FLOW_STAGE=3_scan $(check_run) $(pnr_cmd) \
 		scripts/check_utilization.tcl > $$log 2>&1 && status=0 || status=$$?; \
 	grep "^check_utilization" $$log || true; \
-	if [ $$status -ne 0 ] && grep -q "^check_utilization FAIL cve_cascade 1_floorplan: .*, outside 62% +- 3" $$log; then \
+	if [ $$status -ne 0 ] && grep -q "^check_utilization FAIL cve_cascade 3_scan: .*, outside 62% +- 1" $$log; then \
 		echo "check-utilization-bad PASS: the check failed on the partition sized for 50%, as it must"; \
 	else \
 		echo "check-utilization-bad FAIL: the check did not fail on the partition sized for 50% (exit $$status)"; \

@@ -17,6 +17,11 @@ set site             asap7sc7p5t
 set utilization      0.62
 set row_height       0.27
 
+# The outline was solved once, at the RTL freeze, for 62% of the
+# scan-swapped cells and the macros; it stays fixed from then on, and the
+# utilization check holds the scan stage to 62% +- 1 point.
+set outline          {136.512 133.380}
+
 # The height is solved from the top's geometry: with partitions at the four
 # corners, channels of top_channel and a 3:2 die, this leaves the central
 # column top_column_width wide.

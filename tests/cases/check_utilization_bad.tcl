@@ -1,2 +1,2 @@
-# Partition core sized for 50% in place of 62%, for the utilization check's broken case
-set utilization 0.50
+# Partition outline for 50% in place of the frozen 62%, for the utilization check's broken case
+set outline {152.064 148.500}
