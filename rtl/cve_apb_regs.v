@@ -172,6 +172,9 @@ module cve_apb_regs (
     end
 
     // transfer: request up until the acknowledge is seen, then down until it falls
+    wire request_rise = (state == IDLE) & (do_start | needed_sync);
+    wire request_fall = (state == WAIT) & acknowledge_sync;
+
     always @(posedge pclk) begin
         if (!cross_rst_n) begin
             state          <= IDLE;
@@ -180,23 +183,24 @@ module cve_apb_regs (
         end else begin
             case (state)
                 IDLE: begin
-                    if (do_start || needed_sync) begin
-                        state          <= WAIT;
-                        request        <= 1'b1;
-                        request_commit <= do_commit;
-                    end
+                    if (do_start || needed_sync)
+                        state <= WAIT;
                 end
                 WAIT: begin
-                    if (acknowledge_sync) begin
-                        state   <= RELEASE;
-                        request <= 1'b0;
-                    end
+                    if (acknowledge_sync)
+                        state <= RELEASE;
                 end
                 default: begin
                     if (!acknowledge_sync)
                         state <= IDLE;
                 end
             endcase
+
+            if (request_rise)
+                request_commit <= do_commit;
+
+            if (request_rise || request_fall)
+                request <= request_rise;
         end
     end
 
@@ -204,7 +208,7 @@ module cve_apb_regs (
     always @(posedge pclk) begin
         if (!apb_rst_n)
             counter_copy <= 256'd0;
-        else if (state == WAIT && acknowledge_sync && cross_rst_n)
+        else if (state == WAIT && acknowledge_sync && core_rst_n)
             counter_copy <= counters;
     end
 

@@ -87,10 +87,8 @@ module cve_cmd_dispatch (
     always @(posedge gated_clk) begin
         if (!rst_n)
             tile_open <= 4'd0;
-        else if (in_valid && in_kind == KIND_TILE)
-            tile_open[in_cascade] <= 1'b1;
-        else if (in_valid && in_kind == KIND_END)
-            tile_open[in_cascade] <= 1'b0;
+        else if (in_valid && (in_kind == KIND_TILE || in_kind == KIND_END))
+            tile_open[in_cascade] <= (in_kind == KIND_TILE);
     end
 
     assign shadow_push = in_record ? in_target : 4'd0;

@@ -37,10 +37,8 @@ module cve_crossbar_shadow #(
                 write_ptr <= write_next;
             if (pop)
                 read_ptr <= read_next;
-            if (push && !pop)
-                count <= count + 1'b1;
-            else if (pop && !push)
-                count <= count - 1'b1;
+            if (push != pop)
+                count <= push ? count + 1'b1 : count - 1'b1;
         end
     end
 

@@ -98,10 +98,8 @@ module cve_fetch (
     always @(posedge clk) begin
         if (!rst_n)
             in_tile <= 1'b0;
-        else if (in_is_tile)
-            in_tile <= 1'b1;
-        else if (in_end)
-            in_tile <= 1'b0;
+        else if (in_is_tile || in_end)
+            in_tile <= in_is_tile;
     end
 
     // command FIFO: kind, closes an open tile, slot
@@ -297,10 +295,8 @@ module cve_fetch (
                 record_write <= record_write + 3'd1;
             if (record_pop)
                 record_read <= record_read + 3'd1;
-            if (return_valid && !record_pop)
-                record_count <= record_count + 4'd1;
-            else if (record_pop && !return_valid)
-                record_count <= record_count - 4'd1;
+            if (return_valid != record_pop)
+                record_count <= return_valid ? record_count + 4'd1 : record_count - 4'd1;
         end
     end
 
