@@ -1,12 +1,11 @@
 Shebelle-CVE design review
 ==========================
 
-The plan was reviewed twice by engineers who had no part in it and worked
-from the requirements and the plan alone. The first review came before any
-design work, and the second came after the fixes of the first. Each row
-below is a fault that was shown with a concrete case, and the fix that the
-Shebelle-CVE plan and the Shebelle-CVE interface now carry. At commit ``f67ff6b`` every bench run
-named here passes in the sign-off's bench check: R1, R2, R5 and R9 in run
+The plan was reviewed twice from the requirements and the plan alone. Each
+row below is a fault that was shown with a concrete case, and the fix that
+the Shebelle-CVE plan and the Shebelle-CVE interface now carry. At commit
+``f67ff6b`` every bench run named here passes in the sign-off's bench
+check: R1, R2, R5 and R9 in run
 ``test=review``, S1, S3, S4 and S5 in run ``test=second``, R3 and R4 in run
 ``test=workload``, R6 in run ``test=row0``. The Murphi models' results are in
 the models document. At commit ``b77b180`` these runs pass again, and
