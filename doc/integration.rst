@@ -1,59 +1,268 @@
 Shebelle-CVE integration notes
 ==============================
 
-The engine is one hard block, ``cve_top``, of 390 x 260 um on ASAP7, which
-holds four hardened copies of the cascade partition. It sits after the
+The engine is one hard block, ``cve_top``, on ASAP7. It holds four copies of
+the hardened cascade partition ``cve_cascade`` at its corners and the shared
+units and parameter buffer in a column between them. It sits after the
 binner in the shadow pipeline, takes triangles and tile commands on its north
 edge, returns finished tiles on its south edge and is set up over APB on its
 west edge. Every port, word format and register is specified in the
-Shebelle-CVE interface. These notes say what the block expects of the logic
-and software around it.
+Shebelle-CVE interface. These notes say what the block is as built and what
+it expects of the chip, the logic and the software around it.
+
+Every figure below comes from the build of commit ``f14d434`` that passed the
+whole sign-off at both levels (run record 2026-12-23-signoff-first). Each
+table names the run or check that gave it.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines, from the finished layout of each level
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Layers
+   * - ``cve_top``
+     - 418.176 x 278.760 um
+     - 414.072 x 274.590 um
+     - signals M1 to M7, power mesh on M8 and M9
+   * - ``cve_cascade``
+     - 136.512 x 133.380 um
+     - the whole die
+     - signals and power M1 to M6
+
+The block uses every layer from M1 to M9, so no chip wire may cross it. The
+partitions are placed with their origins at (0, 145.344) as R0
+(``u_cascade0``), (281.664, 145.344) as MY (``u_cascade1``), (0, 0.036) as MX
+(``u_cascade2``) and (281.664, 0.036) as R180 (``u_cascade3``), so every
+partition's pin edge faces the column.
+
+The top has 751 signal pins. Pins on the north and south edges alternate
+between M5 (0.024 x 0.24 um) and M7 (0.032 x 0.32 um), and those on the west
+edge between M4 (0.24 x 0.024 um) and M6 (0.32 x 0.032 um). Spans are
+between the outermost pin centres, measured from the die's south-west
+corner along the edge. The east edge has no pins.
+
+.. list-table:: Top pins, from the finished layout (7_final.def)
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span
+   * - north
+     - ``tri_valid``, ``tri_ready``, ``tri_data``
+     - 258
+     - x 149.6 to 208.5 um
+   * - north
+     - ``clk``, ``rst_n`` (M5)
+     - 2
+     - x 209.1 um, the middle of the edge
+   * - north
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 66
+     - x 210.0 to 268.2 um
+   * - south
+     - ``drain_valid``, ``drain_ready``, ``drain_cascade``, ``drain_last``,
+       ``drain_data``
+     - 261
+     - x 149.7 to 240.3 um
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 81
+     - x 240.6 to 268.5 um
+   * - west
+     - ``apb_*``, ``pclk``, ``preset_n``
+     - 83
+     - y 134.5 to 144.3 um, in the channel between ``u_cascade2`` and
+       ``u_cascade0``
+
+The north and south pins lie between the partitions, whose edges facing the
+column are at x = 136.5 and 281.7 um. In its own frame the partition has all
+665 signal pins on its east edge on M4, with ``clk`` at y = 66.7 um, the
+middle of the edge.
+
+Clocks
+------
+
+``clk`` is the core clock (0.740 ns, 1.35 GHz at SS) and ``pclk`` the APB
+clock (10 ns, asynchronous). The specification asks for an insertion delay of
+640 ps through the hierarchy and at most 120 ps of skew, to match the
+neighbouring raster clusters, and the plan asks for our port registers at
+610 to 640 ps at SS for that reason. As built, the tree does not reach that
+window. It keeps the clock tree builder's own insertion, and the miss stands
+in ``signoff/pending``. The figures below are arrival times from the ``clk``
+or ``pclk`` pin, in ps.
+
+.. list-table:: Clock insertion as built
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk`` port registers of the top, mean (482 registers)
+     - 449.5
+     - 336.3
+     - 272.5
+     - top sign-off (run ``so_top2``), clocks
+   * - largest distance of one of them from that mean
+     - 13.8
+     - 9.1
+     - 8.7
+     - top sign-off, clocks
+   * - ``pclk`` port registers, mean (887 registers)
+     - 145.4
+     - 108.9
+     - 88.5
+     - top sign-off, clocks
+   * - ``clk`` port registers, flat through the hierarchy (468 registers)
+     - 470.7 to 493.7, mean 477.7
+     - missing
+     - missing
+     - hierarchy clock check
+   * - partition clock pins
+     - 164.4 to 172.9
+     - missing
+     - missing
+     - hierarchy clock check
+   * - partition pin to the partition's own port registers, mean
+     - 274.3
+     - 200.2
+     - 158.8
+     - partition sign-off, clocks
+   * - latest sink of the engine
+     - 506.0
+     - missing
+     - missing
+     - hierarchy clock check
+   * - spread over all 42,379 sinks of the engine
+     - 62.1
+     - missing
+     - missing
+     - hierarchy clock check
+
+The hierarchy clock check runs in functional mode at SS only, so no log has
+the flat arrivals, the partition pins or the engine's spread at TT or FF. It
+also takes the late arrival, with the 5% derate, over a slightly different
+set of port registers (468 against 482), so its figures differ from the
+sign-off's.
+
+The block gates its own clock at each partition's clock pin and at each top
+unit, so ``clk`` may run between passes. Both clocks must run while either
+reset is asserted.
 
 Port timing
 -----------
 
-Each core-clock budget below is the time that the logic and wires outside the
-block may take, in both directions, out of the 0.740 ns period. It counts
-from the mean clock arrival at the block's port registers, which is built to
-640 ps from the ``clk`` pin (see Clocks and resets).
+Each budget is the time that the logic and wires outside the block may take
+out of the cycle, before an input reaches its pin or after an output leaves
+it. It counts from the mean clock arrival at the block's own port registers
+of that clock, at each corner (449.5 ps for ``clk`` at SS, see Clocks), and
+not from the clock pin. The minimum is 0 for every port, so hold is checked
+with no time outside the block. The budgets are set in
+``constraints/cve_top.func.sdc`` and ``constraints/cve_top.shift.sdc``.
 
-.. list-table::
+.. list-table:: Port budgets
    :header-rows: 1
 
-   * - Interface
-     - Edge
+   * - Ports
      - Clock
-     - Budget outside the block
+     - Functional mode
+     - Shift mode
    * - ``tri_*``
-     - north
      - ``clk``
      - 400 ps
+     - 400 ps
    * - ``cmd_*``
-     - north
      - ``clk``
      - 330 ps
+     - 330 ps
    * - ``drain_*``
-     - south
      - ``clk``
      - 370 ps
+     - 370 ps
    * - ``apb_*``
-     - west
      - ``pclk``
      - 4 ns
-   * - ``scan_*``
-     - south
-     - every clock at 10 ns in shift
-     - set for shift only
+     - 4 ns
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - ``clk``
+     - 100 ps
+     - 3 ns
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - ``pclk``
+     - 100 ps
+     - 3 ns
 
-The block was timed with every input driven by ``BUFx4_ASAP7_75t_L`` and
-every output loading 10 fF. A stronger load or a weaker driver needs a new
+``rst_n`` and ``preset_n`` are asynchronous, and inside the block each path
+from them is bounded to one core period. ``scan_en`` is held constant in each
+mode. The block was timed with every input driven by ``BUFx4_ASAP7_75t_L``
+and every output loading 10 fF. A weaker driver or a larger load needs a new
 timing run.
+
+These budgets hold only where the neighbours' port registers are clocked at
+the same time as ours. The raster clusters are clocked at 640 ps, and ours
+arrive at 449.5 ps at SS, 190.5 ps earlier (162.3 ps on the flat check's
+mean). Fed from the same point of the chip's tree, a neighbour would then
+launch into our inputs 190.5 ps late, which comes out of its budget, and
+capture our outputs 190.5 ps late, which comes out of its hold margin. Until
+the tree reaches its window, the chip's tree should bring ``clk`` to our pin
+that much later than to the neighbours' clock pins. Their arrivals at TT and
+FF are not known here.
+
+Resets
+------
+
+``rst_n`` resets the core and ``preset_n`` the APB registers. Both may be
+asserted at any time, asynchronously and in any order, with both clocks
+running, and each must be held for at least its minimum length.
+
+.. list-table:: Reset lengths, from the Shebelle-CVE plan (section Resets)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - 40 ns and 16 ``clk`` cycles
+     - all core work and both tile buffers of every cascade, the counters,
+       the pass state and the core side of each crossing
+     - the APB registers
+   * - ``preset_n`` alone
+     - 40 ns
+     - the APB registers and the APB side of each crossing
+     - the configuration that the core holds and all core work
+   * - both
+     - 40 ns and 16 ``clk`` cycles, overlapping by as much
+     - all of the above
+     -
+
+At power-up both resets are asserted together for that length and released
+in either order. While ``rst_n`` is asserted, and until its release has been
+synchronized, ``tri_ready``, ``cmd_ready`` and ``drain_valid`` are low, and
+``apb_ready`` is low while ``preset_n`` is asserted. After ``rst_n`` the core
+asks the APB side for its committed set and loads it into every cascade.
+``cmd_ready`` stays low and ``STATUS.core_wait`` stays set until that load is
+done, while ``tri_ready`` does not wait for it. After ``preset_n`` the set is
+the reset values.
+
+The binner and the drain receiver share ``rst_n`` and reset their own
+interface state with it. A tile cut short at the drain port by ``rst_n`` is
+never continued. ``preset_n`` alone returns the APB registers to their reset
+values while the core goes on with the set it holds, so software should
+write and commit its set again, since a later ``rst_n`` would load the reset
+values.
 
 Binner
 ------
 
-Triangles may come every cycle, and the block takes at most one per 4
-cycles. ``tri_ready`` also falls while a triangle waits for older fetches of
+Triangles may be offered every cycle, and the block takes at most one per 4
+cycles. ``tri_ready`` also falls while a triangle waits for an older fetch of
 its slot (below).
 
 Tile commands form tiles for each cascade: one TILE, any number of RECORDs
@@ -62,37 +271,41 @@ they should be, because a full command FIFO of one cascade holds
 ``cmd_ready`` low for all four. A RECORD or END outside a tile and a command
 of kind 3 are discarded.
 
-Passes follow two rules:
+The binner must keep two pass rules:
 
 - Every cascade gets a TILE with ``pass_start`` set in every pass.
 - The pass-start command of pass p+1 for any cascade is sent only after the
   pass-start commands of pass p for all four.
 
-The block orders reuse of parameter-buffer slots itself. A RECORD command
-names the content that the last triangle accepted for that slot wrote before
-the command was accepted, and a triangle and a command accepted in the same
-cycle count with the command first. The binner may therefore write a slot
-again as soon as it has sent every command that names the old content.
+The block orders the reuse of parameter-buffer slots itself. A RECORD
+command names the content that the last triangle accepted for that slot
+wrote before the command was accepted, and a triangle and a command accepted
+in the same cycle count with the command first. The binner may therefore
+write a slot again as soon as it has sent every command that names the old
+content.
 
-The configured rate holds in steady state only within three bounds, each
-counted at 16 samples per cycle:
+The configured rate holds in steady state only within three bounds, set by
+the drain port and the two input ports. A block of 16 samples takes
+16 / ``SAMPLES`` cycles, and the ``SAMPLES`` register reads 4 in this build.
 
-.. list-table::
+.. list-table:: Workload bounds
    :header-rows: 1
 
    * - Bound
      - Each tile, triangle or record must give
+     - At ``SAMPLES`` = 4
    * - Drain port
-     - at least 384 cycles of raster work per tile (six layers of 64 blocks)
+     - 384 cycles of raster work per tile, or 24 x ``SAMPLES`` blocks
+     - 96 blocks per tile (1.5 layers of 64 blocks)
    * - Triangle rate
-     - at least 16 blocks per triangle over all tiles and cascades
+     - ``SAMPLES`` blocks per triangle, over all tiles and cascades
+     - 4 blocks
    * - Command rate
-     - at least 4 blocks per RECORD command
+     - ``SAMPLES`` / 4 blocks per RECORD command
+     - 1 block
 
-The binner resets its interface state with ``rst_n``, which it shares with
-the block. While ``rst_n`` is asserted, and until the block has loaded its
-configuration after it, ``cmd_ready`` is low. ``tri_ready`` does not wait for
-the configuration.
+The top's sign-off ran the sustained workload at 4.0 of 4 samples per cycle
+in every cascade (run ``so_top2``, sustained-rate goal).
 
 Drain receiver
 --------------
@@ -102,17 +315,13 @@ A tile leaves as 96 beats of 256 bits, with ``drain_last`` on the last and
 order of their END commands, and tiles of different cascades leave whole, in
 rotation among those that are finished. The receiver should keep
 ``drain_ready`` high, because the port is busy most of the time at the full
-rate and every stalled cycle lowers it. The receiver resets its interface
-state with ``rst_n``, and a tile cut short by ``rst_n`` is never continued.
+rate and every stalled cycle lowers it.
 
 Software
 --------
 
-After ``preset_n`` and ``rst_n`` the block loads the APB reset values into
-every cascade by itself. ``STATUS.core_wait`` is set while the core is in
-reset or waits for its configuration.
-
-To set up a pass:
+After both resets the block loads the APB reset values into every cascade by
+itself. To set up a pass:
 
 1. Write ``STEP[c]``, ``INV_STEP[c]`` and ``ORIGIN[c]`` for each cascade and
    ``CLEAR_DEPTH``. ``INV_STEP[c]`` must be ``round(2^24 / step)`` or larger,
@@ -124,7 +333,7 @@ To set up a pass:
 The committed set takes effect at the next pass. The first pass-start
 command of a pass fixes the most recent commit for all four cascades, and a
 commit made during a pass waits for the pass after it. A new clear depth
-applies, like the rest of the set, from the pass-start TILE, and a tile begun
+applies from the pass-start TILE like the rest of the set, and a tile begun
 before it keeps the clear depth it started with.
 
 ``EVAL[c]`` and ``SPAN[c]`` count from the end of ``rst_n`` and are copied to
@@ -132,93 +341,170 @@ APB at the end of each transfer. Writing ``CTRL`` with ``snapshot`` set
 refreshes them without a commit. The sustained rate of cascade c is
 ``SAMPLES x EVAL[c] / SPAN[c]``, and both counters stop at 2^32 - 1.
 
-``preset_n`` alone returns the APB registers to their reset values, while
-the core goes on with the sets it already holds. Software should write and
-commit its set again, since a later ``rst_n`` would load the reset values.
+Power
+-----
 
-Clocks and resets
------------------
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical. It takes
+it from bump sites of 16 x 16 um on M9, where each site is a set of pins on
+its own rail's M9 straps within the footprint. The sites stand on a 40 um
+grid for each rail, and the ``VSS`` grid is offset by 20 um in both
+directions.
 
-``clk`` enters at the middle of the north edge and ``pclk`` (100 MHz,
-asynchronous) on the west edge. The block's tree is built to a target
-insertion delay of 640 ps at SS at its port registers, between 610 and 640
-ps, to match the neighbouring raster clusters, with at most 640 ps and 120 ps
-of skew over every sink. The binner's and the drain receiver's port
-registers must be clocked at the same 640 ps for the budgets above to hold.
-Hold is checked at FF with the same tree.
-
-The block gates its own clock at each partition's clock entry and at each top
-unit, so ``clk`` may run between passes.
-
-.. list-table::
+.. list-table:: Bump sites, from the power grid stage of the top
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-   * - ``rst_n`` alone
-     - 40 ns and 16 ``clk`` cycles
-   * - ``preset_n`` alone
-     - 40 ns
-   * - both
-     - 40 ns and 16 ``clk`` cycles, overlapping by as much
+   * - Rail
+     - Sites
+     - Centres
+   * - ``VDD``
+     - 77 (147 pin shapes)
+     - x = 9.1 + 40i um for i = 0 to 10, y = 9.4 + 40j um for j = 0 to 6
+   * - ``VSS``
+     - 70 (140 pin shapes)
+     - x = 29.1 + 40i um for i = 0 to 9, y = 29.4 + 40j um for j = 0 to 6
 
-Both resets are asserted asynchronously, at any time and in any order, with
-both clocks running. The Shebelle-CVE plan (section Resets) derives these
-lengths.
+The currents below are the measured power at TT divided by 0.70 V, and the
+same current flows in each rail. The sign-off's full-load figure covers the
+whole workload run and adds the specification's full-load estimates for the
+memories (1.5 mW for each 64x64 register file and 4 mW for each 256x128
+SRAM) to the power of the kit's memory views, so it is an estimate. The idle
+figure comes from the workload's idle window, with the clock running and no
+work, and its memory part is the kit views' leakage alone.
+
+.. list-table:: Supply current
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+     - Per site
+     - Source
+   * - full load, engine
+     - 478.9 mW
+     - 684 mA
+     - 8.9 mA (``VDD``), 9.8 mA (``VSS``)
+     - top sign-off (run ``so_top2``), power
+   * - full load, each partition
+     - 108.5 mW (97.6 mW in its memories)
+     - 155 mA
+     - through 75 pin shapes a rail on M6
+     - partition sign-off, power
+   * - idle, engine
+     - 10.5 mW (3.3 mW in standard cells)
+     - 15 mA
+     - 0.2 mA
+     - idle-power check
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. It counts from the bump sites, so the chip must bring the
+supply to them at its nominal value.
+
+.. list-table:: Static drop at full load, TT
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - ``cve_cascade``, from its M6 pins
+     - 1.0% (7 mV)
+     - 0.60% (4.22 mV)
+     - 0.60% (4.18 mV)
+     - partition sign-off, ir
+   * - ``cve_top``, from the bump sites to the partition pins and the top's
+       own cells
+     - 2.0% (14 mV)
+     - 1.45% (10.2 mV)
+     - 0.73% (5.13 mV)
+     - top sign-off, ir
 
 Scan
 ----
 
-There are 40 chains of at most 1,500 flops. Bits 8c to 8c+7 of ``scan_in``
-and ``scan_out`` belong to cascade c, and bits 32 to 39 to the top. In shift
-mode every clock runs at 10 ns and ``scan_en`` is 1, which also holds every
-clock gate open. ``scan_en`` must be 0 in functional mode. Only shift is
-timed, and the block comes with no capture mode or test patterns. Chain
-lengths are read from the delivered netlist.
+There are 40 chains. Bits 8c to 8c+7 of ``scan_in`` and ``scan_out`` belong
+to cascade c, bits 32 to 38 to the top's ``clk`` flops and bit 39 to the
+APB registers, which shift on ``pclk``, so that no chain changes clock. Every
+flop except the reset synchronizers is on a chain.
 
-Power
------
+.. list-table:: Chain lengths, from the placed chain lists of each level
+   :header-rows: 1
 
-The block has one supply, ``VDD`` and ``VSS``. M8 and M9 carry only its power
-mesh, so no chip wire may cross the block above M7. The mesh is fed from bump
-sites on M9 of 16 x 16 um, on a 60 um grid for each rail, with the ``VSS``
-grid offset by half a pitch in both directions, about 28 sites a rail. The
-static drop budget of 3% per rail (1.0% inside a partition, 2.0% at the top)
-counts from these sites, so the chip must bring the supply to them at its
-nominal value.
+   * - Bits
+     - Clock
+     - Length in flops
+   * - 8c to 8c+6 (each partition)
+     - ``clk``
+     - 1,044
+   * - 8c+7 (each partition)
+     - ``clk``
+     - 1,043
+   * - 32 to 37
+     - ``clk``
+     - 1,267
+   * - 38
+     - ``clk``
+     - 1,265
+   * - 39
+     - ``pclk``
+     - 888
 
-At full load the block is estimated at about 240 mW, 0.34 A at 0.70 V and
-about 15 mA a site. The SRAM models carry no power, so these figures use 1.5
-mW for each 64x64 register file and 4 mW for each 256x128 SRAM, and they are
-estimates. Standard-cell power in idle is held to 15% of full load.
+In shift mode both clocks run at 10 ns (100 MHz) and ``scan_en`` is 1, which
+also holds every clock gate open. ``scan_en`` must be 0 in functional mode.
+Only shift is timed, and the block comes with no capture mode or test
+patterns.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None is kept in the
-repository.
+Each level's hand-off consists of the views below, built by the Makefile
+from a clean checkout, and none is kept in the repository. The build of
+``f14d434`` handed over only the partition's LEF, its Liberty at the three
+corners, its GDS and its netlist. The last column says where each other view
+of that build stayed, or that it was not yet written.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Scope
-   * - GDS
-     - ``cve_top`` with the partitions merged in, and ``cve_cascade``
-   * - LEF
-     - abstract of ``cve_top`` for placement, and of ``cve_cascade``
-   * - Liberty
-     - ``cve_top`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
-   * - Netlist
-     - final Verilog of each level, with the scan chains
-   * - SPEF
-     - each level
-   * - SDC
-     - ``func`` and ``shift``
+     - Serves
+     - In the build of ``f14d434``
+   * - layout database (ODB)
+     - ECOs and new views in the project's own layout flow (tools/README.rst
+       names the tool that reads it)
+     - both levels, in the build folder
+   * - GDS, the top's with the partitions merged in
+     - chip assembly, DRC and LVS
+     - both levels, the partition's handed over
+   * - LEF abstract
+     - chip floorplan and routing around the block
+     - partition only
+   * - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - chip synthesis and timing (setup at SS, hold at FF, power at TT)
+     - partition only
+   * - Verilog netlist without power pins
+     - chip timing, gate-level simulation and equivalence
+     - both levels, the partition's handed over
+   * - Verilog netlist with power pins
+     - chip LVS with the GDS, and supply connection checks
+     - both levels, in the build folder
+   * - SPEF for each corner
+     - flat chip timing with the block's wires
+     - one SPEF a level from the flow, in the build folder, and each
+       corner's in the sign-off's run folder
+   * - SDC for each mode (``func``, ``shift``)
+     - the block's clocks, budgets and exceptions in chip timing
+     - in ``constraints/``
+   * - manifest with the SHA-256 of every view
+     - proof that the views come from one build
+     - not written
 
-The kit's views of both SRAMs are typical only, so every delay in the
-Liberty views that passes through an SRAM is an estimate, derated by 10%.
+ASAP7 has one set of extraction rules, so the SPEF of every corner carries
+the same wires (80.0 pF of wire capacitance in the partition and 146.2 pF in
+the top at SS, TT and FF, by each level's sign-off). The kit's memory views
+are typical only and their memories have no layout, so their cells are empty
+in the GDS. Every delay through them is an estimate, and the SDC derates
+them by 10%, twice the derate of the cells.
 
 The withdrawn 128x64 register file and the instances that replace it are
 listed in the Shebelle-CVE plan, section Memory change record.
