@@ -501,6 +501,23 @@ pass transform and raster in the middle of the partition, reach the depth
 unit between the two rows and leave through the drain back at the pin edge.
 Macros are placed R0 or MY only, so their M4 pins stay horizontal.
 
+The pairs stand side by side with no gap, and the back of macro k of B
+touches the back of macro k+1 of A at four seams (slices 0 and 1, 1 and 2,
+3 and 4, 4 and 5). The router's own check of the finished layout, which the
+flow gate runs, notes these four abutting pairs and their meeting
+blockages, and the gate lists them too. We keep the abutment. A macro's back
+carries no signal pin. Its M4 supply pins stop 0.096 um short of the edge,
+which leaves 0.19 um between the two macros' pins of one net, and M1 to M3
+are blocked over the whole macro, so no wire can enter a seam. On the
+layout of ``f14d434`` the router found no violation, and the sign-off's DRC
+(0 violations) and LVS (no short or open) passed. Both take each macro as
+its LEF pins, because the kit's register file has no layout, and the DRC
+ran on 40 of the partition's 196 windows. What a real macro's edge shapes
+would do at a seam is therefore unchecked. A halo of 1 um a side would add
+4 um to each row and guard only against shapes that no check here can see.
+A register file with a layout of its own would bring its own abutment
+rules, and the seams would then be checked again.
+
 The partition routes on M1 to M6. Its 665 signal pins are on M4 and M6,
 about 333 on each layer, 0.37 um apart on the 124 um edge. The record and
 fetch pins lie in the half of the edge toward the die centre, which in the
