@@ -105,18 +105,23 @@ check-floorplan-bad: $(BUILD)/cve_cascade/4_place.odb
 
 CHECK_TARGETS += check-floorplan check-floorplan-bad
 
-# Clock tree, routing and the finished layout, each stage from the database
-# before it. The partition's finished views and GDS are handed over in
-# HANDOFF, and the top's stages take the partition by these routed views.
+# Clock tree, routing, the ECO on the routed layout and the finished layout,
+# each stage from the database before it. The partition's finished views and
+# GDS are handed over in HANDOFF, and the top's stages take the partition by
+# these routed views.
 HANDOFF := $(BUILD)/handoff
-LATE_STAGES := 5_cts 6_route 7_final
+LATE_STAGES := 5_cts 6_route 6_eco 7_final
 late_common := flow/late_stages.tcl flow/report_stage.tcl scripts/report_placed.tcl $(PNR_HOOKS)
 stage_script_5_cts = flow/cts.tcl $(late_common)
 stage_script_6_route = flow/route.tcl $(late_common)
+stage_script_6_eco = flow/eco.tcl $(late_common)
 stage_script_7_final = flow/final.tcl $(late_common)
 stage_before_5_cts := 4_place
 stage_before_6_route := 5_cts
-stage_before_7_final := 6_route
+stage_before_6_eco := 6_route
+stage_before_7_final := 6_eco
+# The ECO also reads the routed extraction and the router's report.
+stage_reads_6_eco := 6_route.spef 6_route_drc.rpt
 late_env = $(call flow_env,$(1)) FLOW_BLOCKS=$(HANDOFF) FLOW_HANDOFF=$(HANDOFF) FLOW_HOOKS=$(PNR_HOOKS)
 
 PARTITION_VIEWS := $(HANDOFF)/cve_cascade/abstract
@@ -135,20 +140,25 @@ gds_sources_cve_top = $(gds_sources_cve_cascade) $(HANDOFF)/cve_cascade/cve_casc
 gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef $(late_blocks_$(1))
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_route.odb)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) $(PARTITION_VIEWS)/cve_cascade.lef
 
 define late_rules
 $(foreach stage,$(LATE_STAGES),
 needs_$(1)-$(stage) = $(BUILD)/$(1)/$(stage_before_$(stage)).odb $(late_blocks_$(1))
 inputs_$(1)-$(stage) = $(BUILD)/$(1)/$(stage_before_$(stage)).odb $(BUILD)/$(1)/synth/$(1).func.sdc \
-	$(late_blocks_$(1)) $(FLOW_COMMON) flow/config/$(1).tcl $(call stage_script_$(stage),$(1))
+	$(late_blocks_$(1)) $(FLOW_COMMON) flow/config/$(1).tcl $(call stage_script_$(stage),$(1)) \
+	$(addprefix $(BUILD)/$(1)/,$(stage_reads_$(stage)))
 
 $(BUILD)/$(1)/$(stage).odb: $(STAMPS)/$(1)-$(stage).sum
 	$(call late_env,$(1)) $(pnr_cmd) $(firstword $(call stage_script_$(stage),$(1))) > $(BUILD)/$(1)/$(stage).log 2>&1
 )
+
+$(BUILD)/$(1)/6_route.spef $(BUILD)/$(1)/6_route_drc.rpt: $(BUILD)/$(1)/6_route.odb ;
+$(BUILD)/$(1)/6_eco.spef: $(BUILD)/$(1)/6_eco.odb ;
 
 $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.v $(BUILD)/$(1)/7_final.spef: $(BUILD)/$(1)/7_final.odb ;
 

@@ -157,6 +157,16 @@ proc check_wires {} {
     return unchecked
 }
 
+# The edits of body stay if keep, an expression, holds after them. Without
+# a way to take wiring back, edits that fail keep stop the stage.
+proc try_edits {body keep} {
+    uplevel 1 $body
+    if {![uplevel 1 [list expr $keep]]} {
+        error "the edits failed their test, and nothing can take them back"
+    }
+    return 1
+}
+
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
