@@ -29,3 +29,15 @@ proc repair_on_routes {rules drc_report} {
 proc check_wires {} {
     check_wiring
 }
+
+# A trial takes the edits back, wires and parasitics too, if keep fails.
+proc try_edits {body keep} {
+    begin_trial
+    uplevel 1 $body
+    if {[uplevel 1 [list expr $keep]]} {
+        end_trial -keep
+        return 1
+    }
+    end_trial -undo
+    return 0
+}
