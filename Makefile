@@ -148,6 +148,7 @@ include scripts/gate.mk
 HIER_SOURCE ?= flow
 include scripts/hierarchy.mk
 CHECK_TARGETS += $(HIER_TARGETS)
+include scripts/handoff.mk
 
 check: $(CHECK_TARGETS)
 

@@ -293,41 +293,7 @@ so no step can pick it up, and a CI check fails if any netlist names it.
      - none
      - eight ``fakeram_256x128``, unchanged
 
-In all, 24 withdrawn instances are replaced by 48, and the engine holds 56
-SRAMs. The full instance paths below ``u_depth`` are entered from the first
-synthesized netlist, and are the same in every ``u_cascade<c>``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Bits of a row
-     - Buffer A
-     - Buffer B
-   * - 0
-     - 63:0
-     - macro 0, ``u_depth.*``
-     - macro 6, ``u_depth.*``
-   * - 1
-     - 127:64
-     - macro 1, ``u_depth.*``
-     - macro 7, ``u_depth.*``
-   * - 2
-     - 191:128
-     - macro 2, ``u_depth.*``
-     - macro 8, ``u_depth.*``
-   * - 3
-     - 255:192
-     - macro 3, ``u_depth.*``
-     - macro 9, ``u_depth.*``
-   * - 4
-     - 319:256
-     - macro 4, ``u_depth.*``
-     - macro 10, ``u_depth.*``
-   * - 5
-     - 383:320
-     - macro 5, ``u_depth.*``
-     - macro 11, ``u_depth.*``
+.. include:: memory_change.rst
 
 Clocks
 ------
