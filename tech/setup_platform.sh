@@ -92,10 +92,31 @@ for macro in fakeram_256x128 fakeregfile_64x64; do
     cp "$lib/$macro.lib" "$merged/$macro.lib"
 done
 
-# Nothing of the withdrawn macro may be left
-if grep -rlI "$withdrawn" "$out" || find "$out" -name "*${withdrawn}*" | grep -q .; then
-    echo "setup_platform: $withdrawn is still in $out" >&2
+# Nothing of the withdrawn macro may be left. Every file is read whole,
+# decompressed and as text, so that a GDS or a gzipped Liberty naming it fails
+# too. grep -c reads to the end, where grep -q would end the pipe early and
+# pipefail would take that for no match.
+left=$(find "$out" -name "*${withdrawn}*")
+files=0
+while IFS= read -r -d '' file; do
+    files=$((files + 1))
+    if ! zcat -f -- "$file" > /dev/null; then
+        echo "setup_platform: cannot read $file" >&2
+        exit 1
+    elif zcat -f -- "$file" | grep -a -c -- "$withdrawn" > /dev/null; then
+        left+="${left:+$'\n'}$file"
+    fi
+done < <(find "$out" \( -type f -o -type l \) -print0)
+
+if [ "$files" -eq 0 ]; then
+    echo "setup_platform: no file found in $out" >&2
     exit 1
 fi
+if [ -n "$left" ]; then
+    echo "setup_platform: $withdrawn is still in $out:" >&2
+    echo "$left" >&2
+    exit 1
+fi
+echo "setup_platform: none of the $files files in $out names $withdrawn"
 
 echo "platform ready in $out"
