@@ -1,6 +1,6 @@
 # Clock tree: root gate at the clock entry, tree under a skew limit, macro
-# clock pins on the register tree, the top's delay chains, repair with the
-# built clock
+# clock pins on the register tree, the tree evened out, the top's common
+# delay, repair with the built clock
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir late_stages.tcl]
@@ -134,8 +134,11 @@ dict for {name entries} $by_macro {
     }
     set leaf_buffer [[net_driver $best] getInst]
     set feeds [list [[$leaf_buffer findITerm A] getNet]]
-    set feed_driver [[net_driver [lindex $feeds 0]] getInst]
-    if {[$feed_driver findITerm A] ne "NULL"} {
+    while {[llength $feeds] < $macro_feed_levels} {
+        set feed_driver [[net_driver [lindex $feeds end]] getInst]
+        if {[$feed_driver findITerm A] eq "NULL"} {
+            break
+        }
         lappend feeds [[$feed_driver findITerm A] getNet]
     }
     set pins {}
@@ -158,34 +161,42 @@ dict for {name entries} $by_macro {
     set buffer_input [[net_driver [$first_pin getNet]] getInst]
     set buffer_input [$buffer_input findITerm A]
 
+    # A macro whose clock pin lies far from the leaf runs a long wire from
+    # its buffer, so the buffer may take a feed further up and a weaker cell.
     set reference [register_clock_pin $best]
     set pin_name $name/[[$first_pin getMTerm] getName]
+    set buffer_cell [get_cells [[$buffer_input getInst] getName]]
     set chosen ""
     foreach feed $feeds {
         $buffer_input connect $feed
         estimate_parasitics -placement
-        set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - [late_clock_arrival [get_pins $reference]])}]
-        if {$chosen eq "" || $gap < $chosen_gap} {
-            set chosen $feed
-            set chosen_gap $gap
+        foreach master $clock_buffers {
+            replace_cell $buffer_cell [lindex [get_lib_cells */$master] 0]
+            set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - [late_clock_arrival [get_pins $reference]])}]
+            if {$chosen eq "" || $gap < $chosen_gap} {
+                set chosen [list $feed $master]
+                set chosen_gap $gap
+            }
         }
     }
-    $buffer_input connect $chosen
-    puts [format "Macro %s: leaf buffer on %s, %.1f ps from %s" $name [$chosen getName] $chosen_gap $reference]
+    lassign $chosen feed master
+    $buffer_input connect $feed
+    replace_cell $buffer_cell [lindex [get_lib_cells */$master] 0]
+    puts [format "Macro %s: %s on %s, %.1f ps from %s" $name $master [$feed getName] $chosen_gap $reference]
 }
 detailed_placement
 puts "Macro clock pins joined to the register tree: [llength $macro_clocks] pins of [dict size $by_macro] macros"
 estimate_parasitics -placement
 balance_clock_tree
 
-# delay chains
-# At the top, the tree builder clocks the partitions' pins so that their
-# registers line up with ours, and our own sinks land well before the
-# neighbouring clusters. Clock buffers are chained after the balanced tree:
-# at the clock port, until the partitions' pins reach their target, and
-# where our own sinks leave the partitions' paths, until our registers and
-# memories reach theirs. Arrivals are late arrivals at SS, derates
-# included, as the plan's budgets count them.
+# tree evened out
+# The builder balances gated branches coarsely and leaves a partition's
+# sinks 45 ps apart, the depth macros and a few gated register groups
+# latest. From the top level down, each clock buffer takes the cell that
+# brings a sample of the sinks below it closest to the mean of all sinks.
+# Buffers on the way to a partition's clock pin keep their cells, since the
+# builder times those pins through the partition's view. Arrivals are late
+# arrivals at SS, derates included, as the plan's budgets count them.
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -195,156 +206,73 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
-# Every tenth register of the clock, and every macro, stands for our sinks.
-proc own_sink_sample {} {
-    set sample {}
-    set index 0
-    foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro]} {
-            continue
-        }
-        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
-            continue
-        }
-        if {[incr index] % 10 == 0} {
-            lappend sample $pin
-        }
-    }
-    foreach master $::macro_masters {
-        foreach inst [instances_of_master $master] {
-            foreach name $::macro_clock_pins {
-                lappend sample [get_pins [$inst getName]/$name]
-            }
-        }
-    }
-    return $sample
-}
-
 proc is_partition {inst} {
     expr {[[$inst getMaster] getName] in $::hardened_blocks}
 }
 
-# Nets from the clock port to any partition clock pin, by name, each with
-# its depth in buffers below the port
-proc partition_clock_nets {} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_partition $inst]} {
-            continue
-        }
-        set chain {}
-        set iterm [$inst findITerm $::clock_port]
-        while {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-            lappend chain $net
-            set driver [net_driver $net]
-            if {$driver eq "NULL"} {
-                break
+proc net_loads {net} {
+    lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""
+}
+
+# At most count items of a list, evenly spaced
+proc spaced {items count} {
+    set length [llength $items]
+    if {$length <= $count} {
+        return $items
+    }
+    set picked {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend picked [lindex $items [expr {$i * $length / $count}]]
+    }
+    return $picked
+}
+
+# Clock buffers below a net, top level first, each with a sample of the
+# register and macro clock pins it reaches and whether a partition's pin
+# lies below it. Clock gates are followed, not listed.
+proc clock_tree_below {net} {
+    set order {}
+    set pending [net_loads $net]
+    while {[llength $pending]} {
+        set next {}
+        foreach iterm $pending {
+            set inst [$iterm getInst]
+            set out [$inst findITerm Y]
+            if {$out eq "NULL"} {
+                set out [$inst findITerm GCLK]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend order $inst
             }
-            set iterm [[$driver getInst] findITerm A]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend next {*}[net_loads [$out getNet]]
+            }
         }
-        set depth [llength $chain]
-        foreach net $chain {
-            dict set nets [$net getName] [incr depth -1]
+        set pending $next
+    }
+    set tree {}
+    foreach inst [lreverse $order] {
+        set sinks {}
+        set partition 0
+        set below_pending [net_loads [[$inst findITerm Y] getNet]]
+        while {[llength $below_pending]} {
+            set load [lindex $below_pending 0]
+            set below_pending [lrange $below_pending 1 end]
+            set below [$load getInst]
+            if {[dict exists $tree [$below getName]]} {
+                lassign [dict get $tree [$below getName]] pins blocked
+                lappend sinks {*}$pins
+                set partition [expr {$partition || $blocked}]
+            } elseif {[is_partition $below]} {
+                set partition 1
+            } elseif {[$below findITerm GCLK] ne "NULL"} {
+                lappend below_pending {*}[net_loads [[$below findITerm GCLK] getNet]]
+            } elseif {[$below findITerm Y] eq "NULL"} {
+                lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
+            }
         }
+        dict set tree [$inst getName] [list [spaced $sinks 24] $partition]
     }
-    return $nets
-}
-
-# Loads of a net on the partitions' paths, and the loads that leave them
-proc split_loads {net on_paths} {
-    set staying {}
-    set leaving {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set out [$inst findITerm Y]
-        if {[is_partition $inst] || ($out ne "NULL" && [dict exists $on_paths [[$out getNet] getName]])} {
-            lappend staying $iterm
-        } else {
-            lappend leaving $iterm
-        }
-    }
-    list $staying $leaving
-}
-
-# Nets of the partitions' paths where our own sinks leave them
-proc own_branches {} {
-    set on_paths [partition_clock_nets]
-    set branches {}
-    dict for {name depth} $on_paths {
-        set net [[ord::get_db_block] findNet $name]
-        lassign [split_loads $net $on_paths] staying leaving
-        if {[llength $leaving]} {
-            lappend branches [list $depth $net]
-        }
-    }
-    lsort -integer -decreasing -index 0 $branches
-}
-
-# The partitions' side of a net goes to a twin of its driver, in the same
-# place, so that the driver's own input net becomes the branch point.
-proc twin_driver {net} {
-    set block [ord::get_db_block]
-    lassign [split_loads $net [partition_clock_nets]] staying leaving
-    set driver [[net_driver $net] getInst]
-    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_partition]
-    $twin setOrient [$driver getOrient]
-    $twin setLocation {*}[$driver getLocation]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block [$net getName]_partition]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm $staying {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-}
-
-# One clock buffer between a net and some of its loads, beside the net's
-# driver, or beside the clock pin for the port's net
-proc delay_stage {loads master name} {
-    set net [[lindex $loads 0] getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-        set box [lindex [[lindex [[[ord::get_db_block] findBTerm $::clock_port] getBPins] 0] getBoxes] 0]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-        lassign [$driver getAvgXY] found x y
-    }
-    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list [microns $x] [microns $y]] \
-        -buffer_name $name -net_name $name
-}
-
-# Adds stages to a chain while the mean arrival at pins stays more than
-# half a stage short of target, then gives the stage nearest the driver
-# whichever clock buffer brings the mean closest. Returns the number of
-# stages.
-proc delay_chain {loads master name pins target} {
-    set now [mean_arrival $pins]
-    set step 0.0
-    set stages {}
-    while {$target - $now > $step / 2.0} {
-        delay_stage $loads $master $name
-        lappend stages [[net_driver [[lindex $loads 0] getNet]] getInst]
-        estimate_parasitics -placement
-        set later [mean_arrival $pins]
-        set step [expr {$later - $now}]
-        set now $later
-        if {$step <= 0.0} {
-            error "a stage of $name moved the mean arrival by $step ps"
-        }
-    }
-    if {[llength $stages]} {
-        closest_cell [lindex $stages 0] $pins $target
-    }
-    llength $stages
+    lmap inst $order { list $inst {*}[dict get $tree [$inst getName]] }
 }
 
 # Gives an instance the clock buffer that brings the mean arrival at pins
@@ -363,181 +291,110 @@ proc closest_cell {inst pins target} {
     replace_cell $cell [lindex [get_lib_cells */$best] 0]
 }
 
-# Clock buffers of our own tree below the branch point, top level first,
-# each with a sample of the register and macro clock pins it reaches.
-# Clock gates are followed, not listed.
-proc own_tree {loads} {
-    set order {}
-    set pending $loads
-    while {[llength $pending]} {
-        set next {}
-        foreach iterm $pending {
-            set inst [$iterm getInst]
-            set out [$inst findITerm Y]
-            if {$out eq "NULL"} {
-                set out [$inst findITerm GCLK]
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend order $inst
-            }
-            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-                continue
-            }
-            foreach load [[$out getNet] getITerms] {
-                if {![$load isOutputSignal]} {
-                    lappend next $load
-                }
-            }
-        }
-        set pending $next
-    }
-    set tree {}
-    foreach inst [lreverse $order] {
-        set sinks {}
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$load isOutputSignal]} {
-                continue
-            }
-            set below [$load getInst]
-            if {[dict exists $tree [$below getName]]} {
-                lappend sinks {*}[dict get $tree [$below getName]]
-            } elseif {[$below findITerm Y] eq "NULL" && [$below findITerm GCLK] eq "NULL"} {
-                lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
-            } elseif {[$below findITerm GCLK] ne "NULL"} {
-                lappend sinks {*}[gate_sinks $below $tree]
-            }
-        }
-        dict set tree [$inst getName] [spaced $sinks 24]
-    }
-    lmap inst $order { list $inst [dict get $tree [$inst getName]] }
+set clock_root_net [[$block findBTerm $clock_port] getNet]
+set tree [clock_tree_below $clock_root_net]
+set all_sinks {}
+foreach entry $tree {
+    lappend all_sinks {*}[lindex $entry 1]
 }
+set all_sinks [lsort -unique $all_sinks]
+set tree_mean [mean_arrival $all_sinks]
+set resized 0
+foreach entry $tree {
+    lassign $entry inst pins partition
+    if {$partition || ![llength $pins] || abs([mean_arrival $pins] - $tree_mean) < $clock_trim_tolerance} {
+        continue
+    }
+    set before [[$inst getMaster] getName]
+    closest_cell $inst $pins $tree_mean
+    if {[[$inst getMaster] getName] ne $before} {
+        incr resized
+    }
+}
+estimate_parasitics -placement
+set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
+puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps, sample %.1f to %.1f ps" \
+    $resized [llength $tree] $tree_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
-proc gate_sinks {gate tree} {
-    set sinks {}
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$load isOutputSignal]} {
+# common delay at the clock port
+# The neighbouring clusters are clocked later than our tree reaches. A
+# chain of clock buffers between the port and the root buffer delays every
+# sink of the engine alike, partitions included, so the paths between them
+# share it and reconvergence removal takes its derates out. The chain
+# grows until the mean of the registers on the core ports' paths reaches
+# port_register_target.
+
+# Registers of the clock on paths from or to the named ports
+proc port_register_pins {patterns} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set pins {}
+    foreach end [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[catch {$end instance} cell]} {
             continue
         }
-        set below [$load getInst]
-        if {[dict exists $tree [$below getName]]} {
-            lappend sinks {*}[dict get $tree [$below getName]]
-        } elseif {[$below findITerm Y] eq "NULL"} {
-            lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+            lappend pins $pin
         }
     }
-    return $sinks
+    lsort -unique $pins
 }
 
-# At most count items of a list, evenly spaced
-proc spaced {items count} {
-    set length [llength $items]
-    if {$length <= $count} {
-        return $items
-    }
-    set picked {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend picked [lindex $items [expr {$i * $length / $count}]]
-    }
-    return $picked
+# One clock buffer between the port and its loads, beside the port's pin
+proc delay_stage {net master name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $::clock_port] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pins [lmap iterm [net_loads $net] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $master -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name $name -net_name $name
 }
 
-if {[llength $hardened_blocks] && [info exists top_sink_target]} {
-    set block_pins {}
-    foreach inst [$block getInsts] {
-        if {[is_partition $inst]} {
-            lappend block_pins [get_pins [$inst getName]/$clock_port]
-        }
+if {[info exists port_register_target]} {
+    set port_pins [port_register_pins $port_register_ports]
+    if {![llength $port_pins]} {
+        error "no register on the paths of $port_register_ports"
     }
-    set own_sinks [own_sink_sample]
-    set pins_before [mean_arrival $block_pins]
-    set own_before [mean_arrival $own_sinks]
-
-    # one branch point
-    # A chain on each of several branches would leave its delay outside the
-    # common path of paths between the branches, where the derates count it
-    # twice. The deepest branch point moves up until one is left.
-    set twins 0
-    while {[llength [set branches [own_branches]]] > 1} {
-        twin_driver [lindex $branches 0 1]
-        incr twins
-    }
-    estimate_parasitics -placement
-
-    # our sinks evened out
-    # The builder holds the partitions' registers, through their views, to
-    # its skew limit too, and leaves our own sinks 35 ps apart, the crossbar
-    # band at the die centre latest. From the top level down, each clock
-    # buffer of our tree takes the cell that brings the sinks below it
-    # closest to the mean of all of them.
-    set resized 0
-    if {[llength $branches]} {
-        lassign [split_loads [lindex $branches 0 1] [partition_clock_nets]] staying leaving
-        set mean [mean_arrival $own_sinks]
-        foreach entry [own_tree $leaving] {
-            lassign $entry inst pins
-            if {![llength $pins] || abs([mean_arrival $pins] - $mean) < $clock_trim_tolerance} {
-                continue
-            }
-            set before [[$inst getMaster] getName]
-            closest_cell $inst $pins $mean
-            if {[[$inst getMaster] getName] ne $before} {
-                incr resized
-            }
-        }
+    set before [mean_arrival $port_pins]
+    set now $before
+    set step 0.0
+    set stages {}
+    while {$port_register_target - $now > $step / 2.0} {
+        delay_stage $clock_root_net $clock_delay_buffer clock_delay
+        set stage_buffer [[lindex [net_loads $clock_root_net] 0] getInst]
+        lappend stages $stage_buffer
         estimate_parasitics -placement
-    }
-
-    set port_loads [[[$block findBTerm $clock_port] getNet] getITerms]
-    set root_stages [delay_chain $port_loads $clock_root_buffer clock_delay_root $block_pins $partition_pin_target]
-
-    set top_stages 0
-    if {[llength $branches]} {
-        set branch [lindex $branches 0 1]
-        lassign [split_loads $branch [partition_clock_nets]] staying leaving
-        set driver [net_driver $branch]
-        set master [expr {$driver eq "NULL" ? $clock_root_buffer : [[[$driver getInst] getMaster] getName]}]
-        set top_stages [delay_chain $leaving $master clock_delay_top $own_sinks $top_sink_target]
-    }
-
-    # Each partition pin's own driver takes the clock buffer that brings
-    # the pin closest to its target, which evens out the branches that the
-    # twins and the chains have loaded differently.
-    set by_driver {}
-    foreach pin $block_pins {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        set net [[$inst findITerm $clock_port] getNet]
-        dict lappend by_driver [[[net_driver $net] getInst] getName] $pin
-    }
-    dict for {name pins} $by_driver {
-        closest_cell [$block findInst $name] $pins $partition_pin_target
-    }
-
-    # The balance after the detailed route counts the partitions' registers
-    # too, and delays the partitions' paths to close the gap that the chains
-    # open on purpose. Every cell and net from the clock port to the
-    # partition pins, and along our chain, is held as built.
-    set held [dict keys [partition_clock_nets]]
-    if {[llength $branches]} {
-        set net [[lindex $leaving 0] getNet]
-        while {[set driver [net_driver $net]] ne "NULL" && [$net getName] ni $held} {
-            lappend held [$net getName]
-            set net [[[$driver getInst] findITerm A] getNet]
+        set later [mean_arrival $port_pins]
+        set step [expr {$later - $now}]
+        set now $later
+        if {$step <= 0.0} {
+            error "a delay stage moved the port registers' mean by $step ps"
         }
     }
-    foreach name $held {
-        set net [$block findNet $name]
-        $net setDoNotTouch 1
-        set driver [net_driver $net]
-        if {$driver ne "NULL"} {
-            [$driver getInst] setDoNotTouch 1
-        }
+    if {[llength $stages]} {
+        closest_cell [lindex $stages 0] $port_pins $port_register_target
     }
 
+    # The balance after the detailed route would shorten the chain again.
+    foreach inst $stages {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
     detailed_placement
     estimate_parasitics -placement
-    puts [format "Delay chains: %d twin drivers, %d clock buffers resized, %d stages at the clock port, %d where our sinks branch off" \
-        $twins $resized $root_stages $top_stages]
-    puts [format "Partition clock pins %.1f -> %.1f ps, own sinks %.1f -> %.1f ps (mean, late arrival at SS)" \
-        $pins_before [mean_arrival $block_pins] $own_before [mean_arrival $own_sinks]]
+    set port_times [lmap pin $port_pins { late_clock_arrival $pin }]
+    set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
+    puts [format "Common delay: %d stages, port registers %.1f -> %.1f ps (%d, %.1f to %.1f ps), sample of all sinks %.1f to %.1f ps" \
+        [llength $stages] $before [mean_arrival $port_pins] [llength $port_pins] \
+        [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # registers ahead of the root gate

@@ -98,9 +98,14 @@ set vt_swap_updates 300
 set root_clock_gate   u_cg_root.u_icg
 set root_gate_inset   1.0
 set macro_clock_pins  {wclk rclk}
+set macro_feed_levels 3
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    30
+# The builder left the depth macros and some gated register groups 30 ps
+# after the mean, so buffers whose sinks lie further than this from the
+# mean are resized after the tree.
+set clock_trim_tolerance 3
 # Routing after the last repair took 5 to 8 ps from the transform's
 # paths, and sign-off then missed by 3.3 ps, so repair aims 10 ps high.
 set setup_margin      10

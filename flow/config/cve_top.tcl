@@ -114,17 +114,20 @@ set vt_swap_updates 300
 # leaves room for the long wires of the column.
 set root_clock_gate   ""
 set macro_clock_pins  {clk}
+set macro_feed_levels 3
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 
-# Delay chains to the neighbours' insertion are left off. Built to 623 ps
-# for our sinks and 252 ps at the partition pins (mean late arrival at SS),
-# they spread the engine's sinks over 136 ps against 120, put 70 sinks past
-# 640 ps and cost 20 ps of setup at the input ports, because the partitions'
-# earliest registers sit 255 ps below their pins. Setting top_sink_target
-# and partition_pin_target turns them on.
+# Every clock buffer whose sinks' mean lies more than clock_trim_tolerance
+# from the tree's mean is resized. The neighbouring clusters clock their
+# port registers at 610 to 640 ps: a common delay at the clock port takes
+# the mean of the registers on the core ports' paths to
+# port_register_target.
 set clock_trim_tolerance 3
+set port_register_ports  {tri_* cmd_* drain_*}
+set port_register_target 618
+set clock_delay_buffer   BUFx4_ASAP7_75t_L
 
 set setup_margin      0
 # Sign-off read hold at FF within 0.3 ps on a scan path of the drain
