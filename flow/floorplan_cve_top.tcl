@@ -59,7 +59,7 @@ if {[llength [instances_of_master $partition_master]] != [dict size $partition_c
 # parameter-buffer banks
 # The lower half of a bank is placed MY on the west and the upper half R0
 # on the east, pins facing across the bank channel. The rows are centred
-# in the column, banks back to back.
+# in the column, the banks bank_gap apart.
 set macros [instances_of_master $bank_macro_master]
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [microns [$macro_master getWidth]]
@@ -75,11 +75,12 @@ foreach inst $macros {
     set bank_macro($bank,$half) $inst
 }
 set bank_width [expr {2 * $macro_width + $bank_channel}]
-set row_west [expr {($column_west + $column_east - $banks_per_row * $bank_width) / 2.0}]
+set bank_pitch [expr {$bank_width + $bank_gap}]
+set row_west [expr {($column_west + $column_east - $banks_per_row * $bank_pitch + $bank_gap) / 2.0}]
 set centre_y [expr {$height / 2.0}]
 set banks    [expr {[llength $macros] / 2}]
 for {set bank 0} {$bank < $banks} {incr bank} {
-    set x [expr {$row_west + ($bank % $banks_per_row) * $bank_width}]
+    set x [expr {$row_west + ($bank % $banks_per_row) * $bank_pitch}]
     if {$bank < $banks_per_row} {
         set y [expr {$centre_y + $centre_band / 2.0}]
     } else {

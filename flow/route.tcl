@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir late_stages.tcl]
 
 load_built_stage 5_cts
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+dict for {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
-# Without -allow_congestion a route that keeps overflow stops the run here.
 global_route -congestion_report_file [file join $results 6_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 puts [format "Global route: setup %.1f ps, hold %.1f ps" \
@@ -20,7 +21,23 @@ repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The incremental route after repair left three times the first route's
+# overflow at the top, where a fresh route of every net left about a third
+# of it. Detailed routing starts only from a route without overflow.
+# The router writes its congestion report only when edges stay over
+# capacity.
+set congestion_report [file join $results 6_congestion_repaired.rpt]
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+    set stream [open $congestion_report r]
+    set overflow_edges [regexp -all {violation type} [read $stream]]
+    close $stream
+}
+puts "Global route after repair: $overflow_edges gcell edges over capacity"
 
 # The detailed route takes most of the run, so a global route that misses
 # setup by more than route_setup_floor stops here, with its database kept.
@@ -29,6 +46,9 @@ set global_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Global route after repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $global_setup \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $global_hold]
 write_db [file join $results 6_global.odb]
+if {$overflow_edges > 0} {
+    error "the global route overflows on $overflow_edges gcell edges (see $congestion_report): not ready for a detailed route"
+}
 if {$global_setup < $route_setup_floor} {
     report_checks -path_delay max -group_path_count 20 -format end
     error [format "setup at global route is %.1f ps, below %.1f ps: not worth a detailed route" \

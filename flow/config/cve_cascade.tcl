@@ -42,7 +42,10 @@ set macro_halo         1.0
 set pin_layers        {M4}
 set clock_port        clk
 set pins_north_of_clk {tcmd_* cfg_* stat_* rst_n}
-set pins_south_of_clk {fetch_* record_* tile_* scan_*}
+# The tile port sits next to the fetch port, away from the south row: with
+# it at the south end, the drain's wires ran over the south row's macros
+# and the global route overflowed there by 639 tracks.
+set pins_south_of_clk {fetch_* tile_* record_* scan_*}
 set pin_edge_margin   1.0
 
 set tap_master   TAPCELL_ASAP7_75t_R
@@ -115,7 +118,11 @@ set repair_slew_margin 10
 # routing
 # A global route that misses setup by more than route_setup_floor ends the
 # run before the detailed route.
-set global_route_adjustment 0.25
+# The reserve that global routing keeps for the detailed router is 25% on
+# the layers with cell pins and 15 to 20% above them, where only through
+# wires run. With 25% on every layer the routes overflowed M6's reserve
+# most, and the detailed route still finished without a violation.
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15}
 set route_setup_floor       -40
 
 # finished layout

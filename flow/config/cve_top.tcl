@@ -31,15 +31,19 @@ set partition_corners {
 set column_min_width 120.0
 
 # Banks 0 and 1 above the die centre, 2 and 3 below it, the crossbar
-# between. The two halves of a bank face each other across a channel. The
-# crossbar's band is 36 um: at 20 um its record buses overflowed 2,354
-# global-route edges at placement, 577 at 36.
+# between. The two halves of a bank face each other across a channel, and
+# the banks of a row stand bank_gap apart. The crossbar's band is 48 um:
+# at 20 um its record buses overflowed 2,354 global-route edges at
+# placement, and at 36 um the route overflowed by 766 tracks below the die
+# centre (323 at 48). The gap between the banks took the route after
+# repair from 264 tracks to 140.
 set bank_macro_master fakeram_256x128
 set bank_macro_regexp {g_bank\[(\d+)\]\.u_(low|high)\.}
 set bank_halves       {low high}
 set banks_per_row     2
 set bank_channel      20.0
-set centre_band       36.0
+set bank_gap          8.0
+set centre_band       48.0
 set macro_halo        1.0
 
 set clock_port       clk
@@ -138,7 +142,11 @@ set repair_slew_margin 10
 # routing
 # A global route that misses setup by more than route_setup_floor ends the
 # run before the detailed route.
-set global_route_adjustment 0.25
+# The reserve that global routing keeps for the detailed router is 25% on
+# the layers with cell pins and 15 to 20% above them, where only through
+# wires run. With 25% on every layer the routes overflowed M6's reserve
+# most, and the detailed route still finished without a violation.
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 set route_setup_floor       -40
 
 # finished layout
