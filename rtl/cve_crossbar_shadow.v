@@ -37,8 +37,7 @@ module cve_crossbar_shadow #(
                 write_ptr <= write_next;
             if (pop)
                 read_ptr <= read_next;
-            if (push != pop)
-                count <= push ? count + 1'b1 : count - 1'b1;
+            count <= count + push - pop;
         end
     end
 

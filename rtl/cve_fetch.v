@@ -295,8 +295,7 @@ module cve_fetch (
                 record_write <= record_write + 3'd1;
             if (record_pop)
                 record_read <= record_read + 3'd1;
-            if (return_valid != record_pop)
-                record_count <= return_valid ? record_count + 4'd1 : record_count - 4'd1;
+            record_count <= record_count + return_valid - record_pop;
         end
     end
 

@@ -37,8 +37,7 @@ module cve_fifo #(
                 write_ptr <= (write_ptr == DEPTH - 1) ? {ADDR_BITS{1'b0}} : write_ptr + 1'b1;
             if (do_pop)
                 read_ptr <= (read_ptr == DEPTH - 1) ? {ADDR_BITS{1'b0}} : read_ptr + 1'b1;
-            if (do_push != do_pop)
-                count <= do_push ? count + 1'b1 : count - 1'b1;
+            count <= count + do_push - do_pop;
         end
     end
 
