@@ -36,6 +36,18 @@ gatesyn ref "${ref_options[@]}" --threads "$threads" -o "$work/in/ref.v" $EQUIV_
     > "$work/ref.log" 2>&1
 touch "$work/in/ref.v.boxes"
 
+# The proof runs with golden_x free. Under dont_care an x of the reference lets any
+# netlist value pass, so a reference that still holds an X source is refused instead.
+x_sources=$(awk '$1 ~ /^(x|z|undriven|full_case|parallel_case)$/' "$work/in/ref.findings")
+if [ -n "$x_sources" ]; then
+    {
+        echo "$level: the RTL reference holds X sources (ref.findings below); remove them in the RTL,"
+        echo "since the check runs only with golden_x: free"
+        echo "$x_sources" | sed 's/^/  /'
+    } | tee "$work/result.txt" >&2
+    exit 1
+fi
+
 # Netlist copy, without the scan outputs once the chains drive them
 cp "$EQUIV_NETLIST" "$work/in/net.v"
 if [ "$scan" = stitched ]; then
@@ -58,12 +70,6 @@ if [ -d "$EQUIV_STAGES" ]; then
     fi
 fi
 
-# An x in the RTL lets any value of the netlist pass only where the findings show one
-golden_x=free
-if awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { found = 1 } END { exit !found }' "$work/in/ref.findings"; then
-    golden_x=dont_care
-fi
-
 clocks="['clk']"
 if [ "$level" = cve_top ]; then
     clocks="['clk', 'pclk']"
@@ -79,7 +85,7 @@ lib_list=$(printf "'%s', " "${libs[@]}")
     echo "verilog_design2_top: '$level'"
     echo "liberty_files: [${lib_list%, }]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: $clocks"
     if [ "$level" = cve_top ]; then
