@@ -874,3 +874,21 @@ At that RTL every bench run passes at both levels and at 4 and 16 samples,
 the partition's lines and branches are fully covered and the top's reach
 100% and 99.6%, and the whole sign-off of both levels asked for no RTL change. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit.
+
+The RTL changed after the freeze in commits ``06198c5`` and ``d1633ec``, for
+the equivalence report. At both levels the reference that the check builds
+from the RTL held unknown (x) constants, and the check then had to let any
+netlist value stand where the RTL had one. Each came from a register loaded in
+two branches that exclude each other, with no final else, which the reference
+writes as a parallel choice with an unknown default. The counts of
+``cve_fifo`` and ``cve_crossbar_shadow`` and the record count of ``cve_fetch``
+now add the push and subtract the pop in one expression. ``in_tile``,
+``tile_open`` and the APB ``request`` each take one value under one enable,
+and the load of ``counter_copy`` tests the core reset alone, since the APB
+reset is already released in that branch. Behaviour is the same in every
+state, and the equivalence check now fails on a reference that holds an
+unknown. On the changed RTL every bench run passes at 4 and 16 samples, the
+partition's lines and branches stay fully covered, the top's reach 100% and
+99.6% with the same two saturation branches missed, and the mutant scores are
+those of the freeze (26 of 30 and 18 of 20 in the partition, 27 of 30 and 20
+of 20 at the top).
