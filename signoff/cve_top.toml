@@ -149,3 +149,28 @@ name = "cve_cascade"
 lef = "build/handoff/cve_cascade/abstract/cve_cascade.lef"
 gds = "build/cve_cascade/cve_cascade.gds"
 lib = { slow = "build/handoff/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/handoff/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/handoff/cve_cascade/abstract/cve_cascade_FF.lib" }
+
+# Faults of the top's own hazards
+
+# A fetch accepted after a triangle for its slot must wait for that
+# triangle's write (slot ordering, design review S5)
+[[fault]]
+patch = "tests/faults/newer_fetch_not_held.patch"
+fails = "bench:run/test=hazard,seed=1"
+
+# Idle power is a figure of the whole engine, the top with its four
+# partitions, so it is planted here. The build ties the root clock gate's
+# enable high in the partition's finished netlist. The make options keep the
+# platform and both layouts as built, and no pending row is read. Each of
+# the clean and the faulty measurement takes about half an hour and 8 GB, so
+# the fault is planted at a release only.
+[[fault]]
+name = "root_gate_open"
+build = "tests/faults/root_gate_open.sh"
+needs = ["build/cve_top/7_final.v", "build/cve_top/7_final.spef",
+  "build/cve_cascade/7_final.v", "build/cve_cascade/7_final.spef",
+  "build/platform/lib/merged/asap7sc7p5t_LVT_TT.lib", "build/platform/lib/merged/asap7sc7p5t_RVT_TT.lib",
+  "build/platform/lib/merged/asap7sc7p5t_SLVT_TT.lib"]
+command = "make -o build/platform/ready -o build/cve_top/7_final.odb -o build/cve_cascade/7_final.odb check-idle-power POWER_PENDING=/dev/null"
+says = "idle_power FAIL: idle"
+release = true
