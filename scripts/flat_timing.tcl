@@ -179,9 +179,9 @@ foreach clock [all_clocks] {
         set_propagated_clock $clock
     }
 }
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # The SDC asks for clock arrivals before its port delays, and the timer
 # keeps the net models it reduced then. Reading the parasitics again times
