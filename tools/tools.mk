@@ -21,3 +21,12 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Flow gate: the layout tool's own messages that scripts/flow_gate.tcl looks for
 GATE_HOOKS := tools/gate_hooks.tcl
+
+# Flat timing and the clock through the hierarchy (scripts/hierarchy.mk). laypnr links the
+# engine and reads the partition copies' parasitics in 15 s a session and 2 GB, where OpenSTA
+# takes 5 to 7 minutes and 6 GB. Its slack is at most 0.4 ps above OpenSTA's and can be well
+# below it. It times the inputs of a gate that carry one signal as switching together
+# (set_joint_inputs 1, its default), which costs up to 15 ps between registers. For the capture
+# it takes the early arrival at the register whose clock pin a port's delay counts from, where
+# OpenSTA takes the late one, which costs 25 ps at tri_ready at FF.
+HIER_TIMER := $(PNR_TOOL)
