@@ -117,11 +117,15 @@ model:
 check-macro: synth $(foreach level,$(LEVELS),$(equiv_netlist_$(level)))
 	scripts/check_withdrawn_macro.sh $(BUILD)
 
-# The same check must fail on a netlist that names the withdrawn macro
+# The same check must fail on a netlist that names the withdrawn macro. The
+# name comes first in a netlist of full size, where a reader that stops at
+# the first match ends the pipe early.
 check-macro-bad:
 	rm -rf $(BUILD)/check_bad_macro
 	mkdir -p $(BUILD)/check_bad_macro/cve_cascade $(BUILD)/check_bad_macro/cve_top
-	printf 'module cve_cascade;\n  fakeregfile_128x64 u_ram ();\nendmodule\n' > $(BUILD)/check_bad_macro/cve_cascade/bad.v
+	{ printf 'module cve_cascade;\n  fakeregfile_128x64 u_ram ();\n'; \
+		seq 1 400000 | sed 's/.*/  BUFx2_ASAP7_75t_L u_buffer_& ();/'; printf 'endmodule\n'; } \
+		> $(BUILD)/check_bad_macro/cve_cascade/bad.v
 	printf 'module cve_top;\nendmodule\n' > $(BUILD)/check_bad_macro/cve_top/clean.v
 	if scripts/check_withdrawn_macro.sh $(BUILD)/check_bad_macro 2> $(BUILD)/check_bad_macro/log; then \
 		echo "check-macro-bad: the check passed a netlist that names the withdrawn macro" >&2; exit 1; \

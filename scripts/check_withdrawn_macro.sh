@@ -28,7 +28,9 @@ for file in "${netlists[@]}"; do
     if ! zcat -f "$file" > /dev/null 2>&1; then
         echo "FAIL: cannot read $file" >&2
         status=1
-    elif zcat -f "$file" | grep -q "$withdrawn"; then
+    # grep -c reads to the end: with -q it would end the pipe early, and
+    # pipefail would count that as no match
+    elif zcat -f "$file" | grep -c "$withdrawn" > /dev/null; then
         echo "FAIL: $file names $withdrawn" >&2
         status=1
     fi
