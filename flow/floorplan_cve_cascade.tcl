@@ -53,17 +53,25 @@ foreach inst $macros {
     set depth_macro($key) $inst
 }
 
-set pair_width [expr {2 * $macro_width + $pair_channel}]
+# Both pin edges of a pair fall on the global router's grid: a gcell that
+# a pin edge cuts keeps only a sliver of the channel's tracks for the
+# pins, and the route stayed one track over there. The channel is a whole
+# number of gcells, and each pair starts where its A macro's pin edge
+# meets the grid.
+set channel [snap_up $pair_channel $route_grid]
+set pair_width [expr {2 * $macro_width + $channel}]
+set pair_pitch [snap_up $pair_width $route_grid]
+set first_edge [snap_up $macro_width $route_grid]
 for {set slice 0} {$slice < $slices} {incr slice} {
-    set x [expr {($slice % $pairs_per_row) * $pair_width}]
+    set x [expr {$first_edge - $macro_width + ($slice % $pairs_per_row) * $pair_pitch}]
     if {$slice < $pairs_per_row} {
         set y [expr {$height - $macro_height}]
     } else {
-        set y 0.0
+        set y $macro_edge_clear
     }
     place_macro -macro_name [$depth_macro($slice,a) getName] -location [list $x $y] -orientation MY
     place_macro -macro_name [$depth_macro($slice,b) getName] \
-        -location [list [expr {$x + $macro_width + $pair_channel}] $y] -orientation R0
+        -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
 }
 foreach inst $macros {
     $inst setPlacementStatus FIRM

@@ -74,21 +74,25 @@ foreach inst $macros {
     }
     set bank_macro($bank,$half) $inst
 }
-set bank_width [expr {2 * $macro_width + $bank_channel}]
-set bank_pitch [expr {$bank_width + $bank_gap}]
-set row_west [expr {($column_west + $column_east - $banks_per_row * $bank_pitch + $bank_gap) / 2.0}]
+# The pin edges and the band's edges fall on the global router's grid, so
+# that no gcell at a pin edge keeps only a sliver of its tracks.
+set channel    [snap_up $bank_channel $route_grid]
+set bank_width [expr {2 * $macro_width + $channel}]
+set bank_pitch [snap_up [expr {$bank_width + $bank_gap}] $route_grid]
+set row_west [expr {($column_west + $column_east - $banks_per_row * $bank_pitch + $bank_pitch - $bank_width) / 2.0}]
+set row_west [expr {[snap_up [expr {$row_west + $macro_width}] $route_grid] - $macro_width}]
 set centre_y [expr {$height / 2.0}]
 set banks    [expr {[llength $macros] / 2}]
 for {set bank 0} {$bank < $banks} {incr bank} {
     set x [expr {$row_west + ($bank % $banks_per_row) * $bank_pitch}]
     if {$bank < $banks_per_row} {
-        set y [expr {$centre_y + $centre_band / 2.0}]
+        set y [snap_up [expr {$centre_y + $centre_band / 2.0}] $route_grid]
     } else {
-        set y [expr {$centre_y - $centre_band / 2.0 - $macro_height}]
+        set y [expr {[snap_down [expr {$centre_y - $centre_band / 2.0}] $route_grid] - $macro_height}]
     }
     place_macro -macro_name [$bank_macro($bank,[lindex $bank_halves 0]) getName] -location [list $x $y] -orientation MY
     place_macro -macro_name [$bank_macro($bank,[lindex $bank_halves 1]) getName] \
-        -location [list [expr {$x + $macro_width + $bank_channel}] $y] -orientation R0
+        -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
 }
 foreach inst $macros {
     $inst setPlacementStatus FIRM

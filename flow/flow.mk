@@ -122,7 +122,8 @@ stage_before_6_eco := 6_route
 stage_before_7_final := 6_eco
 # The ECO also reads the routed extraction and the router's report.
 stage_reads_6_eco := 6_route.spef 6_route_drc.rpt
-late_env = $(call flow_env,$(1)) FLOW_BLOCKS=$(HANDOFF) FLOW_HANDOFF=$(HANDOFF) FLOW_HOOKS=$(PNR_HOOKS)
+late_env = $(call flow_env,$(1)) FLOW_BLOCKS=$(HANDOFF) FLOW_HANDOFF=$(HANDOFF) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_PENDING=signoff/pending
 
 PARTITION_VIEWS := $(HANDOFF)/cve_cascade/abstract
 late_blocks_cve_cascade :=

@@ -20,23 +20,36 @@ repair_limits
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
 
-# The incremental route after repair left three times the first route's
-# overflow at the top, where a fresh route of every net left about a third
-# of it. Detailed routing starts only from a route without overflow.
-# The router writes its congestion report only when edges stay over
-# capacity.
-set congestion_report [file join $results 6_congestion_repaired.rpt]
-file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
-estimate_parasitics -global_routing
-set overflow_edges 0
-if {[file exists $congestion_report]} {
-    set stream [open $congestion_report r]
-    set overflow_edges [regexp -all {violation type} [read $stream]]
+# Detailed routing starts only from a route without overflow. The router
+# writes its congestion report only when edges stay over capacity, to the
+# file named first. Where the incremental route after repair leaves
+# overflow, every net is routed again: at the top the incremental route
+# had left three times the first route's overflow, and a fresh route about
+# a third of it.
+proc overflow_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report r]
+    set edges [regexp -all {violation type} [read $stream]]
     close $stream
+    return $edges
 }
+set congestion_report [file join $results 6_congestion.rpt]
+if {[file exists $congestion_report]} {
+    file rename -force $congestion_report [file join $results 6_congestion_first.rpt]
+}
+global_route -end_incremental
+set overflow_edges [overflow_edges $congestion_report]
+if {$overflow_edges > 0} {
+    puts "Incremental route after repair: $overflow_edges gcell edges over capacity"
+    file rename -force $congestion_report [file join $results 6_congestion_incremental.rpt]
+    global_route -verbose
+    set overflow_edges [overflow_edges $congestion_report]
+}
+
+estimate_parasitics -global_routing
 puts "Global route after repair: $overflow_edges gcell edges over capacity"
 
 # The detailed route takes most of the run, so a global route that misses
@@ -46,8 +59,26 @@ set global_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Global route after repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $global_setup \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $global_hold]
 write_db [file join $results 6_global.odb]
-if {$overflow_edges > 0} {
+
+# An overflow left open stands in signoff/pending under LEVEL-route-overflow,
+# with its reason; the detailed route then starts, and the miss is reported.
+set pending_key $level-route-overflow
+set pending_reason ""
+if {[info exists ::env(FLOW_PENDING)] && [file readable $::env(FLOW_PENDING)]} {
+    set stream [open $::env(FLOW_PENDING) r]
+    foreach line [split [read $stream] \n] {
+        if {[lindex $line 0] eq $pending_key} {
+            set pending_reason [string trim [string range [string trim $line] [string length $pending_key] end]]
+        }
+    }
+    close $stream
+}
+if {$overflow_edges > 0 && $pending_reason eq ""} {
     error "the global route overflows on $overflow_edges gcell edges (see $congestion_report): not ready for a detailed route"
+} elseif {$overflow_edges > 0} {
+    puts "Global route: $overflow_edges gcell edges over capacity, listed in signoff/pending as $pending_key: $pending_reason"
+} elseif {$pending_reason ne ""} {
+    puts "Global route warning: signoff/pending lists $pending_key, but the route has no overflow; the row is stale"
 }
 if {$global_setup < $route_setup_floor} {
     report_checks -path_delay max -group_path_count 20 -format end

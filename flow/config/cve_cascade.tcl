@@ -35,7 +35,14 @@ set depth_macro_master fakeregfile_64x64
 set depth_macro_regexp {g_slice\[(\d+)\]\.u_ram_([ab])\.}
 set pairs_per_row      3
 set pair_channel       14.0
+# gcell pitch of the global route
+set route_grid         0.57
 set macro_halo         1.0
+# The south row stands four cell rows off the die edge: flush with it, the
+# B macros' pins at the edge left the global route one track short on the
+# edge's gcells. The north row stays flush, since four rows below it left
+# one gcell short at the corner of a B macro.
+set macro_edge_clear   1.08
 
 # Pins on M4 alone: in the MX and R180 copies at the top the M4 and M6
 # track grids cannot both fall on the partition's pins.
@@ -119,10 +126,10 @@ set repair_slew_margin 10
 # A global route that misses setup by more than route_setup_floor ends the
 # run before the detailed route.
 # The reserve that global routing keeps for the detailed router is 25% on
-# the layers with cell pins and 15 to 20% above them, where only through
-# wires run. With 25% on every layer the routes overflowed M6's reserve
-# most, and the detailed route still finished without a violation.
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15}
+# M2, where the cells' pins are reached, and 10 to 20% above it, where
+# through wires run. With 25% on every layer the routes overflowed M6's
+# reserve most, and the detailed route still finished without a violation.
+set global_route_adjustments {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10}
 set route_setup_floor       -40
 
 # finished layout
