@@ -8,8 +8,8 @@ source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 # Targets at SS from the clk port, in ps
 set clock_name           clk
 set insertion_limit      640
-set pin_limit            260
-set inside_limit         330
+set pin_limit            335
+set inside_limit         305
 set skew_limit           120
 set partition_skew_limit 45
 set top_skew_limit       45
