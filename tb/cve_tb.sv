@@ -168,6 +168,11 @@ module cve_tb;
     longint release_cycle = 0;
     int beats_seen = 0;
 
+    // Acceptance cycles by slot, for stimulus aimed at the ports
+    longint named_cycle [1024];
+    longint written_cycle [1024];
+    int same_cycle_pairs = 0;
+
     // Monitor: handshakes in order (command before triangle), port rules during reset
     always @(posedge clk) begin
         cycle++;
@@ -194,6 +199,14 @@ module cve_tb;
                 sb.command(cmd_data);
             if (tri_valid && tri_ready === 1'b1)
                 sb.triangle(tri_data);
+
+            if (cmd_valid && cmd_ready === 1'b1 && cmd_data[3:2] == 2'd0)
+                named_cycle[cmd_data[13:4]] = cycle;
+            if (tri_valid && tri_ready === 1'b1) begin
+                written_cycle[tri_data[9:0]] = cycle;
+                if (cmd_valid && cmd_ready === 1'b1 && cmd_data[3:2] == 2'd0 && cmd_data[13:4] == tri_data[9:0])
+                    same_cycle_pairs++;
+            end
 
             if (drain_pending && rst_n_before) begin
                 if (drain_valid !== 1'b1)
@@ -250,6 +263,7 @@ module cve_tb;
     end
 
     function void finish_run();
+        $display("RECORD and triangle of one slot accepted in one cycle: %0d times", same_cycle_pairs);
         $display("FIGURE cycles %0d", cycle);
         if (sb.errors == 0)
             $display("BENCH PASS");
@@ -673,8 +687,104 @@ module cve_tb;
         end
     endtask
 
+    // A 2x2-block triangle near the front that covers at least one sample of the tile
+    function automatic logic [255:0] visible_triangle(int slot, cascade_config_t cfg, int tile_x, int tile_y,
+                                                      int block_x, int block_y);
+        longint z [3] = '{2, 2, 2};
+        logic [255:0] word;
+        cve_tile probe;
+        int drawn;
+        do begin
+            word = traffic.box_triangle(slot, cfg, tile_x, tile_y, block_x, block_y, 2, 2, z);
+            probe = new(0, tile_x, tile_y, 'hFFFFFF);
+            probe.draw(setup(word), cfg);
+            drawn = 0;
+            foreach (probe.depth[n])
+                if (probe.depth[n] != 'hFFFFFF)
+                    drawn++;
+        end while (drawn == 0);
+        return word;
+    endfunction
+
+    // One tile in which a RECORD names a slot's old record and a triangle rewrites the slot,
+    // accepted `target` cycles after the RECORD (0 is the same cycle, where the command is
+    // the older), and a second RECORD names the new record. The pair starts from idle ports
+    // or behind ten RECORDs that stream one a cycle. The ports' ready latency is not part of
+    // the interface, so the lead is corrected from the cycles seen at the ports, and every
+    // attempt is checked by the scoreboard.
+    task automatic aligned_pair(int c, cascade_config_t cfg, int target, bit streaming);
+        int tile_x;
+        int tile_y;
+        int slot;
+        int lead = streaming ? 2 - target : target;
+        int apart;
+        int fillers [$];
+        longint far [3] = '{'h400000, 'h400000, 'h400000};
+        longint old_write;
+        longint new_write;
+        longint named;
+        logic [255:0] renewed;
+
+        for (int attempt = 0; attempt < 4; attempt++) begin
+            traffic.random_tile(cfg, tile_x, tile_y);
+            slot = traffic.take_slot();
+            old_write = traffic.put_triangle(visible_triangle(slot, cfg, tile_x, tile_y, 1, 1));
+            renewed = visible_triangle(slot, cfg, tile_x, tile_y, 5, 4);
+            fillers.delete();
+            if (streaming)
+                for (int r = 0; r < 10; r++) begin
+                    fillers.push_back(traffic.take_slot());
+                    void'(traffic.put_triangle(traffic.box_triangle(fillers[r], cfg, tile_x, tile_y, r % 8, 7, 1, 1,
+                                                                    far)));
+                end
+            traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b0));
+            wait_drained();
+            cycles(40);
+
+            // Offer the pair; when streaming, the triangle goes with the command `lead` places ahead
+            if (streaming) begin
+                foreach (fillers[r])
+                    traffic.command(traffic.record_command(c, fillers[r]), traffic.slot_written[fillers[r]]);
+                named = traffic.put_command(traffic.record_command(c, slot), old_write);
+                if (lead < 0)
+                    lead = 0;
+                if (lead > fillers.size())
+                    lead = fillers.size();
+                new_write = traffic.put_triangle(renewed, named - lead);
+            end else begin
+                @(negedge clk);
+                if (lead < 0) begin
+                    new_write = traffic.put_triangle(renewed);
+                    repeat (-lead)
+                        @(negedge clk);
+                    named = traffic.put_command(traffic.record_command(c, slot), old_write);
+                end else begin
+                    named = traffic.put_command(traffic.record_command(c, slot), old_write);
+                    repeat (lead)
+                        @(negedge clk);
+                    new_write = traffic.put_triangle(renewed);
+                end
+            end
+
+            while (u_binner.stream.triangles_accepted < new_write || u_binner.stream.commands_accepted < named)
+                @(posedge clk);
+            apart = int'(written_cycle[slot] - named_cycle[slot]);
+            traffic.command(traffic.record_command(c, slot), new_write);
+            traffic.command(traffic.end_command(c));
+            wait_drained();
+            if (verbose)
+                $display("cascade %0d slot %0d: triangle accepted %0d cycles after the RECORD, aimed at %0d",
+                         c, slot, apart, target);
+            if (apart == target)
+                return;
+            lead += streaming ? apart - target : target - apart;
+        end
+        sb.error($sformatf("cascade %0d: in four attempts no triangle was accepted %0d cycles after a RECORD of its slot%s",
+                           c, target, streaming ? " behind streaming RECORDs" : ""));
+    endtask
+
     // ------------------------------------------------------------------
-    // Bank contention and depth-loop forwarding
+    // Bank contention, depth-loop forwarding and slot ordering at the ports
     // ------------------------------------------------------------------
     task automatic test_hazard();
         config_set_t set = default_set();
@@ -764,6 +874,12 @@ module cve_tb;
         for (int c = 0; c < 4; c++)
             traffic.command(traffic.end_command(c));
         wait_drained();
+
+        // A RECORD and a rewrite of its slot accepted in one cycle, and one cycle apart either way
+        for (int streaming = 0; streaming < 2; streaming++)
+            for (int c = 0; c < 4; c++)
+                for (int target = -1; target <= 1; target++)
+                    aligned_pair(c, set.cascade[c], target, streaming);
     endtask
 
     // ------------------------------------------------------------------
