@@ -174,3 +174,9 @@ needs = ["build/cve_top/7_final.v", "build/cve_top/7_final.spef",
 command = "make -o build/platform/ready -o build/cve_top/7_final.odb -o build/cve_cascade/7_final.odb check-idle-power POWER_PENDING=/dev/null"
 says = "idle_power FAIL: idle"
 release = true
+
+# A RECORD accepted in the same cycle as a triangle for its slot is the older,
+# so the triangle must wait for its fetch (slot ordering, design review S5)
+[[fault]]
+patch = "tests/faults/same_cycle_record_not_marked.patch"
+fails = "bench:run/test=hazard,seed=1"
