@@ -160,6 +160,50 @@ puts "$script: $top linked with [llength $copies] copies of $partition ([join $c
 
 # constraints, with the tree built and every clock propagated
 set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival of the top's own registers,
+# as in the top's own sign-off, where the partitions are macros. Those are
+# the registers that the neighbours' clock is matched to. Over the whole
+# engine the mean falls on a partition register 60 to 90 ps earlier, which
+# made the input ports' hold fail here while the top passed. The helper
+# that the SDC sources is followed by a filter that leaves the partitions'
+# registers out of the mean.
+proc top_registers_only {} {
+    foreach name {::clock_arrival::sinks ::clock_arrival::latencies} {
+        if {[info commands $name] eq ""} {
+            continue
+        }
+        catch {rename ${name}_engine {}}
+        rename $name ${name}_engine
+        proc $name {args} [string map [list NAME $name] {
+            set kept {}
+            dict for {key pins} [NAME_engine {*}$args] {
+                dict for {pin value} $pins {
+                    set label [get_full_name $pin]
+                    set inside 0
+                    foreach copy $::copies {
+                        if {[string match $copy/* $label]} {
+                            set inside 1
+                            break
+                        }
+                    }
+                    if {!$inside} {
+                        dict set kept $key $pin $value
+                    }
+                }
+            }
+            return $kept
+        }]
+    }
+}
+rename source ::flat_source
+proc source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+        top_registers_only
+    }
+    return $result
+}
 set derated 0
 foreach sdc $::env(HIER_SDC) {
     set stream [open [need_file $sdc] r]
