@@ -6,6 +6,9 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OPTIONS ?=
+# Options of one level's run, for example SIGNOFF_OPTIONS_cve_cascade=--release
+SIGNOFF_OPTIONS_cve_cascade ?=
+SIGNOFF_OPTIONS_cve_top ?=
 
 # The own checks of the hierarchy read the sign-off's layouts and extraction
 SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power own-checks
@@ -42,7 +45,7 @@ signoff-cve_top: signoff-cve_cascade
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $$(signoff_inputs_$$*)
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/$*.verdict
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_DIR)/$*.log \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(SIGNOFF_OPTIONS_$*) 2>&1 | tee $(SIGNOFF_DIR)/$*.log \
 		| grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" > $(SIGNOFF_DIR)/$*.verdict || true
 	@test -s $(SIGNOFF_DIR)/$*.verdict || echo "no verdict line in $(SIGNOFF_DIR)/$*.log" > $(SIGNOFF_DIR)/$*.verdict
 	@echo "signoff-$*: $$(tail -1 $(SIGNOFF_DIR)/$*.verdict)"

@@ -68,16 +68,6 @@ gds = "build/cve_cascade/cve_cascade.gds"
 
 # Faults of the partition's own hazards
 
-# No netlist may name the withdrawn 128x64 register file. The build renames
-# one depth macro in the synthesized netlist, and the withdrawn-macro check
-# runs as a script, since its make target would first remake the netlists.
-[[fault]]
-name = "withdrawn_macro_in_netlist"
-build = "tests/faults/withdrawn_macro_in_netlist.sh"
-needs = ["build/cve_cascade/synth/cve_cascade.v"]
-command = "scripts/check_withdrawn_macro.sh build"
-says = "names fakeregfile_128x64"
-
 # An unwritten row must drain as the clear depth that its buffer latched at
 # tile start, even after a new clear depth is applied (design review S1)
 [[fault]]

@@ -152,6 +152,19 @@ lib = { slow = "build/handoff/cve_cascade/abstract/cve_cascade_SS.lib", typical 
 
 # Faults of the top's own hazards
 
+# No netlist may name the withdrawn 128x64 register file. The build renames
+# one depth macro in the partition's synthesized netlist, and the
+# withdrawn-macro check runs as a script, since its make target would first
+# remake the netlists. It runs with the top, when both levels' netlists
+# exist: the check wants a netlist of each.
+[[fault]]
+name = "withdrawn_macro_in_netlist"
+build = "tests/faults/withdrawn_macro_in_netlist.sh"
+needs = ["build/cve_cascade/synth/cve_cascade.v", "build/cve_top/synth/cve_top.v",
+  "build/cve_cascade/7_final.v", "build/cve_top/7_final.v"]
+command = "scripts/check_withdrawn_macro.sh build"
+says = "names fakeregfile_128x64"
+
 # A fetch accepted after a triangle for its slot must wait for that
 # triangle's write (slot ordering, design review S5)
 [[fault]]
