@@ -120,20 +120,146 @@ proc eco_losses {} {
     return $losses
 }
 
+proc timing_misses {} {
+    set misses {}
+    if {[worst_slack -max] < $::setup_margin} {
+        lappend misses setup
+    }
+    if {[worst_slack -min] < $::hold_margin} {
+        lappend misses hold
+    }
+    set shares [limit_shares]
+    if {[dict get $shares slew] < $::repair_slew_margin / 100.0 || [dict get $shares capacitance] < 0.0} {
+        lappend misses limits
+    }
+    return $misses
+}
+
+# Midpoint between the earliest and the latest arrival at pins
+proc middle_arrival {pins} {
+    set times [lmap pin $pins { late_clock_arrival $pin }]
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
+proc arrival_range {pins} {
+    set times [lmap pin $pins { late_clock_arrival $pin }]
+    list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]
+}
+
+# Register and memory clock pins of the level's own clock tree
+proc own_clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {1 ni [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+            lappend sinks $pin
+        }
+    }
+    foreach master $::macro_masters {
+        foreach inst [instances_of_master $master] {
+            foreach pin $::macro_clock_pins {
+                lappend sinks [get_pins [$inst getName]/$pin]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Each clock buffer that feeds no partition pin, top level first, takes the
+# cell that brings the midpoint of its sinks' sample closest to target.
+proc trim_clock_tree {tree target} {
+    set resized 0
+    foreach entry $tree {
+        lassign $entry inst pins partition
+        if {$partition || ![llength $pins] || [$inst isDoNotTouch]
+            || abs([middle_arrival $pins] - $target) < $::clock_trim_tolerance} {
+            continue
+        }
+        set before [[$inst getMaster] getName]
+        closest_cell $inst $pins $target middle_arrival
+        if {[[$inst getMaster] getName] ne $before} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
+# clock trim on the routed tree
+# Routing leaves the top's tree faster and wider than the placement
+# estimate that the tree stage evened out, and the port registers miss
+# their window. Their window is set here on the extraction in two steps.
+# The top's own buffers are trimmed first, to eco_top_target, since the
+# common delay also moves the partitions' pins, which stand close to their
+# limit. The midpoint of each sample is trimmed, not its mean, because the
+# late tail of the crossbar's gated branch sets the ceiling. The stages of
+# the common delay are then resized to bring the port registers' mean to
+# the middle of the room that their spread leaves. The stages are held
+# against other edits and freed only for their own resize.
+proc trim_clock {} {
+    set block [ord::get_db_block]
+    lassign $::eco_port_window floor ceiling
+    set margin $::eco_clock_margin
+    set tree [clock_tree_below [[$block findBTerm $::clock_port] getNet]]
+    set sinks [own_clock_sinks]
+    set port_pins [port_register_pins $::port_register_ports]
+    set partition_pins {}
+    foreach inst [$block getInsts] {
+        if {[is_partition $inst]} {
+            lappend partition_pins [get_pins [$inst getName]/$::clock_port]
+        }
+    }
+    set figures [dict create top_before [arrival_range $sinks] ports_before [arrival_range $port_pins] \
+        pins_before [arrival_range $partition_pins]]
+
+    set target $::eco_top_target
+    set resized [trim_clock_tree $tree $target]
+    lassign [arrival_range $sinks] earliest mean latest
+    puts [format "Clock trim to %.1f ps: %d buffers resized, top sinks %.1f / %.1f / %.1f ps" \
+        $target $resized $earliest $mean $latest]
+    dict set figures top_target $target
+    dict set figures trimmed $resized
+
+    # common delay
+    lassign [arrival_range $port_pins] port_earliest port_mean port_latest
+    set pin_latest [lindex [arrival_range $partition_pins] 2]
+    set lowest [expr {$floor + $margin + $port_mean - $port_earliest}]
+    set highest [expr {min($ceiling - $margin - ($port_latest - $port_mean),
+        $ceiling - $margin - ($latest - $port_mean),
+        $port_mean + $::eco_partition_pin_limit - $margin - $pin_latest)}]
+    set port_target [expr {($lowest + $highest) / 2.0}]
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_delay* [$inst getName]]} {
+            lappend stages $inst
+        }
+    }
+    set sample [spaced $port_pins 96]
+    foreach inst $stages {
+        $inst setDoNotTouch 0
+        closest_cell $inst $sample $port_target mean_arrival $::eco_delay_buffers
+        $inst setDoNotTouch 1
+    }
+    dict set figures port_room [list $lowest $highest]
+    dict set figures port_target $port_target
+    dict set figures stages [lmap inst $stages { [$inst getMaster] getName }]
+    dict set figures top_after [arrival_range $sinks]
+    dict set figures ports_after [arrival_range $port_pins]
+    dict set figures pins_after [arrival_range $partition_pins]
+    puts [format "Common delay: port registers' room %.1f to %.1f ps, aimed at %.1f ps, stages %s" \
+        $lowest $highest $port_target [join [dict get $figures stages] " "]]
+    return $figures
+}
+
 # what misses
 set before [corner_slacks]
 set worst_before [dict create setup [worst_slack -max] hold [worst_slack -min]]
 set limits_before [limit_shares]
-set misses {}
-if {[dict get $worst_before setup] < $setup_margin} {
-    lappend misses setup
-}
-if {[dict get $worst_before hold] < $hold_margin} {
-    lappend misses hold
-}
-if {[dict get $limits_before slew] < $repair_slew_margin / 100.0 || [dict get $limits_before capacitance] < 0.0} {
-    lappend misses limits
-}
+set misses [timing_misses]
+set clock_trim [info exists eco_port_window]
 puts [format "ECO on the routed extraction: setup %.2f ps at SS, %.2f at FF; hold %.2f ps at SS, %.2f at FF; misses: %s" \
     [dict get $before setup_SS] [dict get $before setup_FF] [dict get $before hold_SS] [dict get $before hold_FF] \
     [expr {[llength $misses] ? [join $misses {, }] : "none"}]]
@@ -146,10 +272,16 @@ set drc_report [file join $results 6_eco_drc.rpt]
 set repinned {}
 set kept 0
 
-if {[llength $misses]} {
+if {[llength $misses] || $clock_trim} {
     set kept [try_edits {
-        # repair
         global_route -start_incremental
+        if {$clock_trim} {
+            set clock_figures [trim_clock]
+            set misses [timing_misses]
+            puts "ECO after the clock trim: setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps, misses: [expr {[llength $misses] ? [join $misses {, }] : "none"}]"
+        }
+
+        # repair
         if {"limits" in $misses} {
             repair_limits
         }
@@ -262,10 +394,20 @@ set removed [lmap name [dict keys $cells_before] {
     set name
 }]
 
-set outcome [expr {![llength $misses] ? "none" : ($kept ? "kept" : "taken back")}]
+set outcome [expr {!([llength $misses] || $clock_trim) ? "none" : ($kept ? "kept" : "taken back")}]
 set eco_lines {}
 lappend eco_lines [format "eco_misses       %s" [expr {[llength $misses] ? [join $misses ,] : "none"}]]
 lappend eco_lines [format "eco_edits        %s" $outcome]
+if {$kept && $clock_trim} {
+    foreach {key label} {top_before top_sinks_before top_after top_sinks_trim ports_before port_regs_before
+            ports_after port_regs_trim pins_before part_pins_before pins_after part_pins_trim} {
+        lappend eco_lines [format "%-16s %.1f / %.1f / %.1f ps" $label {*}[dict get $clock_figures $key]]
+    }
+    lappend eco_lines [format "clock_trimmed    %d buffers, top aimed at %.1f ps" \
+        [dict get $clock_figures trimmed] [dict get $clock_figures top_target]]
+    lappend eco_lines [format "clock_delay      %s, ports aimed at %.1f ps" \
+        [join [dict get $clock_figures stages] ,] [dict get $clock_figures port_target]]
+}
 foreach key {setup_SS setup_FF hold_SS hold_FF} {
     lappend eco_lines [format "%-16s %.2f -> %.2f" ${key}_ps [dict get $before $key] [dict get $after $key]]
 }

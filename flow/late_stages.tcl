@@ -65,6 +65,127 @@ proc sink_latencies {clock} {
     return $found
 }
 
+# clock tree walks, for the tree stage and the ECO
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [late_clock_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc is_partition {inst} {
+    expr {[[$inst getMaster] getName] in $::hardened_blocks}
+}
+
+proc net_loads {net} {
+    lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""
+}
+
+# At most count items of a list, evenly spaced
+proc spaced {items count} {
+    set length [llength $items]
+    if {$length <= $count} {
+        return $items
+    }
+    set picked {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend picked [lindex $items [expr {$i * $length / $count}]]
+    }
+    return $picked
+}
+
+# Clock buffers below a net, top level first, each with a sample of the
+# register and macro clock pins it reaches and whether a partition's pin
+# lies below it. Clock gates are followed, not listed.
+proc clock_tree_below {net} {
+    set order {}
+    set pending [net_loads $net]
+    while {[llength $pending]} {
+        set next {}
+        foreach iterm $pending {
+            set inst [$iterm getInst]
+            set out [$inst findITerm Y]
+            if {$out eq "NULL"} {
+                set out [$inst findITerm GCLK]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend order $inst
+            }
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend next {*}[net_loads [$out getNet]]
+            }
+        }
+        set pending $next
+    }
+    set tree {}
+    foreach inst [lreverse $order] {
+        set sinks {}
+        set partition 0
+        set below_pending [net_loads [[$inst findITerm Y] getNet]]
+        while {[llength $below_pending]} {
+            set load [lindex $below_pending 0]
+            set below_pending [lrange $below_pending 1 end]
+            set below [$load getInst]
+            if {[dict exists $tree [$below getName]]} {
+                lassign [dict get $tree [$below getName]] pins blocked
+                lappend sinks {*}$pins
+                set partition [expr {$partition || $blocked}]
+            } elseif {[is_partition $below]} {
+                set partition 1
+            } elseif {[$below findITerm GCLK] ne "NULL"} {
+                lappend below_pending {*}[net_loads [[$below findITerm GCLK] getNet]]
+            } elseif {[$below findITerm Y] eq "NULL"} {
+                lappend sinks [get_pins [$below getName]/[[$load getMTerm] getName]]
+            }
+        }
+        dict set tree [$inst getName] [list [spaced $sinks 24] $partition]
+    }
+    lmap inst $order { list $inst {*}[dict get $tree [$inst getName]] }
+}
+
+# Gives an instance the clock buffer that brings the mean arrival at pins,
+# or another measure of them, closest to target.
+proc closest_cell {inst pins target {measure mean_arrival} {masters ""}} {
+    if {$masters eq ""} {
+        set masters $::clock_buffers
+    }
+    set cell [get_cells [$inst getName]]
+    set best ""
+    foreach master [lsort -unique [concat $masters [[$inst getMaster] getName]]] {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        set gap [expr {abs([$measure $pins] - $target)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $master
+            set best_gap $gap
+        }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+}
+
+# Registers of the clock on paths from or to the named ports
+proc port_register_pins {patterns} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set pins {}
+    foreach end [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[catch {$end instance} cell]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+            lappend pins $pin
+        }
+    }
+    lsort -unique $pins
+}
+
 # SLVT cells with the most slack go back to LVT, in batches, until SLVT is
 # at most share of the logic cells. A batch that takes the worst setup slack
 # below its level at the start is undone and tried at half the size.

@@ -164,3 +164,17 @@ set upper_layer_rc {M8 {0.0084 0.147} M9 {0.0089 0.147}}
 # picture: cells and macros, no grid layers, so the placement shows
 set picture_layers     {}
 set picture_resolution 0.5
+
+# ECO
+# The port registers' window is set again on the routed extraction: the
+# top's own clock buffers first, then the common delay's stages, each kept
+# eco_clock_margin inside the window, the insertion ceiling and the
+# partition pins' limit. The stages may go below BUFx4 to slow the chain.
+# At full speed the crossbar's gated branch reaches about 17 ps past the
+# midpoint of the top's other sinks, so the top is aimed at 618 ps to keep
+# that branch below 637 ps.
+set eco_port_window         {610 640}
+set eco_top_target          618
+set eco_clock_margin        3
+set eco_partition_pin_limit 335
+set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
