@@ -10,14 +10,15 @@ west edge. Every port, word format and register is specified in the
 Shebelle-CVE interface. These notes say what the block is as built and what
 it expects of the chip, the logic and the software around it.
 
-Every figure below comes from the build of commit ``f14d434`` that passed the
-whole sign-off at both levels (run record 2026-12-23-signoff-first). Each
-table names the run or check that gave it.
+Every figure below comes from the clean build of commit ``cc99e42`` and its
+``make signoff`` (run record 2026-12-23-signoff-clean). In that run the
+partition gave SIGNOFF PASS and the top SIGNOFF FAIL, on setup at SS alone
+(see Port timing). Each table names the check or file that gave it.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outlines, from the finished layout of each level
+.. list-table:: Outlines, from the sign-off of each level (2026-12-23-signoff-clean)
    :header-rows: 1
 
    * - Level
@@ -37,7 +38,11 @@ The block uses every layer from M1 to M9, so no chip wire may cross it. The
 partitions are placed with their origins at (0, 145.344) as R0
 (``u_cascade0``), (281.664, 145.344) as MY (``u_cascade1``), (0, 0.036) as MX
 (``u_cascade2``) and (281.664, 0.036) as R180 (``u_cascade3``), so every
-partition's pin edge faces the column.
+partition's pin edge faces the column. The column holds the eight
+parameter-buffer macros (``fakeram_256x128``, 16.72 x 84 um) in two rows at
+y = 31.152 and 163.632 um, which leaves a band of 48.48 um across the die
+centre for the crossbar. The two macros of a bank stand 20.52 um apart and
+the two banks of a row 8.17 um apart, from x = 151.43 to 267.52 um.
 
 The top has 751 signal pins. Pins on the north and south edges alternate
 between M5 (0.024 x 0.24 um) and M7 (0.032 x 0.32 um), and those on the west
@@ -45,7 +50,7 @@ edge between M4 (0.24 x 0.024 um) and M6 (0.32 x 0.032 um). Spans are
 between the outermost pin centres, measured from the die's south-west
 corner along the edge. The east edge has no pins.
 
-.. list-table:: Top pins, from the finished layout (7_final.def)
+.. list-table:: Top pins, from the finished layout of ``cc99e42`` (7_final.def)
    :header-rows: 1
 
    * - Edge
@@ -80,9 +85,47 @@ corner along the edge. The east edge has no pins.
        ``u_cascade0``
 
 The north and south pins lie between the partitions, whose edges facing the
-column are at x = 136.5 and 281.7 um. In its own frame the partition has all
-665 signal pins on its east edge on M4, with ``clk`` at y = 66.7 um, the
-middle of the edge.
+column are at x = 136.5 and 281.7 um. The west pins lie in the 11.93 um
+channel from y = 133.416 to 145.344 um.
+
+In its own frame the partition has all 665 signal pins on its east edge on
+M4 (0.24 x 0.024 um), with ``clk`` at y = 66.7 um, the middle of the edge.
+South of the clock pin come the fetch, tile, record and scan pins, in that
+order.
+
+.. list-table:: Partition pins, east edge, from the finished layout of ``cc99e42`` (7_final.def)
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Span
+   * - ``tcmd_*``
+     - 19
+     - y 122.3 to 132.1 um
+   * - ``cfg_*``
+     - 97
+     - y 69.1 to 121.7 um
+   * - ``stat_*``
+     - 2
+     - y 68.0 to 68.6 um
+   * - ``rst_n``
+     - 1
+     - y 67.5 um
+   * - ``clk``
+     - 1
+     - y 66.7 um
+   * - ``fetch_*``
+     - 12
+     - y 64.8 to 66.1 um
+   * - ``tile_*``
+     - 259
+     - y 33.9 to 64.7 um
+   * - ``record_*``
+     - 257
+     - y 3.1 to 33.7 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - y 1.1 to 3.0 um
 
 Clocks
 ------
@@ -91,12 +134,14 @@ Clocks
 clock (10 ns, asynchronous). The specification asks for an insertion delay of
 640 ps through the hierarchy and at most 120 ps of skew, to match the
 neighbouring raster clusters, and the plan asks for our port registers at
-610 to 640 ps at SS for that reason. As built, the tree does not reach that
-window. It keeps the clock tree builder's own insertion, and the miss stands
-in ``signoff/pending``. The figures below are arrival times from the ``clk``
-or ``pclk`` pin, in ps.
+610 to 640 ps at SS for that reason. The tree is built to that window. A
+common delay of six ``BUFx4`` stages between the ``clk`` port and the root
+buffer carries every sink of the engine, and the ECO stage trims the top's
+own clock buffers and those stages on the routed extraction (see the
+Shebelle-CVE plan, section Clocks). The figures below are arrival times from
+the ``clk`` or ``pclk`` pin, in ps.
 
-.. list-table:: Clock insertion as built
+.. list-table:: Clock insertion of ``cc99e42`` (2026-12-23-signoff-clean)
    :header-rows: 1
 
    * - Point
@@ -105,51 +150,59 @@ or ``pclk`` pin, in ps.
      - FF
      - Source
    * - ``clk`` port registers of the top, mean (482 registers)
-     - 449.5
-     - 336.3
-     - 272.5
-     - top sign-off (run ``so_top2``), clocks
+     - 577.6
+     - 430.4
+     - 346.0
+     - top sign-off, ``clock_arrival_clk_func_*``
    * - largest distance of one of them from that mean
-     - 13.8
-     - 9.1
-     - 8.7
-     - top sign-off, clocks
+     - 7.5
+     - 7.7
+     - 7.7
+     - top sign-off, clocks, ``port_skew/func/*/clk``
    * - ``pclk`` port registers, mean (887 registers)
-     - 145.4
-     - 108.9
-     - 88.5
-     - top sign-off, clocks
+     - 159.5
+     - 120.1
+     - 97.8
+     - top sign-off, ``clock_arrival_pclk_func_*``
    * - ``clk`` port registers, flat through the hierarchy (468 registers)
-     - 470.7 to 493.7, mean 477.7
-     - missing
-     - missing
-     - hierarchy clock check
+     - 611.7 to 622.8, mean 616.3
+     - not measured
+     - not measured
+     - hierarchy clock check, port registers
    * - partition clock pins
-     - 164.4 to 172.9
-     - missing
-     - missing
-     - hierarchy clock check
-   * - partition pin to the partition's own port registers, mean
-     - 274.3
-     - 200.2
-     - 158.8
-     - partition sign-off, clocks
+     - 300.6 to 326.4
+     - not measured
+     - not measured
+     - hierarchy clock check, partition-pin
+   * - partition pin to the partition's own port registers, mean (714 registers)
+     - 260.6
+     - 192.1
+     - 154.0
+     - partition sign-off, ``clock_arrival_clk_func_*``
+   * - partition pin to its latest sink
+     - 297.0 to 299.3
+     - not measured
+     - not measured
+     - hierarchy clock check, partition-insertion
    * - latest sink of the engine
-     - 506.0
-     - missing
-     - missing
-     - hierarchy clock check
+     - 634.5
+     - not measured
+     - not measured
+     - hierarchy clock check, insertion
    * - spread over all 42,379 sinks of the engine
-     - 62.1
-     - missing
-     - missing
-     - hierarchy clock check
+     - 69.8
+     - not measured
+     - not measured
+     - hierarchy clock check, skew
 
-The hierarchy clock check runs in functional mode at SS only, so no log has
-the flat arrivals, the partition pins or the engine's spread at TT or FF. It
-also takes the late arrival, with the 5% derate, over a slightly different
-set of port registers (468 against 482), so its figures differ from the
-sign-off's.
+The hierarchy clock check passed every row, including the port-register
+window (0 of 468 outside 610 to 640 ps). It runs in functional mode at SS
+only, so no log of this run has the flat arrivals, the partition pins or the
+engine's spread at TT or FF. It takes the late arrival with the 5% derate,
+over a slightly different set of port registers (468 against 482), so its
+figures lie above the sign-off's. The window is judged on the hierarchy
+check's arrivals. The sign-off's own mean (577.6 ps at SS) is not held to
+it.
 
 The block gates its own clock at each partition's clock pin and at each top
 unit, so ``clk`` may run between passes. Both clocks must run while either
@@ -160,9 +213,11 @@ Port timing
 
 Each budget is the time that the logic and wires outside the block may take
 out of the cycle, before an input reaches its pin or after an output leaves
-it. It counts from the mean clock arrival at the block's own port registers
-of that clock, at each corner (449.5 ps for ``clk`` at SS, see Clocks), and
-not from the clock pin. The minimum is 0 for every port, so hold is checked
+it. It counts from the mean clock arrival at the top's own port registers
+of that clock, at each corner (577.6 ps for ``clk`` at SS in the top's
+sign-off, see Clocks), and not from the clock pin. The partitions' registers
+are left out of that mean, in the top's sign-off, where the partitions are
+macros, and in the flat timing check alike. The minimum is 0 for every port, so hold is checked
 with no time outside the block. The budgets are set in
 ``constraints/cve_top.func.sdc`` and ``constraints/cve_top.shift.sdc``.
 
@@ -204,15 +259,57 @@ mode. The block was timed with every input driven by ``BUFx4_ASAP7_75t_L``
 and every output loading 10 fF. A weaker driver or a larger load needs a new
 timing run.
 
+In this run the triangle port missed its budget at SS. The top's sign-off
+read -2.17 ps of setup on 2 of 22,016 endpoints (``tri_data[3]`` and
+``tri_data[0]`` into ``u_tri_setup.entry_slot_q``), and the flat timing
+check -2.68 ps on 2 endpoints. Every other mode and corner passed.
+
+.. list-table:: Timing of ``cc99e42`` (2026-12-23-signoff-clean), worst slack in ps
+   :header-rows: 1
+
+   * - Check
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - top sign-off, functional
+     - -2.17
+     - +21.0
+     - +144.8
+     - +8.1
+   * - top sign-off, shift
+     - +199.0
+     - +21.0
+     - +465.2
+     - +8.1
+   * - partition sign-off, functional
+     - +15.9
+     - +19.5
+     - +193.2
+     - +8.6
+   * - flat timing, functional
+     - -2.68
+     - +19.52
+     - +144.96
+     - +8.14
+   * - flat timing, shift
+     - +198.52
+     - +19.52
+     - +464.99
+     - +8.14
+
+Until the layout wins those picoseconds back, the logic outside may take at
+most 397 ps of the 400 ps ``tri_*`` budget at SS.
+
 These budgets hold only where the neighbours' port registers are clocked at
-the same time as ours. The raster clusters are clocked at 640 ps, and ours
-arrive at 449.5 ps at SS, 190.5 ps earlier (162.3 ps on the flat check's
-mean). Fed from the same point of the chip's tree, a neighbour would then
-launch into our inputs 190.5 ps late, which comes out of its budget, and
-capture our outputs 190.5 ps late, which comes out of its hold margin. Until
-the tree reaches its window, the chip's tree should bring ``clk`` to our pin
-that much later than to the neighbours' clock pins. Their arrivals at TT and
-FF are not known here.
+the same time as ours. The raster clusters are clocked at 640 ps at SS, and
+through the hierarchy our port registers arrive at 611.7 to 622.8 ps (mean
+616.3 ps), 23.7 ps earlier on the mean. Fed from the same point of the chip's
+tree, a neighbour will launch into our inputs up to 28.3 ps late, which comes
+out of its budget, and capture our outputs as late, which comes out of its
+hold margin. Both lie inside the 30 ps of the 610 to 640 ps window, so the
+chip's tree can feed our ``clk`` pin from the same point as the neighbours'
+clock pins. Their arrivals at TT and FF are not known here.
 
 Resets
 ------
@@ -250,6 +347,11 @@ asks the APB side for its committed set and loads it into every cascade.
 ``cmd_ready`` stays low and ``STATUS.core_wait`` stays set until that load is
 done, while ``tri_ready`` does not wait for it. After ``preset_n`` the set is
 the reset values.
+
+The testbench's reset run (``test=reset``) applies ``rst_n`` alone and
+``preset_n`` alone in mid-traffic, both together at their minimum length,
+and each at every point of a commit's transfer. It passed in both sign-offs
+of ``cc99e42`` on the RTL and on the synthesized and finished netlists.
 
 The binner and the drain receiver share ``rst_n`` and reset their own
 interface state with it. A tile cut short at the drain port by ``rst_n`` is
@@ -304,8 +406,9 @@ the drain port and the two input ports. A block of 16 samples takes
      - ``SAMPLES`` / 4 blocks per RECORD command
      - 1 block
 
-The top's sign-off ran the sustained workload at 4.0 of 4 samples per cycle
-in every cascade (run ``so_top2``, sustained-rate goal).
+The top's sign-off of ``cc99e42`` ran the sustained workload at 4.0 of 4
+samples per cycle in every cascade (sustained-rate goal, sustained fraction
+1.0).
 
 Drain receiver
 --------------
@@ -330,6 +433,9 @@ itself. To set up a pass:
 3. Wait for ``STATUS.busy`` to clear. A write to ``CTRL`` while it is set
    waits in its access phase.
 
+The testbench sets up every pass with these three steps, and all ten of its
+runs passed in both sign-offs of ``cc99e42``.
+
 The committed set takes effect at the next pass. The first pass-start
 command of a pass fixes the most recent commit for all four cascades, and a
 commit made during a pass waits for the pass after it. A new clear depth
@@ -350,7 +456,7 @@ its own rail's M9 straps within the footprint. The sites stand on a 40 um
 grid for each rail, and the ``VSS`` grid is offset by 20 um in both
 directions.
 
-.. list-table:: Bump sites, from the power grid stage of the top
+.. list-table:: Bump sites, from the top's power grid stage and 7_final.def of ``cc99e42``
    :header-rows: 1
 
    * - Rail
@@ -371,7 +477,7 @@ SRAM) to the power of the kit's memory views, so it is an estimate. The idle
 figure comes from the workload's idle window, with the clock running and no
 work, and its memory part is the kit views' leakage alone.
 
-.. list-table:: Supply current
+.. list-table:: Supply current of ``cc99e42`` (2026-12-23-signoff-clean)
    :header-rows: 1
 
    * - Load
@@ -380,26 +486,29 @@ work, and its memory part is the kit views' leakage alone.
      - Per site
      - Source
    * - full load, engine
-     - 478.9 mW
-     - 684 mA
+     - 478.2 mW
+     - 683 mA
      - 8.9 mA (``VDD``), 9.8 mA (``VSS``)
-     - top sign-off (run ``so_top2``), power
+     - top sign-off, power (``power_mw``)
    * - full load, each partition
-     - 108.5 mW (97.6 mW in its memories)
+     - 108.4 mW (97.6 mW in its memories)
      - 155 mA
      - through 75 pin shapes a rail on M6
-     - partition sign-off, power
+     - partition sign-off, power (``power_mw``, ``macro_power_mw``)
    * - idle, engine
-     - 10.5 mW (3.3 mW in standard cells)
+     - 10.6 mW (3.3 mW in standard cells)
      - 15 mA
      - 0.2 mA
      - idle-power check
+
+The idle-power check passed with 3.33 mW of standard-cell power idle against
+57.06 mW busy, 5.84% against the limit of 15%.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. It counts from the bump sites, so the chip must bring the
 supply to them at its nominal value.
 
-.. list-table:: Static drop at full load, TT
+.. list-table:: Static drop at full load, TT, of ``cc99e42``
    :header-rows: 1
 
    * - Level
@@ -409,14 +518,14 @@ supply to them at its nominal value.
      - Source
    * - ``cve_cascade``, from its M6 pins
      - 1.0% (7 mV)
-     - 0.60% (4.22 mV)
-     - 0.60% (4.18 mV)
+     - 0.65% (4.52 mV)
+     - 0.63% (4.43 mV)
      - partition sign-off, ir
    * - ``cve_top``, from the bump sites to the partition pins and the top's
        own cells
      - 2.0% (14 mV)
      - 1.45% (10.2 mV)
-     - 0.73% (5.13 mV)
+     - 0.77% (5.37 mV)
      - top sign-off, ir
 
 Scan
@@ -427,7 +536,7 @@ to cascade c, bits 32 to 38 to the top's ``clk`` flops and bit 39 to the
 APB registers, which shift on ``pclk``, so that no chain changes clock. Every
 flop except the reset synchronizers is on a chain.
 
-.. list-table:: Chain lengths, from the placed chain lists of each level
+.. list-table:: Chain lengths, from 4_place.chains of each level of ``cc99e42``
    :header-rows: 1
 
    * - Bits
@@ -457,51 +566,63 @@ patterns.
 Hand-off views
 --------------
 
-Each level's hand-off consists of the views below, built by the Makefile
-from a clean checkout, and none is kept in the repository. The build of
-``f14d434`` handed over only the partition's LEF, its Liberty at the three
-corners, its GDS and its netlist. The last column says where each other view
-of that build stayed, or that it was not yet written.
+Each level's hand-off is written by ``make handoff`` from the layouts and
+sign-off of the last ``make signoff``, into ``BUILD/handoff/LEVEL``, and
+none is kept in the repository. It rebuilds nothing. Every file is listed
+with its size and SHA-256 in ``MANIFEST.json``, together with the commit and
+the sign-off run, and the target fails when a file differs from what the
+sign-off and the flat timing, clock and idle-power checks read.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Serves
-     - In the build of ``f14d434``
+     - File in ``BUILD/handoff/LEVEL``
    * - layout database (ODB)
      - ECOs and new views in the project's own layout flow (tools/README.rst
        names the tool that reads it)
-     - both levels, in the build folder
+     - ``LEVEL.odb``
+   * - DEF
+     - chip floorplan and any tool that reads the placed and routed layout
+     - ``LEVEL.def``
    * - GDS, the top's with the partitions merged in
      - chip assembly, DRC and LVS
-     - both levels, the partition's handed over
+     - ``LEVEL.gds``
    * - LEF abstract
      - chip floorplan and routing around the block
-     - partition only
+     - ``abstract/LEVEL.lef``
    * - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
      - chip synthesis and timing (setup at SS, hold at FF, power at TT)
-     - partition only
+     - ``abstract/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Verilog netlist without power pins
      - chip timing, gate-level simulation and equivalence
-     - both levels, the partition's handed over
+     - ``LEVEL.v``, the sign-off's netlist
    * - Verilog netlist with power pins
      - chip LVS with the GDS, and supply connection checks
-     - both levels, in the build folder
+     - ``LEVEL.pg.v``
    * - SPEF for each corner
      - flat chip timing with the block's wires
-     - one SPEF a level from the flow, in the build folder, and each
-       corner's in the sign-off's run folder
+     - ``spef/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``, the sign-off's
+       extraction
    * - SDC for each mode (``func``, ``shift``)
      - the block's clocks, budgets and exceptions in chip timing
-     - in ``constraints/``
-   * - manifest with the SHA-256 of every view
-     - proof that the views come from one build
-     - not written
+     - ``sdc/LEVEL.MODE.sdc`` as read, and ``sdc/effective/`` as resolved by
+       the sign-off's timer at each corner
+   * - manifest
+     - proof that the views come from one build and its sign-off
+     - ``MANIFEST.json``
+
+``make signoff`` does not run ``make handoff``, and it had not been run on
+the build of ``cc99e42`` when these notes were written. That build held only
+the partition's LEF, its Liberty at the three corners, its GDS and its
+finished netlist, which the flow writes for the top. The top's Liberty is
+written one corner a session without drivers, and no sign-off reads it,
+because no level stands above the top.
 
 ASAP7 has one set of extraction rules, so the SPEF of every corner carries
-the same wires (80.0 pF of wire capacitance in the partition and 146.2 pF in
-the top at SS, TT and FF, by each level's sign-off). The kit's memory views
+the same wires (74.8 pF of wire capacitance in the partition and 135.8 pF in
+the top at SS, TT and FF, by each level's sign-off of ``cc99e42``). The kit's memory views
 are typical only and their memories have no layout, so their cells are empty
 in the GDS. Every delay through them is an estimate, and the SDC derates
 them by 10%, twice the derate of the cells.
