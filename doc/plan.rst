@@ -319,10 +319,10 @@ Budgets at SS, counted flat from the ``clk`` pin:
      - In hand
      - Total
    * - Insertion delay, at most
-     - 260 ps (to the partition clock pin)
-     - 330 ps (pin to every register and SRAM)
+     - 335 ps (to the partition clock pin)
+     - 305 ps (pin to every register and SRAM)
      -
-     - 50 ps
+     -
      - 640 ps
    * - Skew, at most
      - 45 ps
@@ -336,24 +336,27 @@ The 640 ps is also a target. The neighbouring raster clusters are clocked at
 registers, so those registers must sit at that delay for the budgets to mean
 what they say. The tree is therefore built so that every register on a port
 path arrives between 610 and 640 ps at SS, which keeps them inside the
-port-register window of the sign-off clock check. With the skew limit of
-120 ps, every sink of the engine then arrives between 490 and 640 ps, and the
-top's branches are padded to bring each partition's clock pin close to its
-260 ps share. Padding goes below the top units' gates where it can, so that it
-stops with them.
+port-register window of the sign-off clock check.
 
-As built, the tree does not reach that window. Chains of clock buffers at
-the clock port and where our own sinks leave the partitions' paths were
-tried (the flow keeps them, switched off, behind ``top_sink_target`` and
-``partition_pin_target``). Built to 623 ps for our sinks and 252 ps at the
-partition pins, they gave our sinks 598 to 642 ps and the pins 250 to
-255 ps, but the partitions' earliest registers sit 255 ps below their pin,
-so the engine's sinks spread over 136 ps, 70 sinks passed 640 ps, and
-setup at the input ports lost about 20 ps to the derates on the longer
-uncommon clock path. The window needs the top's own sinks within 30 ps of
-each other and every partition sink at least 260 ps below its pin. Until
-then the tree keeps the builder's insertion (top sinks near 460 ps,
-partition pins near 180 ps), and the window is an open item.
+One common delay sits between the ``clk`` port and the root buffer, ahead of
+the first branch: six ``BUFx4`` stages of about 25 ps each at SS. Every sink
+of the engine shares it, so the derates on it cancel between launch and
+capture of every register-to-register path. The tree stage evens out the
+tree, every clock buffer taking the cell that brings its sinks nearest the
+mean, and grows the delay until the port registers' mean reaches 618 ps on
+placement parasitics. The builder puts the partitions' pins where their
+registers line up with the top's, so the delay moves the pins too, and the
+split of the 640 ps is 335 ps to a partition pin and 305 ps from the pin to
+its sinks (it was 260 and 330 ps with 50 ps in hand, before the delay).
+Routing makes the tree about 10 ps faster and spreads the top's sinks, so
+the ECO stage sets the window again on the routed extraction: it resizes
+the top's own clock buffers to bring the midpoint of each one's sinks to
+618 ps and the delay's stages to centre the port registers in the window
+(run records 2026-12-23-clock and 2026-12-23-clock-eco). Two earlier
+attempts are recorded there: separate chains to the partition pins and to
+our own sinks, which spread the engine's sinks over 136 ps, and the common
+delay alone, which left the port registers at 600 to 624 ps on routed
+wires.
 
 The top tree runs from ``clk`` at the middle of the north edge down the
 column to the die centre (130 um), then out to the four partition clock
@@ -461,33 +464,28 @@ north edge and one along the south edge, away from the pins. Macro k of A is
 placed MY and macro k of B is placed R0 beside it, so their pin edges face
 each other across a pin channel where the A/B steering of slice k sits. The
 channel carries 2 x 208 signal pins out to the logic on M3 and M5, whose
-48.6 tracks per um need 8.6 um at full use, so we give it 14 um. A row is
-then 3 x (8.36 + 14 + 8.36) = 92 um long. Records come in at the pin edge,
+48.6 tracks per um need 8.6 um at full use, so we give it 14 um, rounded up
+to 14.25 um as laid out (see As laid out). A row is then about
+3 x (8.36 + 14.25 + 8.36) = 93 um long. Records come in at the pin edge,
 pass transform and raster in the middle of the partition, reach the depth
 unit between the two rows and leave through the drain back at the pin edge.
 Macros are placed R0 or MY only, so their M4 pins stay horizontal.
 
-The pairs stand side by side with no gap, and the back of macro k of B
-touches the back of macro k+1 of A at four seams (slices 0 and 1, 1 and 2,
-3 and 4, 4 and 5). The router's own check of the finished layout, which the
-flow gate runs, notes these four abutting pairs and their meeting
-blockages, and the gate lists them too. We keep the abutment. A macro's back
-carries no signal pin. Its M4 supply pins stop 0.096 um short of the edge,
-which leaves 0.19 um between the two macros' pins of one net, and M1 to M3
-are blocked over the whole macro, so no wire can enter a seam. On the
-layout of ``f14d434`` the router found no violation, and the sign-off's DRC
-(0 violations) and LVS (no short or open) passed. Both take each macro as
-its LEF pins, because the kit's register file has no layout, and the DRC
-ran on 40 of the partition's 196 windows. What a real macro's edge shapes
-would do at a seam is therefore unchecked. A halo of 1 um a side would add
-4 um to each row and guard only against shapes that no check here can see.
-A register file with a layout of its own would bring its own abutment
-rules, and the seams would then be checked again.
+The pairs start every 31.35 um, so the back of macro k of B stands
+0.38 um from the back of macro k+1 of A. A macro's back carries no signal
+pin, and M1 to M4 are blocked over the whole macro. With the pairs abutting,
+as in the layout of ``f14d434``, the router's own check noted the four
+seams, while its route, the sign-off's DRC and LVS found nothing. The
+kit's register file has no layout, so DRC and LVS take each macro as its
+LEF, and what a real macro's edge shapes would need between two backs is
+unchecked. A register file with a layout would bring its own spacing rule.
 
-The partition routes on M1 to M6. Its 665 signal pins are on M4 and M6,
-about 333 on each layer, 0.37 um apart on the 124 um edge. The record and
-fetch pins lie in the half of the edge toward the die centre, which in the
-partition's own frame is the south half for all four placements.
+The partition routes on M1 to M6. Its 665 signal pins are on M4, on the
+east edge. South of the clock pin, toward the die centre in every
+placement, come the fetch pins, then the tile pins, then the record pins
+and the scan pins at the south end. With the tile pins at the south end,
+next to the south row of macros, the drain's wires ran over those macros
+and the global route overflowed there (run record 2026-12-23-route).
 
 Top
 ~~~
@@ -527,7 +525,9 @@ The column is 120 um wide at least, from north to south:
 The two macros of a bank face each other (MY on the west, R0 on the east)
 across a channel of about 20 um that holds the bank's address, grant and
 output registers, so a row of two banks takes 2 x (2 x 16.72 + 20) = 107 um
-of the 120. The logic bands give 92 um of height. The column's cells
+of the 120. As laid out the channel is 20.52 um and the two banks of a row
+stand 8.17 um apart, which leaves about 2.5 um at each side of the column
+(see As laid out). The logic bands give 92 um of height. The column's cells
 (50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
 Channels between partitions and the column, and between the two partitions
 of a side, are 12 um. Top signals use M1 to M7, and only M7, which runs
@@ -564,12 +564,17 @@ partition.
 As laid out
 ~~~~~~~~~~~
 
-The outlines above follow the estimates. The flow sizes both levels from the
-synthesized area instead, so the first layout at ``SAMPLES`` = 4 (run record
-2026-12-22-place-first) differs as below. The partition's cells after the
-scan swap take about 8,600 um2 rather than 6,600, so at 62% its core grows
-to 136.5 x 133.4 um, and the die grows with it to keep the 12 um channels
-and a column of at least 120 um.
+The outlines above follow the estimates. The first layout at ``SAMPLES`` =
+4 (run record 2026-12-22-place-first) was sized from the synthesized area
+instead, and its outlines were frozen with the RTL. The partition's cells
+after the scan swap took about 8,500 um2 rather than 6,600, so at 62% its
+core grew to 136.512 x 133.380 um (18,208 um2, against a bound of
+18,400 um2), and the die grew with it to 418.176 x 278.760 um
+(116,571 um2, bound 117,000 um2) to keep the 12 um channels and a column
+of at least 120 um. The flow now takes the partition's outline as given,
+and the utilization check holds the scan stage to 62% +- 1 point. Later
+changes inside the outlines came from the global route (run record
+2026-12-23-route).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +596,17 @@ and a column of at least 120 um.
      - 12.0 um, and 11.98 um between the two partitions of a side
    * - Crossbar band
      - 20 um
-     - 36 um, since at 20 um its record buses overflowed 2,354 global-route
-       edges at placement
+     - 48.5 um, since at 20 um its record buses overflowed 2,354
+       global-route edges at placement and at 36 um the route still
+       overflowed below the die centre
+   * - Parameter-buffer banks
+     - back to back, 20 um channels
+     - 8.17 um between the banks of a row, 20.52 um channels, pin edges on
+       the global router's 0.57 um grid
+   * - Depth pairs
+     - abutting, 14 um channels
+     - 0.38 um apart, 14.25 um channels, pin edges on the 0.57 um grid, the
+       south row 1.08 um off the die edge
    * - Partition pin layers
      - M4 and M6
      - M4 only, because in the MX and R180 copies the tracks of both layers
