@@ -6,9 +6,7 @@ source [file join $flow_dir late_stages.tcl]
 
 set started [clock seconds]
 load_built_stage 6_route
-foreach corner {SS FF} {
-    read_spef -corner $corner [file join $results 6_route.spef]
-}
+read_extraction [file join $results 6_route.spef]
 set block [ord::get_db_block]
 
 # Worst setup and hold slack at each corner, in ps
@@ -122,7 +120,7 @@ proc eco_losses {} {
 
 proc timing_misses {} {
     set misses {}
-    if {[worst_slack -max] < $::setup_margin} {
+    if {[worst_slack -max] < $::eco_setup_margin} {
         lappend misses setup
     }
     if {[worst_slack -min] < $::hold_margin} {
@@ -258,6 +256,12 @@ proc trim_clock {} {
 set before [corner_slacks]
 set worst_before [dict create setup [worst_slack -max] hold [worst_slack -min]]
 set limits_before [limit_shares]
+# The ECO repairs setup to a margin of its own where the level gives one
+# (eco_setup_margin), and otherwise to the stages' setup margin. The edits
+# are taken back only below the stages' margin (eco_losses).
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin
+}
 set misses [timing_misses]
 set clock_trim [info exists eco_port_window]
 puts [format "ECO on the routed extraction: setup %.2f ps at SS, %.2f at FF; hold %.2f ps at SS, %.2f at FF; misses: %s" \
@@ -277,6 +281,9 @@ if {[llength $misses] || $clock_trim} {
         global_route -start_incremental
         if {$clock_trim} {
             set clock_figures [trim_clock]
+            # The trim moves the mean arrival, from which the port budgets
+            # count: the constraints are read again.
+            read_timing $::env(FLOW_SDC)
             set misses [timing_misses]
             puts "ECO after the clock trim: setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps, misses: [expr {[llength $misses] ? [join $misses {, }] : "none"}]"
         }
@@ -286,7 +293,12 @@ if {[llength $misses] || $clock_trim} {
             repair_limits
         }
         if {"setup" in $misses} {
-            repair_setup $setup_margin
+            repair_setup $eco_setup_margin
+        }
+        # Hold is repaired first where setup keeps the ECO's margin, and
+        # then at any setup cost down to zero.
+        if {[worst_slack -min] < $hold_margin} {
+            repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
         }
         if {[worst_slack -min] < $hold_margin} {
             repair_timing -hold -hold_margin $hold_margin
@@ -331,9 +343,7 @@ if {[llength $misses] || $clock_trim} {
         # extraction
         extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
         write_spef [file join $results 6_eco.spef]
-        foreach corner {SS FF} {
-            read_spef -corner $corner [file join $results 6_eco.spef]
-        }
+        read_extraction [file join $results 6_eco.spef]
     } {![llength [eco_losses]]}]
     if {!$kept} {
         puts "ECO: the edits are taken back"

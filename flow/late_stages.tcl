@@ -292,6 +292,17 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
 
+# A stage's extraction at both corners. The constraints are read again
+# after it: a port budget counts from the register nearest the mean clock
+# arrival, which the sign-off finds on the extracted layout, and which the
+# first read found on the database's estimates.
+proc read_extraction {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+    read_timing $::env(FLOW_SDC)
+}
+
 # Extracted parasitics for the timer, through a SPEF file of the stage
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]

@@ -178,3 +178,14 @@ set eco_top_target          618
 set eco_clock_margin        3
 set eco_partition_pin_limit 335
 set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The trim delays the port registers' clock, and an input path's budget
+# counts from their late arrival through the common delay with no
+# reconvergence credit, so the trim takes setup from the input ports. On
+# the layouts of cc99e42 the flow read +0.95 ps after the trim and the
+# sign-off -2.17 ps at SS on tri_data into u_tri_setup.entry_slot_q (run
+# record 2026-12-23-signoff-clean). With the budgets counted from the
+# trimmed tree, the flow still read the worst of those paths 6.8 ps better
+# than the sign-off (its own extraction gives the port's long wire more
+# delay), so the ECO repairs setup to 15 ps, hold repair keeps that margin
+# where it can, and the edits are taken back only below setup_margin.
+set eco_setup_margin        15
