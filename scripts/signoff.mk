@@ -32,11 +32,16 @@ signoff_inputs_cve_top := $(BUILD)/cve_top/cve_top.gds $(BUILD)/cve_top/7_final.
 
 .PHONY: signoff signoff-cve_cascade signoff-cve_top
 signoff: signoff-cve_cascade signoff-cve_top $(SIGNOFF_OWN_CHECKS)
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# Each level's verdict line, as the last sign-off runs left it
+.PHONY: signoff-verdict
+signoff-verdict:
 	@failed=0; \
 	for level in $(LEVELS); do \
 		verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.verdict 2>/dev/null || echo "no verdict"); \
 		echo "signoff $$level: $$verdict"; \
-		case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) failed=1 ;; esac; \
+		case "$$verdict" in "SIGNOFF PASS "*|"SIGNOFF OPEN "*) ;; *) failed=1 ;; esac; \
 	done; \
 	exit $$failed
 
