@@ -33,17 +33,17 @@ cve_top,bench_workload_commands_per_cycle,0.0499
 cve_top,bench_workload_min_blocks_per_record,8
 cve_top,bench_workload_raster_cycles_per_tile,1792
 cve_top,bench_workload_triangles_per_cycle,0.0114
-cve_top,cell_area_um2,8676.4
+cve_top,cell_area_um2,8676.78
 cve_top,core_area_um2,113700
 cve_top,die_area_um2,116571
 cve_top,excepted_endpoints,3872
 cve_top,exceptions,14
-cve_top,hold_slack_ns,0.008145
+cve_top,hold_slack_ns,0.008147
 cve_top,max_delays_ns,0.74
 cve_top,period_ns,0.74
-cve_top,power_mw,478.238
-cve_top,setup_slack_ns,-0.00217
+cve_top,power_mw,478.245
+cve_top,setup_slack_ns,0.01692
 cve_top,sustained_fraction,1
 cve_top,synth_cells,45268
 cve_top,timed_endpoints,44720
-cve_top,wire_length_um,830766
+cve_top,wire_length_um,830716
