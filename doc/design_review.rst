@@ -12,9 +12,10 @@ the models document. At commit ``b77b180`` these runs pass again, and
 ``test=row0`` also passes at 16 samples in the extra run that CI builds with
 ``SAMPLES`` = 16. The sign-off's gate-level simulation (R1) passes on both
 synthesized netlists, on the routed partition and on the placed top. The
-hierarchy clock check that R8 and S2 name now runs in CI, but it was not
-run for this table. S2 is a miss, listed in the pending file, since that
-check put the top's port registers at 452 to 481 ps at its landing.
+hierarchy clock check that R8 and S2 name runs in CI and in ``make
+signoff``. In the clean run of ``76c74ad`` (run record
+2026-12-23-signoff-release) it passed every row, with the top's port
+registers at 611.3 to 622.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +143,10 @@ check put the top's port registers at 452 to 481 ps at its landing.
        a target of 640 ps at SS at the port registers, within the port-skew
        window (610 to 640 ps), a lower limit beside the cap.
      - Hierarchy clock check in CI and ``make signoff`` (port registers
-       within 610 to 640 ps). Open, a pending item: the port registers
-       arrive near 460 ps. Delay chains that reached 598 to 642 ps spread
-       the engine's sinks over 136 ps and passed the 640 ps cap (see
-       Clocks in the plan), so the flow leaves them off.
+       within 610 to 640 ps). Met in the clean run of ``76c74ad`` by a
+       common delay at the clock port and the ECO's clock trim (611.3 to
+       622.8 ps, latest sink 634.5 ps; run records 2026-12-23-clock,
+       2026-12-23-clock-eco and 2026-12-23-signoff-release).
    * - S3
      - serious
      - A commit during a pass reached some cascades before their pass-start

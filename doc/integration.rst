@@ -10,15 +10,18 @@ west edge. Every port, word format and register is specified in the
 Shebelle-CVE interface. These notes say what the block is as built and what
 it expects of the chip, the logic and the software around it.
 
-Every figure below comes from the clean build of commit ``cc99e42`` and its
-``make signoff`` (run record 2026-12-23-signoff-clean). In that run the
-partition gave SIGNOFF PASS and the top SIGNOFF FAIL, on setup at SS alone
-(see Port timing). Each table names the check or file that gave it.
+Every figure below comes from the clean build of commit ``76c74ad`` and its
+``make signoff`` (run record 2026-12-23-signoff-release). In that run both
+levels gave SIGNOFF PASS (the partition on 29 checks, the top on 30), and
+the hierarchy clock, flat timing, idle-power, Vt, utilization, scan shift
+and reset-from-X checks all passed, each with its broken case failing as it
+must. Both release runs and ``make handoff`` followed on the same layouts.
+Each table names the check or file that gave it.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outlines, from the sign-off of each level (2026-12-23-signoff-clean)
+.. list-table:: Outlines, from the sign-off of each level (2026-12-23-signoff-release)
    :header-rows: 1
 
    * - Level
@@ -50,7 +53,7 @@ edge between M4 (0.24 x 0.024 um) and M6 (0.32 x 0.032 um). Spans are
 between the outermost pin centres, measured from the die's south-west
 corner along the edge. The east edge has no pins.
 
-.. list-table:: Top pins, from the finished layout of ``cc99e42`` (7_final.def)
+.. list-table:: Top pins, from the finished layout of ``76c74ad`` (7_final.def)
    :header-rows: 1
 
    * - Edge
@@ -93,7 +96,7 @@ M4 (0.24 x 0.024 um), with ``clk`` at y = 66.7 um, the middle of the edge.
 South of the clock pin come the fetch, tile, record and scan pins, in that
 order.
 
-.. list-table:: Partition pins, east edge, from the finished layout of ``cc99e42`` (7_final.def)
+.. list-table:: Partition pins, east edge, from the finished layout of ``76c74ad`` (7_final.def)
    :header-rows: 1
 
    * - Interface
@@ -141,7 +144,7 @@ own clock buffers and those stages on the routed extraction (see the
 Shebelle-CVE plan, section Clocks). The figures below are arrival times from
 the ``clk`` or ``pclk`` pin, in ps.
 
-.. list-table:: Clock insertion of ``cc99e42`` (2026-12-23-signoff-clean)
+.. list-table:: Clock insertion of ``76c74ad`` (2026-12-23-signoff-release)
    :header-rows: 1
 
    * - Point
@@ -150,14 +153,14 @@ the ``clk`` or ``pclk`` pin, in ps.
      - FF
      - Source
    * - ``clk`` port registers of the top, mean (482 registers)
-     - 577.6
-     - 430.4
-     - 346.0
+     - 577.5
+     - 430.3
+     - 345.9
      - top sign-off, ``clock_arrival_clk_func_*``
    * - largest distance of one of them from that mean
-     - 7.5
-     - 7.7
-     - 7.7
+     - 7.6
+     - 7.6
+     - 7.8
      - top sign-off, clocks, ``port_skew/func/*/clk``
    * - ``pclk`` port registers, mean (887 registers)
      - 159.5
@@ -165,12 +168,12 @@ the ``clk`` or ``pclk`` pin, in ps.
      - 97.8
      - top sign-off, ``clock_arrival_pclk_func_*``
    * - ``clk`` port registers, flat through the hierarchy (468 registers)
-     - 611.7 to 622.8, mean 616.3
+     - 611.3 to 622.8, mean 616.1
      - not measured
      - not measured
      - hierarchy clock check, port registers
    * - partition clock pins
-     - 300.6 to 326.4
+     - 300.9 to 326.4
      - not measured
      - not measured
      - hierarchy clock check, partition-pin
@@ -190,7 +193,7 @@ the ``clk`` or ``pclk`` pin, in ps.
      - not measured
      - hierarchy clock check, insertion
    * - spread over all 42,379 sinks of the engine
-     - 69.8
+     - 69.6
      - not measured
      - not measured
      - hierarchy clock check, skew
@@ -201,7 +204,7 @@ only, so no log of this run has the flat arrivals, the partition pins or the
 engine's spread at TT or FF. It takes the late arrival with the 5% derate,
 over a slightly different set of port registers (468 against 482), so its
 figures lie above the sign-off's. The window is judged on the hierarchy
-check's arrivals. The sign-off's own mean (577.6 ps at SS) is not held to
+check's arrivals. The sign-off's own mean (577.5 ps at SS) is not held to
 it.
 
 The block gates its own clock at each partition's clock pin and at each top
@@ -214,12 +217,12 @@ Port timing
 Each budget is the time that the logic and wires outside the block may take
 out of the cycle, before an input reaches its pin or after an output leaves
 it. It counts from the mean clock arrival at the top's own port registers
-of that clock, at each corner (577.6 ps for ``clk`` at SS in the top's
+of that clock, at each corner (577.5 ps for ``clk`` at SS in the top's
 sign-off, see Clocks), and not from the clock pin. The partitions' registers
 are left out of that mean, in the top's sign-off, where the partitions are
-macros, and in the flat timing check alike. The minimum is 0 for every port, so hold is checked
-with no time outside the block. The budgets are set in
-``constraints/cve_top.func.sdc`` and ``constraints/cve_top.shift.sdc``.
+macros, and in the flat timing check alike. The minimum is 0 for every
+port, so hold is checked with no time outside the block. The budgets are set
+in ``constraints/cve_top.func.sdc`` and ``constraints/cve_top.shift.sdc``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -259,12 +262,14 @@ mode. The block was timed with every input driven by ``BUFx4_ASAP7_75t_L``
 and every output loading 10 fF. A weaker driver or a larger load needs a new
 timing run.
 
-In this run the triangle port missed its budget at SS. The top's sign-off
-read -2.17 ps of setup on 2 of 22,016 endpoints (``tri_data[3]`` and
-``tri_data[0]`` into ``u_tri_setup.entry_slot_q``), and the flat timing
-check -2.68 ps on 2 endpoints. Every other mode and corner passed.
+Every mode and corner passed in this run, in both sign-offs and flat, so
+every port meets its budget. The least setup margin of the top at SS is on
+the triangle port, where its sign-off reads +16.9 ps from ``tri_data[23]``
+into ``u_tri_setup.entry_vertices[7]``. Over the whole engine the flat
+timing check reads +15.57 ps at SS. The least hold margin is at FF, +8.1 ps
+in the top's sign-off and +8.14 ps flat.
 
-.. list-table:: Timing of ``cc99e42`` (2026-12-23-signoff-clean), worst slack in ps
+.. list-table:: Timing of ``76c74ad`` (2026-12-23-signoff-release), worst slack in ps
    :header-rows: 1
 
    * - Check
@@ -273,9 +278,9 @@ check -2.68 ps on 2 endpoints. Every other mode and corner passed.
      - Setup FF
      - Hold FF
    * - top sign-off, functional
-     - -2.17
+     - +16.9
      - +21.0
-     - +144.8
+     - +153.9
      - +8.1
    * - top sign-off, shift
      - +199.0
@@ -288,24 +293,21 @@ check -2.68 ps on 2 endpoints. Every other mode and corner passed.
      - +193.2
      - +8.6
    * - flat timing, functional
-     - -2.68
+     - +15.57
      - +19.52
-     - +144.96
+     - +153.97
      - +8.14
    * - flat timing, shift
      - +198.52
      - +19.52
-     - +464.99
+     - +465.01
      - +8.14
-
-Until the layout wins those picoseconds back, the logic outside may take at
-most 397 ps of the 400 ps ``tri_*`` budget at SS.
 
 These budgets hold only where the neighbours' port registers are clocked at
 the same time as ours. The raster clusters are clocked at 640 ps at SS, and
-through the hierarchy our port registers arrive at 611.7 to 622.8 ps (mean
-616.3 ps), 23.7 ps earlier on the mean. Fed from the same point of the chip's
-tree, a neighbour will launch into our inputs up to 28.3 ps late, which comes
+through the hierarchy our port registers arrive at 611.3 to 622.8 ps (mean
+616.1 ps), 23.9 ps earlier on the mean. Fed from the same point of the chip's
+tree, a neighbour will launch into our inputs up to 28.7 ps late, which comes
 out of its budget, and capture our outputs as late, which comes out of its
 hold margin. Both lie inside the 30 ps of the 610 to 640 ps window, so the
 chip's tree can feed our ``clk`` pin from the same point as the neighbours'
@@ -351,7 +353,7 @@ the reset values.
 The testbench's reset run (``test=reset``) applies ``rst_n`` alone and
 ``preset_n`` alone in mid-traffic, both together at their minimum length,
 and each at every point of a commit's transfer. It passed in both sign-offs
-of ``cc99e42`` on the RTL and on the synthesized and finished netlists.
+of ``76c74ad`` on the RTL and on the synthesized and finished netlists.
 
 The binner and the drain receiver share ``rst_n`` and reset their own
 interface state with it. A tile cut short at the drain port by ``rst_n`` is
@@ -406,9 +408,9 @@ the drain port and the two input ports. A block of 16 samples takes
      - ``SAMPLES`` / 4 blocks per RECORD command
      - 1 block
 
-The top's sign-off of ``cc99e42`` ran the sustained workload at 4.0 of 4
-samples per cycle in every cascade (sustained-rate goal, sustained fraction
-1.0).
+The top's sign-off of ``76c74ad`` ran the sustained workload at 4.0 of 4
+samples per cycle in every cascade (``EVAL`` and ``SPAN`` both 14,336 in
+each, sustained-rate goal with sustained fraction 1.0).
 
 Drain receiver
 --------------
@@ -434,7 +436,7 @@ itself. To set up a pass:
    waits in its access phase.
 
 The testbench sets up every pass with these three steps, and all ten of its
-runs passed in both sign-offs of ``cc99e42``.
+runs passed in both sign-offs of ``76c74ad``.
 
 The committed set takes effect at the next pass. The first pass-start
 command of a pass fixes the most recent commit for all four cascades, and a
@@ -456,7 +458,7 @@ its own rail's M9 straps within the footprint. The sites stand on a 40 um
 grid for each rail, and the ``VSS`` grid is offset by 20 um in both
 directions.
 
-.. list-table:: Bump sites, from the top's power grid stage and 7_final.def of ``cc99e42``
+.. list-table:: Bump sites, from the top's power grid stage and 7_final.def of ``76c74ad``
    :header-rows: 1
 
    * - Rail
@@ -477,7 +479,7 @@ SRAM) to the power of the kit's memory views, so it is an estimate. The idle
 figure comes from the workload's idle window, with the clock running and no
 work, and its memory part is the kit views' leakage alone.
 
-.. list-table:: Supply current of ``cc99e42`` (2026-12-23-signoff-clean)
+.. list-table:: Supply current of ``76c74ad`` (2026-12-23-signoff-release)
    :header-rows: 1
 
    * - Load
@@ -502,13 +504,13 @@ work, and its memory part is the kit views' leakage alone.
      - idle-power check
 
 The idle-power check passed with 3.33 mW of standard-cell power idle against
-57.06 mW busy, 5.84% against the limit of 15%.
+57.07 mW busy, 5.84% against the limit of 15%.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. It counts from the bump sites, so the chip must bring the
 supply to them at its nominal value.
 
-.. list-table:: Static drop at full load, TT, of ``cc99e42``
+.. list-table:: Static drop at full load, TT, of ``76c74ad``
    :header-rows: 1
 
    * - Level
@@ -536,7 +538,7 @@ to cascade c, bits 32 to 38 to the top's ``clk`` flops and bit 39 to the
 APB registers, which shift on ``pclk``, so that no chain changes clock. Every
 flop except the reset synchronizers is on a chain.
 
-.. list-table:: Chain lengths, from 4_place.chains of each level of ``cc99e42``
+.. list-table:: Chain lengths, from 4_place.chains of each level of ``76c74ad``
    :header-rows: 1
 
    * - Bits
@@ -580,8 +582,8 @@ sign-off and the flat timing, clock and idle-power checks read.
      - Serves
      - File in ``BUILD/handoff/LEVEL``
    * - layout database (ODB)
-     - ECOs and new views in the project's own layout flow (tools/README.rst
-       names the tool that reads it)
+     - ECOs and new views in the project's own layout flow (the Tools
+       document, section Versions, names the tool that reads it)
      - ``LEVEL.odb``
    * - DEF
      - chip floorplan and any tool that reads the placed and routed layout
@@ -613,19 +615,20 @@ sign-off and the flat timing, clock and idle-power checks read.
      - proof that the views come from one build and its sign-off
      - ``MANIFEST.json``
 
-``make signoff`` does not run ``make handoff``, and it had not been run on
-the build of ``cc99e42`` when these notes were written. That build held only
-the partition's LEF, its Liberty at the three corners, its GDS and its
-finished netlist, which the flow writes for the top. The top's Liberty is
-written one corner a session without drivers, and no sign-off reads it,
-because no level stands above the top.
+``make signoff`` does not run ``make handoff``. On the build of ``76c74ad``
+it ran after both record runs and wrote 21 files for the partition and 20
+for the top. Every file matched its manifest, and every read of those files
+by the sign-off runs and the flat timing check had the same hash (run record
+2026-12-23-signoff-release). The top's Liberty is written
+one corner a session without drivers, and no sign-off reads it, because no
+level stands above the top.
 
 ASAP7 has one set of extraction rules, so the SPEF of every corner carries
 the same wires (74.8 pF of wire capacitance in the partition and 135.8 pF in
-the top at SS, TT and FF, by each level's sign-off of ``cc99e42``). The kit's memory views
-are typical only and their memories have no layout, so their cells are empty
-in the GDS. Every delay through them is an estimate, and the SDC derates
-them by 10%, twice the derate of the cells.
+the top at SS, TT and FF, by each level's sign-off of ``76c74ad``). The
+kit's memory views are typical only and their memories have no layout, so
+their cells are empty in the GDS. Every delay through them is an estimate,
+and the SDC derates them by 10%, twice the derate of the cells.
 
 The withdrawn 128x64 register file and the instances that replace it are
 listed in the Shebelle-CVE plan, section Memory change record.

@@ -593,7 +593,7 @@ changes inside the outlines came from the global route (run record
      - 122 um
    * - Channels
      - 12 um or less
-     - 12.0 um, and 11.98 um between the two partitions of a side
+     - 12.0 um, and 11.928 um between the two partitions of a side (7_final.def)
    * - Crossbar band
      - 20 um
      - 48.5 um, since at 20 um its record buses overflowed 2,354
