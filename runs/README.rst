@@ -130,3 +130,48 @@ sign-off's record check compares every later run with it.
      - 2,617 tracks at global route
      - 0
      - 8,726
+   * - `2026-12-23-signoff-clean <2026-12-23-signoff-clean.rst>`_
+     - ``cve_cascade``
+     - whole sign-off, ``cc99e42``, PASS
+     - +15.9
+     - 0
+     - +8.6 (FF)
+     - 0 at global route
+     - 0
+     - 9,536
+   * - `2026-12-23-signoff-clean <2026-12-23-signoff-clean.rst>`_
+     - ``cve_top``
+     - whole sign-off, ``cc99e42``, FAIL on setup
+     - -2.2
+     - not kept (2 endpoints)
+     - +8.1 (FF)
+     - 10 edges one track over at global route
+     - 0
+     - 8,676
+   * - `2026-12-23-eco-setup <2026-12-23-eco-setup.rst>`_
+     - ``cve_top``
+     - ECO and sign-off slack on the layout of ``cc99e42``
+     - +16.9
+     - 0
+     - +8.1 (FF)
+     - as routed
+     - 0
+     - 8,677
+   * - `2026-12-23-signoff-release <2026-12-23-signoff-release.rst>`_
+     - ``cve_cascade``
+     - whole sign-off and release, ``76c74ad``, PASS
+     - +15.9
+     - 0
+     - +8.6 (FF)
+     - 0 at global route
+     - 0
+     - 9,536
+   * - `2026-12-23-signoff-release <2026-12-23-signoff-release.rst>`_
+     - ``cve_top``
+     - whole sign-off and release, ``76c74ad``, PASS
+     - +16.9
+     - 0
+     - +8.1 (FF)
+     - 10 edges one track over at global route
+     - 0
+     - 8,677
