@@ -438,7 +438,10 @@ changes nothing. Byte strobes are not used.
      - R
      - 0
      - bit 0 ``busy``: a transfer is in flight. Bit 1 ``core_wait``: the core
-       is in reset or waits for its configuration.
+       is in reset or waits for its configuration. Bits 3:2 read 0. Bit 4 + c
+       ``cascade_busy[c]``: cascade c holds work, as seen in ``pclk`` (see
+       Cascade status below; from release 1.1, and read as 0 in release 1.0).
+       Bits 31:8 read 0.
    * - 0x008
      - ``CLEAR_DEPTH``
      - RW
@@ -484,6 +487,71 @@ A transfer carries the committed set and a commit flag to the core and brings
 the counters back. With the flag set the core makes the set pending.
 After ``rst_n`` the core asks for a transfer by itself, and loads its set at
 once, with or without the flag.
+
+Cascade status
+--------------
+
+From release 1.1, ``STATUS`` bits 7:4 show which cascades hold work, so that
+the GPU's power manager can end a pass without watching the drain. Bit 4 + c
+follows the partition's ``stat_busy`` of cascade c, which is set in every
+``clk`` cycle after one in which the cascade holds any command, record,
+block or tile, and clear once it holds none. The partitions drive it from a
+register, and each bit passes its own two-flop synchronizer into ``pclk``.
+
+The crossing adds two to three ``pclk`` cycles. Number the ``pclk`` rising
+edges that follow the ``clk`` edge at which ``stat_busy`` changes, the first
+being edge 1. A ``STATUS`` read returns the synchronizer's second stage as it
+stood at the start of its access phase, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access phase ends at
+     - Bit 4 + c reads
+   * - edge 2 or earlier
+     - the old value
+   * - edge 3
+     - either value
+   * - edge 4 or later
+     - the new value
+
+Edge 3 can go either way because the change may reach the first stage just
+at edge 1. The wire from the partition pin to the first stage is bounded to
+one ``clk`` period (0.740 ns), far less than a ``pclk`` period, so edge 2
+always takes the new value into the first stage. In a simulation of the RTL,
+where that wire has no delay, a read that ends at edge 3 returns the new
+value. A ``stat_busy`` pulse shorter than two ``pclk`` periods can be missed
+entirely.
+
+The four bits are sampled independently, so a read is no snapshot across
+cascades. When two cascades change in the same ``clk`` cycle, a read that
+ends at edge 3 can return the new value of one and the old value of the
+other.
+
+The synchronizers are cleared by ``rst_n`` as seen in ``pclk``, which asserts
+at once, and are not cleared by ``preset_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Bits 7:4 read
+   * - ``rst_n`` asserted
+     - 0 in every read whose access phase ends at the third ``pclk`` edge
+       after ``rst_n`` falls or later, until the reset ends (from the second
+       edge in a simulation of the RTL). A read that ends at the first edge
+       returns the value before the reset.
+   * - after ``rst_n``
+     - 0, since the partitions leave reset with no work, until a cascade
+       accepts a command; then as in normal operation
+   * - ``preset_n`` asserted
+     - no read completes, since ``apb_ready`` is low
+   * - after ``preset_n``
+     - the cascades' state, with the latency of normal operation; the first
+       read after the reset is already valid, since the synchronizers ran
+       through it
+   * - both
+     - as for ``rst_n``
 
 Partition ports
 ---------------
