@@ -906,3 +906,95 @@ partition's lines and branches stay fully covered, the top's reach 100% and
 99.6% with the same two saturation branches missed, and the mutant scores are
 those of the freeze (26 of 30 and 18 of 20 in the partition, 27 of 30 and 20
 of 20 at the top).
+
+Release 1.1: cascade status ECO
+-------------------------------
+
+Release 1.1 brings each partition's ``stat_busy`` to ``STATUS`` bits 7:4
+(see Cascade status in the interface). It is made as a functional ECO on the
+finished top of release 1.0, so that ``rtl/`` and the layout scripts stay as
+released and ``make signoff`` still rebuilds release 1.0. The RTL change is
+``eco/cascade_busy_rtl.patch``: four ``cve_sync`` instances in
+``cve_apb_regs``, held by the core reset as seen in ``pclk`` like the
+configuration request's synchronizer, and their outputs in the ``STATUS``
+read. The partition does not change.
+
+We make the change by script (``flow/eco_cascade_busy.tcl``) on the
+finished 1.0 database. The eight flops take the names that resynthesis of
+the patched RTL gives them, since equivalence pairs registers by name, and
+the gates are instanced by the script. Every 1.0 cell is locked while the
+new cells are legalized into the room of fill cells, only the nets whose
+pins change lose their wires, and the incremental global and detailed
+routes connect them. A ``BUFx6f`` beside each partition pin drives the long
+wire to the first stage, so that the partition's output sees a short net.
+The flow's own ECO stage (``flow/eco.tcl``) then
+repairs on the extraction at both corners, with no clock trim, and the
+finished stage fills the rows again.
+
+The new flops join a scan chain. The plan's rule is that every flop but the
+reset synchronizers is on a chain, and release 1.0 has its other
+synchronizers on the ``pclk`` chain, so the eight go on that chain between
+the configuration request's synchronizer and the flop after it, stage 1
+before stage 2 for each cascade. An even number of inverting flops leaves
+the polarity of every later flop as it was, and the chain grows from 888 to
+896 flops. All eight sit on the leaf of the ``pclk`` tree that clocks both
+of those neighbours, so the two new scan links and the synchronizer pairs
+see no skew. That leaf goes from 23 to 31 sinks, so we check its clock slew
+after the repair.
+
+Hand estimate, worked out before the first ECO run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Reasoning
+   * - Cells added
+     - 30, and up to 10 repair buffers
+     - 8 scan flops; per cascade an AND2 (stage 1 data and reset), a NOR2
+       (stage 2 from stage 1's QN and the reset synchronizer's QN), a NOR2
+       read term and an OR2 ahead of the read data's output buffer; an
+       inverter for the reset; three OR4, a NOR3 and a NAND2 for the
+       low-active select of a ``STATUS`` read (``apb_addr`` 0x004,
+       ``apb_write`` low)
+   * - Cells moved
+     - 0
+     - every 1.0 cell is locked; fill cells are taken out and put back
+   * - Nets routed
+     - about 57
+     - 34 new nets; 13 address and write nets and the reset synchronizer's
+       QN, each with new loads; 4 read data nets ahead of the output
+       buffers; the scan link, the scan enable and the clock leaf
+   * - Longest new wire
+     - 193 um
+     - from the pins of cascades 1 and 3 (x = 281.7 um, y = 213.9 and 64.9
+       um) to the first stages beside the request synchronizer (166.4,
+       137.2), 115 um across and 77 um up or down
+   * - Its delay
+     - 590 to 660 ps of 717 ps
+     - the partition's view gives 450 ps from ``clk`` to ``stat_busy`` at
+       23 fF and 3.3 ps per fF above it, so 490 ps at the wire's 33 fF
+       (0.17 fF per um); the wire adds 60 to 100 ps at 20 to 32 ohm per
+       um, the AND2 and the derates 40 to 70 ps. The bound is one
+       ``clk`` period less 22.9 ps of setup, with the clock latency
+       ignored as in the constraints
+   * - Clock leaf
+     - 31 sinks on one leaf buffer
+     - within the 60 ps clock slew that the sign-off allows at typical,
+       to be read after the repair
+
+The crossing needs no buffer by this estimate. The read terms run from the
+synchronizers to the output buffers of ``apb_rdata`` in the ``pclk``
+domain, with 10 ns less the 4 ns output budget, so their only concern is
+slew.
+
+The first trial of the script changed one thing. Without pin buffers, the
+repair stage buffered the long nets of cascades 1 and 3, which run from a
+hardened block's pin, with two small buffers each, and the crossing of
+cascade 1 then missed its bound by 57.5 ps. So the script puts a
+``BUFx6f`` at each pin, which adds 4 cells and 4 nets to the estimate
+above, 34 cells of the script's own and about 61 nets. The sign-off
+configuration ``signoff/cve_top_eco.toml`` holds the ECO to these figures
+as goals: 34 to 44 cells added (up to 10 repair buffers), no cell moved,
+and at most 81 nets rerouted (two for each repair buffer).

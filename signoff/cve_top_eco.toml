@@ -115,6 +115,11 @@ from = ["u_apb_regs.request", "u_apb_regs_core.acknowledge", "u_cmd_dispatch.con
 reason = "request and acknowledge levels of the configuration handshake, and the core's configuration-needed level, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cascade*.stat_busy"]
+reason = "each cascade's busy level, a register in the partition, into a two-flop synchronizer of its own in pclk; the bits are read independently, as the interface states"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -138,9 +143,31 @@ from = ["u_apb_regs_core.counters"]
 reason = "the core copies the counts into hold registers at the request and keeps them while the acknowledge level is up, and the APB side copies them only on the synchronized acknowledge"
 
 [files]
-synth = "build/cve_top/synth/cve_top.v"
-def = "build/cve_top/7_final.def"
-gds = "build/cve_top/cve_top.gds"
+synth = "build/eco/synth/cve_top.v"
+def = "build/eco/cve_top/7_final.def"
+gds = "build/eco/cve_top/cve_top.gds"
+
+# The ECO starts from the finished top of release 1.0. Fill cells are taken
+# out for it and the finished stage fills the rows again, so they may differ.
+[frozen]
+start = "build/cve_top/7_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+# Targets of the ECO, from the hand estimate in the plan (Release 1.1): 34
+# cells of the script and up to 10 repair buffers, no 1.0 cell moved, about
+# 61 nets of the script and two for each repair buffer.
+[[goal]]
+figure = "cells_added"
+min = 34
+max = 44
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 81
 
 # The hardened partition, by its hand-off views from the finished layout. Its
 # GDS is named where the partition's own sign-off judged it, which the levels
