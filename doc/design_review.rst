@@ -177,3 +177,91 @@ registers at 611.3 to 622.8 ps.
        soon as it has sent the commands naming the old content.
      - Slot Murphi model, directed bench test (a tile of more than 1,024
        records)
+
+Release 1.1 change
+------------------
+
+The change that brings each cascade's busy level to ``STATUS`` bits 7:4
+(interface, Cascade status; plan, Release 1.1) was reviewed from the
+requirements, the interface, the plan and the change alone, with the ECO's
+first trial as the plan then reported it. The interface and the plan now
+carry the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - serious
+     - No test checked bits 7:4. A mutant that ties one bit to 0, or swaps
+       two bits, broke no check, since release 1.0 left ``stat_busy``
+       unconnected at the top.
+     - A bench patch in ``eco/`` with a test of its own: each cascade busy
+       and idle alone and together, reads before and after the stated
+       latency, every reset case, and the other ``STATUS`` bits.
+     - Run ``test=status`` in the release 1.1 sign-off, its faults
+       ``busy_sync_bypassed`` and ``busy_bits_swapped``, and its mutants
+   * - C2
+     - serious
+     - The reset table said that ``preset_n`` clears the APB side of every
+       crossing, and the cascade status said that it does not. With cascade
+       0 busy throughout, the first read after ``preset_n`` returns bit 4 =
+       1 by one text and 0 by the other.
+     - The reset table names the two synchronizers that only ``rst_n``
+       clears, and the plan states the exception to the rule that the
+       other domain's reset holds each crossing.
+     - ``test=status``, reads just after ``preset_n`` with a cascade busy
+   * - C3
+     - serious
+     - The crossing's estimate left out the slew of an unbuffered 193 um net
+       driven by the partition's output (about 400 ps). The repair stage
+       then buffered the net, and in the first trial the crossing of
+       cascade 1 missed its bound by 57.5 ps.
+     - A ``BUFx6f`` beside each partition pin. The plan gives the routed
+       slack of the crossings.
+     - Slack and electrical checks of the release 1.1 sign-off; the ECO's
+       run record
+   * - C4
+     - serious
+     - A clear bit did not mean that the cascade's work had left the engine.
+       With ``drain_ready`` low and the last beat of cascade 0's tile in the
+       drain arbiter's output register, bit 4 reads 0 while ``drain_valid``
+       is still high. A command waiting in the dispatch's queue is not
+       counted either.
+     - The bit stays the partition's ``stat_busy``, which this release does
+       not change. The interface says what it counts, names the work that
+       waits at the top, and states when the engine is idle.
+     - ``test=status`` checks each bit against ``stat_busy`` at the
+       partition's port
+   * - C5
+     - minor
+     - A read of 0x004 with ``apb_write`` high: the patch's read value has
+       no write term, while the ECO's select has one, so the two could
+       differ.
+     - None needed. The RTL returns 0 on every write (``apb_rdata`` is
+       ``apb_write ? 0 : read_value``), as the ECO's select does.
+     - Equivalence of the ECO's netlist with the resynthesized netlist and
+       with the patched RTL
+   * - C6
+     - minor
+     - The plan's count of routed nets was 57, where its own list gives 55
+       (59 with the pin buffers).
+     - The plan and the goal are corrected (at most 79 nets rerouted).
+     - Goals of the release 1.1 sign-off
+   * - C7
+     - minor
+     - Two testbench writers could expect different values: "as it stood at
+       the start of its access phase" read as before or after that edge,
+       the pulse that can be missed had no positive rule, and with both
+       resets asserted one could expect reads of 0 where no read completes.
+     - The interface says that a read returns the value that the second
+       stage took at the edge that began its access phase, gives the pulse
+       that is always seen (20.74 ns), states that the rule holds in a
+       netlist simulation without delays, and that no read completes while
+       ``preset_n`` is asserted.
+     - ``test=status`` on the RTL and on both netlists

@@ -379,8 +379,11 @@ Resets
    * - ``preset_n`` alone
      - 40 ns
      - APB registers to their reset values, the APB side of each crossing
+       but the two synchronizers named under Keeps
      - the configuration that the core has applied, its pending set, all
-       core work
+       core work, the synchronizer of the core's configuration request and
+       those of the cascade status (``STATUS`` bits 7:4), which only
+       ``rst_n`` clears
    * - both
      - 40 ns and 16 ``clk`` cycles, overlapping by the same
      - all of the above
@@ -493,15 +496,28 @@ Cascade status
 
 From release 1.1, ``STATUS`` bits 7:4 show which cascades hold work, so that
 the GPU's power manager can end a pass without watching the drain. Bit 4 + c
-follows the partition's ``stat_busy`` of cascade c, which is set in every
-``clk`` cycle after one in which the cascade holds any command, record,
-block or tile, and clear once it holds none. The partitions drive it from a
-register, and each bit passes its own two-flop synchronizer into ``pclk``.
+follows the partition's ``stat_busy`` of cascade c (see Partition ports),
+which is set in every ``clk`` cycle after one in which the partition holds
+any command, record, block or tile, and clear in every other cycle. The
+partitions drive it from a register, and each bit passes its own two-flop
+synchronizer into ``pclk``.
+
+The bit counts only what partition c holds. Two kinds of work for cascade c
+wait at the top and are not counted: tile commands in the dispatch's queue
+for the cascade (up to 16) and its offer register, and the beats of a tile
+that the partition has passed to the drain arbiter, which holds up to two in
+its output and skid registers until the drain port takes them. So the
+engine is idle when bits 7:4 read 0 after the binner has sent its last
+command, every command has been accepted at the partition, and
+``drain_valid`` has fallen after the last tile's ``drain_last``. A
+testbench times each change from ``stat_busy`` at the partition's port.
 
 The crossing adds two to three ``pclk`` cycles. Number the ``pclk`` rising
 edges that follow the ``clk`` edge at which ``stat_busy`` changes, the first
-being edge 1. A ``STATUS`` read returns the synchronizer's second stage as it
-stood at the start of its access phase, so:
+being edge 1. During the access phase of a ``STATUS`` read the read data
+follow the synchronizer's second stage, and the master samples them at the
+edge that ends the phase. A read therefore returns the value that the second
+stage took at the edge that began its access phase, so:
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +536,11 @@ at edge 1. The wire from the partition pin to the first stage is bounded to
 one ``clk`` period (0.740 ns), far less than a ``pclk`` period, so edge 2
 always takes the new value into the first stage. In a simulation of the RTL,
 where that wire has no delay, a read that ends at edge 3 returns the new
-value. A ``stat_busy`` pulse shorter than two ``pclk`` periods can be missed
-entirely.
+value. This holds in a netlist simulation without delays too. A
+``stat_busy`` level that lasts at least two ``pclk`` periods and one ``clk``
+period (20.74 ns) holds the bit for at least two ``pclk`` cycles, so that
+reads back to back, one every second edge, see it. A shorter pulse can be
+missed.
 
 The four bits are sampled independently, so a read is no snapshot across
 cascades. When two cascades change in the same ``clk`` cycle, a read that
@@ -551,7 +570,8 @@ at once, and are not cleared by ``preset_n``.
        read after the reset is already valid, since the synchronizers ran
        through it
    * - both
-     - as for ``rst_n``
+     - no read completes while ``preset_n`` is asserted; after both, as
+       after ``rst_n``
 
 Partition ports
 ---------------

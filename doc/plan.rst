@@ -373,7 +373,10 @@ Resets
 ``rst_n`` is released through a two-stage synchronizer at the top and then
 passes a three-stage reset pipeline to every unit as a synchronous reset.
 ``preset_n`` has its own synchronizer in ``pclk``. Each crossing's two halves
-are also held in reset by the other domain's synchronized reset. Flops reset
+are also held in reset by the other domain's synchronized reset, with two
+exceptions: the synchronizers of the core's configuration request and of the
+cascade status (release 1.1) are cleared by the core reset alone, so that
+they keep showing the core's state through an APB reset. Flops reset
 synchronously, and only the reset synchronizers use an asynchronous reset.
 
 A reset must be held until every flop it clears has seen it at an open clock
@@ -962,10 +965,12 @@ Hand estimate, worked out before the first ECO run:
      - 0
      - every 1.0 cell is locked; fill cells are taken out and put back
    * - Nets routed
-     - about 57
-     - 34 new nets; 13 address and write nets and the reset synchronizer's
-       QN, each with new loads; 4 read data nets ahead of the output
-       buffers; the scan link, the scan enable and the clock leaf
+     - about 55
+     - 30 new nets and the 4 pin nets of ``stat_busy``; 13 address and
+       write nets and the reset synchronizer's QN, each with new loads; 4
+       read data nets ahead of the output buffers; the scan link, the scan
+       enable and the clock leaf (57 in the first writing of this table,
+       which counted two nets twice)
    * - Longest new wire
      - 193 um
      - from the pins of cascades 1 and 3 (x = 281.7 um, y = 213.9 and 64.9
@@ -994,7 +999,10 @@ repair stage buffered the long nets of cascades 1 and 3, which run from a
 hardened block's pin, with two small buffers each, and the crossing of
 cascade 1 then missed its bound by 57.5 ps. So the script puts a
 ``BUFx6f`` at each pin, which adds 4 cells and 4 nets to the estimate
-above, 34 cells of the script's own and about 61 nets. The sign-off
+above, 34 cells of the script's own and about 59 nets. The sign-off
 configuration ``signoff/cve_top_eco.toml`` holds the ECO to these figures
 as goals: 34 to 44 cells added (up to 10 repair buffers), no cell moved,
-and at most 81 nets rerouted (two for each repair buffer).
+and at most 79 nets rerouted (two for each repair buffer). With the pin
+buffers the flow's extraction gives the crossings 190.8 to 224.2 ps of
+slack against the 717 ps bound, so the cascade 1 wire arrives at about
+526 ps, below the 590 to 660 ps estimated for the unbuffered wire.
