@@ -136,7 +136,9 @@ foreach name $new_registers {
     if {![regexp {^u_apb_regs\.g_busy_sync\[(\d)\]\.u_busy_sync\.stage([12])\$} $name -> cascade stage]} {
         error "resynthesis has a new register $name that this ECO does not place"
     }
-    dict set stages $cascade $stage $name
+    # The database keeps the brackets of a netlist name escaped, as for
+    # every register of release 1.0.
+    dict set stages $cascade $stage [string map {[ \\[ ] \\]} $name]
 }
 if {[llength $new_registers] != 8 || [dict size $stages] != 4} {
     error "expected eight new synchronizer flops in the resynthesized netlist, found [llength $new_registers]: $new_registers"

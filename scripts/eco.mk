@@ -88,3 +88,81 @@ $(ECO_TOP_RESULTS)/cve_top.gds: $(ECO_TOP_RESULTS)/7_final.def flow/stream_gds.p
 		-rd lefs="$(call gds_lefs,cve_top)" -rd gds="$(gds_sources_cve_top)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 		-rd top=cve_top -rd out=$@ -r flow/stream_gds.py > $(ECO_TOP_RESULTS)/gds.log 2>&1 || { tail $(ECO_TOP_RESULTS)/gds.log; exit 1; }
 	@test -s $@ || { tail $(ECO_TOP_RESULTS)/gds.log; echo "$@ was not written" >&2; exit 1; }
+
+# Equivalence of the ECO's finished netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/equiv/cve_top.pass
+
+needs_eco-equiv = $(ECO_TOP_RESULTS)/7_final.odb $(ECO_SYNTH)/netlist.done
+inputs_eco-equiv = $(ECO_TOP_RESULTS)/7_final.v $(ECO_SYNTH)/netlist.done $(ECO_SRC)/ready $(EQUIV_CMD) tools/tools.mk \
+	<(echo 'stitched $(equiv_settings)')
+
+$(ECO)/equiv/cve_top.pass: $(STAMPS)/eco-equiv.sum
+	rm -f $@
+	mkdir -p $(@D)
+	EQUIV_LEVEL=cve_top EQUIV_NETLIST=$(ECO_TOP_RESULTS)/7_final.v EQUIV_STAGES=$(ECO_SYNTH)/stages \
+	EQUIV_SCAN=stitched EQUIV_BLACKBOX="$(blackbox_cve_top)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(MACRO_LIBS)" EQUIV_RTL="$(ECO_RTL)" EQUIV_INCLUDE=$(ECO_SRC)/rtl \
+	EQUIV_THREADS=$(SYNTH_THREADS) $(EQUIV_CMD) $(ECO)/equiv/cve_top
+	touch $@
+
+# Sign-off of the ECO: the command on its own configuration, then the own
+# checks on the ECO'd engine, the partitions as release 1.0 signed them off.
+# It reads build/signoff/cve_cascade, so it runs after make signoff.
+ECO_SIGNOFF := $(SIGNOFF_DIR)/cve_top_eco
+ECO_SIGNOFF_OPTIONS ?=
+ECO_CHECKS := $(ECO)/checks
+
+.PHONY: signoff-eco signoff-eco-run signoff-eco-hierarchy signoff-eco-idle-power eco-checks \
+	check-eco-vt check-eco-scan check-eco-reset-x signoff-eco-verdict
+signoff-eco: signoff-eco-run signoff-eco-hierarchy signoff-eco-idle-power eco-checks
+	@$(MAKE) --no-print-directory signoff-eco-verdict
+
+signoff-eco-run: $(ECO_TOP_RESULTS)/cve_top.gds $(ECO_SYNTH)/cve_top.v $(ECO_SRC)/ready
+	@test -f $(SIGNOFF_DIR)/cve_cascade/report.json || { echo "signoff-eco: run make signoff first, for the partition's report" >&2; exit 1; }
+	@rm -f $(SIGNOFF_DIR)/cve_top_eco.verdict
+	signoff run signoff/cve_top_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_DIR)/cve_top_eco.log \
+		| grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" > $(SIGNOFF_DIR)/cve_top_eco.verdict || true
+	@test -s $(SIGNOFF_DIR)/cve_top_eco.verdict || echo "no verdict line in $(SIGNOFF_DIR)/cve_top_eco.log" > $(SIGNOFF_DIR)/cve_top_eco.verdict
+	@echo "signoff-eco: $$(tail -1 $(SIGNOFF_DIR)/cve_top_eco.verdict)"
+
+signoff-eco-verdict:
+	@verdict=$$(tail -1 $(SIGNOFF_DIR)/cve_top_eco.verdict 2>/dev/null || echo "no verdict"); \
+	echo "signoff cve_top_eco: $$verdict"; \
+	case "$$verdict" in "SIGNOFF PASS "*|"SIGNOFF OPEN "*) ;; *) exit 1 ;; esac
+
+# Flat timing and the clock through the hierarchy on the sign-off's
+# extraction of the ECO'd top and of the partition
+signoff-eco-hierarchy: signoff-eco-run
+	$(MAKE) -k HIER_SOURCE=signoff HIER_TOP_DIR=$(ECO_SIGNOFF) HIER_DIR=$(ECO)/hier $(HIER_TARGETS)
+
+signoff-eco-idle-power: signoff-eco-run
+	$(MAKE) -k check-idle-power POWER=$(ECO)/power \
+		POWER_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v POWER_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/TT.spef \
+		POWER_CASCADE_NETLIST=$(SIGNOFF_DIR)/cve_cascade/layout/final.v \
+		POWER_CASCADE_SPEF=$(SIGNOFF_DIR)/cve_cascade/parasitics/TT.spef
+
+eco-checks: check-eco-vt check-eco-scan check-eco-reset-x
+
+check-eco-vt: scripts/check_vt.tcl $(ECO_TOP_RESULTS)/7_final.v
+	tclsh scripts/check_vt.tcl cve_top $(ECO_TOP_RESULTS)/7_final.v
+
+# Scan shift through every chain: the ECO'd top's finished netlist and its
+# chain list, with the partition as placed
+check-eco-scan: $(scan_cells)/ready $(SCAN_BENCH) $(ECO_TOP_RESULTS)/7_final.v $(ECO_TOP_RESULTS)/cve_top.chains \
+		$(call scan_inputs,cve_cascade)
+	@rm -rf $(ECO_CHECKS)/scan
+	@log=$(ECO_CHECKS)/scan/scan.log; \
+	( $(call scan_run,cve_top,$(ECO_CHECKS)/scan,$(ECO_TOP_RESULTS)/7_final.v $(BUILD)/cve_cascade/4_place.v,$(ECO_TOP_RESULTS)/cve_top.chains,$(BUILD)/cve_cascade/4_place.chains) ) \
+		&& status=0 || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^scan PASS" $$log; then \
+		grep "^scan flops" $$log; \
+		echo "check-eco-scan PASS: $$(grep -c '^scan scan_in' $$log) chains pass"; \
+	else \
+		grep "^scan FAIL" $$log 2>/dev/null | head -12 || true; \
+		echo "check-eco-scan FAIL (exit $$status), see $$log"; exit 1; \
+	fi
+
+# Reset from X on the patched RTL
+check-eco-reset-x: $(ECO_SRC)/ready
+	$(MAKE) check-reset-x RTL="$(ECO_RTL)" CHECKS=$(ECO_CHECKS)
