@@ -155,7 +155,7 @@ keep = ["pins", "pin_order", "outline", "placement"]
 
 # Targets of the ECO, from the hand estimate in the plan (Release 1.1): 34
 # cells of the script and up to 10 repair buffers, no 1.0 cell moved, about
-# 61 nets of the script and two for each repair buffer.
+# 59 nets of the script and two for each repair buffer.
 [[goal]]
 figure = "cells_added"
 min = 34
@@ -167,7 +167,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 79
 
 # The hardened partition, by its hand-off views from the finished layout. Its
 # GDS is named where the partition's own sign-off judged it, which the levels
@@ -178,7 +178,8 @@ lef = "build/handoff/cve_cascade/abstract/cve_cascade.lef"
 gds = "build/cve_cascade/cve_cascade.gds"
 lib = { slow = "build/handoff/cve_cascade/abstract/cve_cascade_SS.lib", typical = "build/handoff/cve_cascade/abstract/cve_cascade_TT.lib", fast = "build/handoff/cve_cascade/abstract/cve_cascade_FF.lib" }
 
-# Faults of the top's own hazards
+# Faults of the top's own hazards. The RTL faults are planted in the patched
+# copy of the tree, which this configuration reads.
 
 # No netlist may name the withdrawn 128x64 register file. The build renames
 # one depth macro in the partition's synthesized netlist, and the
@@ -196,10 +197,11 @@ says = "names fakeregfile_128x64"
 # A fetch accepted after a triangle for its slot must wait for that
 # triangle's write (slot ordering, design review S5)
 [[fault]]
-patch = "tests/faults/newer_fetch_not_held.patch"
+name = "newer_fetch_not_held"
+build = "tests/faults/eco_rtl_patch.sh tests/faults/newer_fetch_not_held.patch"
 fails = "bench:run/test=hazard,seed=1"
 
-# Idle power is a figure of the whole engine, the top with its four
+# Idle power is a figure of the whole engine, the ECO'd top with its four
 # partitions, so it is planted here. The build ties the root clock gate's
 # enable high in the partition's finished netlist. The make options keep the
 # platform and both layouts as built, and no pending row is read. Each of
@@ -208,16 +210,17 @@ fails = "bench:run/test=hazard,seed=1"
 [[fault]]
 name = "root_gate_open"
 build = "tests/faults/root_gate_open.sh"
-needs = ["build/cve_top/7_final.v", "build/cve_top/7_final.spef",
+needs = ["build/eco/cve_top/7_final.v", "build/eco/cve_top/7_final.spef",
   "build/cve_cascade/7_final.v", "build/cve_cascade/7_final.spef",
   "build/platform/lib/merged/asap7sc7p5t_LVT_TT.lib", "build/platform/lib/merged/asap7sc7p5t_RVT_TT.lib",
   "build/platform/lib/merged/asap7sc7p5t_SLVT_TT.lib"]
-command = "make -o build/platform/ready -o build/cve_top/7_final.odb -o build/cve_cascade/7_final.odb check-idle-power POWER_PENDING=/dev/null"
+command = "make -o build/platform/ready -o build/eco/cve_top/7_final.odb -o build/cve_cascade/7_final.odb check-idle-power POWER_PENDING=/dev/null POWER_TOP_NETLIST=build/eco/cve_top/7_final.v POWER_TOP_SPEF=build/eco/cve_top/7_final.spef"
 says = "idle_power FAIL: idle"
 release = true
 
 # A RECORD accepted in the same cycle as a triangle for its slot is the older,
 # so the triangle must wait for its fetch (slot ordering, design review S5)
 [[fault]]
-patch = "tests/faults/same_cycle_record_not_marked.patch"
+name = "same_cycle_record_not_marked"
+build = "tests/faults/eco_rtl_patch.sh tests/faults/same_cycle_record_not_marked.patch"
 fails = "bench:run/test=hazard,seed=1"
