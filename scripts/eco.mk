@@ -166,3 +166,13 @@ check-eco-scan: $(scan_cells)/ready $(SCAN_BENCH) $(ECO_TOP_RESULTS)/7_final.v $
 # Reset from X on the patched RTL
 check-eco-reset-x: $(ECO_SRC)/ready
 	$(MAKE) check-reset-x RTL="$(ECO_RTL)" CHECKS=$(ECO_CHECKS)
+
+# Landing checks of release 1.1: its bench, coverage and mutants on the
+# patched RTL, the ECO built on the finished 1.0 top, its equivalence with
+# the patched RTL, and its scan chains and threshold mix
+.PHONY: check-signoff-cve_top_eco
+check-signoff-cve_top_eco: $(ECO_SRC)/ready
+	signoff run signoff/cve_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/cve_top_eco.function -j 4
+
+ECO_CHECK_TARGETS := check-signoff-cve_top_eco eco-equiv check-eco-scan check-eco-vt
+check: $(ECO_CHECK_TARGETS)
