@@ -67,7 +67,8 @@
       "build/eco/src/tb/cve_tb.sv"
     ],
     "inc": [
-      "build/eco/src/rtl"
+      "build/eco/src/rtl",
+      "build/eco/src/tb"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

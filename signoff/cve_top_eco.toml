@@ -22,7 +22,7 @@ extra_samples = "4"
 top = "cve_tb"
 files = ["build/eco/src/tb/cve_ref_model.sv", "build/eco/src/tb/cve_tb_scoreboard.sv", "build/eco/src/tb/cve_tb_stimulus.sv",
   "build/eco/src/tb/cve_tb_drivers.sv", "build/eco/src/tb/cve_tb.sv"]
-inc = ["build/eco/src/rtl"]
+inc = ["build/eco/src/rtl", "build/eco/src/tb"]
 defines = ["CVE_SAMPLES=$extra_samples"]
 plusargs = ["+test=row0 +seed=2", "+test=random +seed=4", "+test=workload +seed=2"]
 
