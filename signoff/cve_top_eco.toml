@@ -224,3 +224,15 @@ release = true
 name = "same_cycle_record_not_marked"
 build = "tests/faults/eco_rtl_patch.sh tests/faults/same_cycle_record_not_marked.patch"
 fails = "bench:run/test=hazard,seed=1"
+
+# Faults of the cascade status bits (release 1.1). Each edits the ECO tree's RTL
+# after make eco-tree; the status run must fail.
+[[fault]]
+name = "busy_sync_bypassed"
+build = "tests/faults/busy_sync_bypassed.sh"
+fails = "bench:run/test=status,seed=1"
+
+[[fault]]
+name = "busy_bits_swapped"
+build = "tests/faults/busy_bits_swapped.sh"
+fails = "bench:run/test=status,seed=1"
