@@ -303,7 +303,9 @@ proc read_extraction {spef} {
     read_timing $::env(FLOW_SDC)
 }
 
-# Extracted parasitics for the timer, through a SPEF file of the stage
+# Extracted parasitics for the timer, through a SPEF file of the stage. The
+# constraints stay as read, port budgets included, since the route stage's
+# Vt swap runs on this timing and its layout must not move.
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
     write_spef $spef

@@ -3,6 +3,14 @@
 # loaded, parasitics estimated or extracted.
 
 set report_file [file join $results $stage.rpt]
+
+# constraints on the saved layout
+# A port budget counts from the register nearest the mean clock arrival,
+# which the stage found when it read the constraints, before its last edits
+# and extraction. The sign-off finds it on the extracted layout, so the
+# report reads them again. The stage's database is written by now.
+read_timing $::env(FLOW_SDC)
+
 source [file join $flow_dir .. scripts report_placed.tcl]
 
 # hold at FF
@@ -37,6 +45,32 @@ lappend lines [format "earliest_ps      %.1f" $earliest]
 lappend lines [format "sink_spread_ps   %.1f" [expr {$insertion - $earliest}]]
 lappend lines [format "earliest_sink    %s" [lindex $ordered 0 0]]
 lappend lines [format "latest_sink      %s" [lindex $ordered end 0]]
+
+# port slack
+# Worst setup at SS and hold at FF of the paths from the input ports and to
+# the output ports, with the port of the worst path
+proc worst_port_path {direction side scene} {
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $side -scenes $scene \
+            -group_path_count 1 -sort_by_slack]
+        set end startpoint
+    } else {
+        set paths [find_timing_paths -to [all_outputs] -path_delay $side -scenes $scene \
+            -group_path_count 1 -sort_by_slack]
+        set end endpoint
+    }
+    set worst "none"
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < [lindex $worst 0]} {
+            set worst [format "%.1f %s" $slack [get_full_name [get_property $path $end]]]
+        }
+    }
+    return $worst
+}
+foreach {direction check side scene} {in setup max SS out setup max SS in hold min FF out hold min FF} {
+    lappend lines [format "%-16s %s" port_${direction}_${check}_ps [worst_port_path $direction $side $scene]]
+}
 
 # routing figures, where the stage has them
 foreach name {global_setup global_hold antenna_violations route_violations wiring_faults} {

@@ -340,6 +340,14 @@ if {$routed} {
     set timed 0
 }
 
+# The SDC is read again on these parasitics, so that the port budgets count
+# from the register nearest the mean clock arrival of this layout, as in
+# the sign-off, and not of the database's estimates at load.
+if {$timed && [catch {read_timing $::env(FLOW_SDC)} message]} {
+    set timed 0
+    set message "the SDC read after extraction failed: $message"
+}
+
 # slack: setup at every corner the stage loaded, SS first, hold likewise
 set scenes [lmap scene [sta::scenes] { $scene name }]
 foreach {check side} {setup max hold min} {
