@@ -175,3 +175,12 @@ sign-off's record check compares every later run with it.
      - 10 edges one track over at global route
      - 0
      - 8,677
+   * - `2026-12-23-port-reference <2026-12-23-port-reference.rst>`_
+     - ``cve_top``
+     - late stages of ``76c74ad`` rerun with the reports of ``a29301e``, layout unchanged
+     - +12.7
+     - 0
+     - +8.3 (FF)
+     - as routed
+     - 0
+     - 8,677
