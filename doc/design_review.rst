@@ -236,8 +236,8 @@ carry the fixes below.
      - The bit stays the partition's ``stat_busy``, which this release does
        not change. The interface says what it counts, names the work that
        waits at the top, and states when the engine is idle.
-     - ``test=status`` checks each bit against ``stat_busy`` at the
-       partition's port
+     - ``test=status`` checks each bit against the busy level that the
+       commands and drain beats at the ports bound
    * - C5
      - minor
      - A read of 0x004 with ``apb_write`` high: the patch's read value has

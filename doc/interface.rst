@@ -509,8 +509,13 @@ that the partition has passed to the drain arbiter, which holds up to two in
 its output and skid registers until the drain port takes them. So the
 engine is idle when bits 7:4 read 0 after the binner has sent its last
 command, every command has been accepted at the partition, and
-``drain_valid`` has fallen after the last tile's ``drain_last``. A
-testbench times each change from ``stat_busy`` at the partition's port.
+``drain_valid`` has fallen after the last tile's ``drain_last``.
+
+``stat_busy`` is not seen at the top's ports, and no cycle count is given
+from a port to it. A testbench that sees only the ports takes a cascade's
+level as unknown from a command's acceptance at ``cmd_valid`` and
+``cmd_ready`` until the command can have reached the cascade, and from the
+last beats of a tile until the drain arbiter can have passed them.
 
 The crossing adds two to three ``pclk`` cycles. Number the ``pclk`` rising
 edges that follow the ``clk`` edge at which ``stat_busy`` changes, the first
