@@ -52,6 +52,7 @@
       "tb/cve_tb_scoreboard.sv",
       "tb/cve_tb_stimulus.sv",
       "tb/cve_tb_drivers.sv",
+      "tb/cve_tb_rules.sv",
       "tb/cve_tb.sv"
     ],
     "inc": [
@@ -69,7 +70,8 @@
       "+test=review +seed=1",
       "+test=second +seed=1",
       "+test=row0 +seed=1",
-      "+test=corners +seed=1"
+      "+test=corners +seed=1",
+      "+test=rules +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

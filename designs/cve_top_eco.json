@@ -64,6 +64,7 @@
       "build/eco/src/tb/cve_tb_scoreboard.sv",
       "build/eco/src/tb/cve_tb_stimulus.sv",
       "build/eco/src/tb/cve_tb_drivers.sv",
+      "build/eco/src/tb/cve_tb_rules.sv",
       "build/eco/src/tb/cve_tb.sv"
     ],
     "inc": [
@@ -82,6 +83,7 @@
       "+test=second +seed=1",
       "+test=row0 +seed=1",
       "+test=corners +seed=1",
+      "+test=rules +seed=1",
       "+test=status +seed=1"
     ]
   },

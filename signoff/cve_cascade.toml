@@ -10,6 +10,24 @@ model = ["tech/models/fakeregfile_64x64.v"]
 name = "fakeram_256x128"
 model = ["tech/models/fakeram_256x128.v"]
 
+# The partitions' stat_busy, which no port of the top shows in release 1.0, is
+# checked at the instances' ports. The top's netlists have no such names, so
+# this bench stays out of the design's own and counts for coverage and
+# mutation alone.
+[[extra_bench]]
+top = "cve_tb"
+files = [
+  "rtl/cve_apb_regs.v", "rtl/cve_apb_regs_core.v", "rtl/cve_apb_regs_counter.v", "rtl/cve_cmd_dispatch.v",
+  "rtl/cve_crossbar.v", "rtl/cve_crossbar_shadow.v", "rtl/cve_drain_arb.v", "rtl/cve_param_buffer.v",
+  "rtl/cve_reset_pipe.v", "rtl/cve_reset_sync.v", "rtl/cve_sram_param.v", "rtl/cve_sync.v",
+  "rtl/cve_top.v", "rtl/cve_tri_setup.v", "rtl/cve_tri_setup_dot.v", "rtl/cve_tri_setup_grad.v",
+  "rtl/cve_tri_setup_recip.v", "tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv",
+  "tb/cve_tb_drivers.sv", "tb/cve_tb_rules.sv", "tb/cve_tb.sv",
+]
+inc = ["rtl"]
+defines = ["CVE_PARTITION_STATUS"]
+plusargs = ["+test=rules +seed=1"]
+
 # Modes, each with its own constraints
 [[mode]]
 name = "func"

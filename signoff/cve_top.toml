@@ -20,10 +20,19 @@ extra_samples = "4"
 # only come close to a full port at sixteen samples
 [[extra_bench]]
 top = "cve_tb"
-files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb.sv"]
+files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb_rules.sv", "tb/cve_tb.sv"]
 inc = ["rtl"]
 defines = ["CVE_SAMPLES=$extra_samples"]
 plusargs = ["+test=row0 +seed=2", "+test=random +seed=4", "+test=workload +seed=2"]
+
+# The saturation arms need 2^32 - 1 evaluations of one cascade, over 4 * 10^9
+# clk cycles, where every bench run together must end within 40 seconds. A
+# count deposited by the bench cannot stand in, because the mutation runs
+# simulate the top as one flattened netlist in which no counter can be named.
+[[coverage.exclude]]
+module = "cve_apb_regs_counter"
+text = ["eval_full ? eval_count", "elapsed_full ? elapsed"]
+reason = "EVAL and SPAN saturate only after 2^32 - 1 counted cycles, over 4 * 10^9 clk cycles, far beyond any bench run"
 
 # Modes, each with its own constraints
 [[mode]]

@@ -105,6 +105,8 @@ module cve_tb;
         .apb_slverr (apb_slverr)
     );
 
+    cve_tb_rules u_rules ();
+
     cve_scoreboard sb = new();
     cve_random random = new(1);
     cve_traffic traffic;
@@ -269,6 +271,7 @@ module cve_tb;
             $display("BENCH PASS");
         else begin
             $display("BENCH FAIL: %0d errors", sb.errors);
+            $fatal(1, "bench failed");
         end
         $finish;
     endfunction
@@ -1694,6 +1697,7 @@ module cve_tb;
         #0;
         $display("test %s seed %0d period %0.3f ns SAMPLES %0d", test_name, seed, period_ns, SAMPLES);
         case (test_name)
+            "rules": u_rules.run();
             "workload": test_workload();
             "random": test_random();
             "hazard": test_hazard();
