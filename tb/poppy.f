@@ -34,4 +34,5 @@ tb/cve_ref_model.sv
 tb/cve_tb_scoreboard.sv
 tb/cve_tb_stimulus.sv
 tb/cve_tb_drivers.sv
+tb/cve_tb_rules.sv
 tb/cve_tb.sv
