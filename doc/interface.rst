@@ -403,6 +403,12 @@ into every cascade. The APB side answers whenever it is out of reset, so a
 to a load; after ``preset_n`` the set is the reset values. ``tri_ready`` does
 not wait for the configuration.
 
+The APB side leaves the core reset at the second ``pclk`` rising edge after
+``rst_n`` rises, raises the core's request at the third, and sees the answer
+through a two-flop synchronizer. A ``STATUS`` read whose access phase ends at
+the fifth ``pclk`` rising edge after ``rst_n`` rises, or earlier, therefore
+returns ``core_wait`` set.
+
 Clock gates and reset pipeline
 ------------------------------
 
@@ -490,6 +496,12 @@ A transfer carries the committed set and a commit flag to the core and brings
 the counters back. With the flag set the core makes the set pending.
 After ``rst_n`` the core asks for a transfer by itself, and loads its set at
 once, with or without the flag.
+
+The request and the acknowledge each pass a two-flop synchronizer, both as
+they rise and as they fall, so a transfer keeps ``STATUS.busy`` set for at
+least six ``pclk`` cycles. Number the ``pclk`` rising edges after the one that
+ends the ``CTRL`` write's access phase, the first being edge 1. A ``STATUS``
+read whose access phase ends at edge 6 or earlier returns ``busy`` set.
 
 Cascade status
 --------------

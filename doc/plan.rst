@@ -883,6 +883,91 @@ own scripts cover what the command does not measure.
 Each miss that is not yet mended stands in ``signoff/pending`` with its
 figure.
 
+Every bench run that fails ends with exit status 1 after its ``BENCH FAIL``
+line, in the sign-off's Verilator and in the simulator (run record
+2026-12-23-bench-exit).
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 left 4 of 30 drawn mutants alive in the partition (and 2 of 20
+in control logic) and 3 of 30 at the top. The run ``+test=rules`` answers
+the top's two crossing mutants and, in the partition's extra bench, the two
+of ``stat_busy``. That bench defines ``CVE_PARTITION_STATUS`` and checks each
+cascade's ``stat_busy`` at the instance's port, which the design's own bench
+may not name, so it counts for coverage and mutation but not at a release.
+From release 1.1 the same bits reach ``STATUS`` and the status test reads
+them there. The others stay as survivors, for the reasons in the table. In
+run record 2026-12-23-mutants the partition catches 27 of 30 (19 of 20 in
+control logic, 26 and 18 by the design's own bench) and the top 29 of 30 (20
+of 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Answer
+   * - top, 7
+     - ``cve_apb_regs.v:195``, the transfer leaves RELEASE before the
+       acknowledge has fallen
+     - killed: ``STATUS.busy`` must stay set in the reads that end three
+       and six ``pclk`` edges after a ``CTRL`` write
+   * - top, 14
+     - ``cve_reset_sync.v:11``, the core reset's ``pclk`` synchronizer has
+       one stage
+     - killed: ``STATUS.core_wait`` must read set in the read that ends at
+       the fifth ``pclk`` edge after ``rst_n`` rises
+   * - top, 18
+     - ``cve_apb_regs_core.v:91``, bit 31 of an ``EVAL`` copy stuck at 0
+     - stays: it shows only once a cascade has evaluated in 2^31 cycles
+       (1.6 s of ``clk``)
+   * - partition, 6 and 99
+     - ``cve_cascade.v:302``, ``stat_busy`` always set, or never set out of
+       reset
+     - killed in the extra bench: ``stat_busy`` is checked in each cycle
+       while every cascade holds two tiles behind a stopped drain, and after
+       the drain has ended
+   * - partition, 1
+     - ``cve_xform.v:461``, bit 16 of ``shift`` of the fourth box product
+       stuck at 1
+     - stays, equivalent: for an upper bound ``shift`` is 2^16 less
+       ``tile_y`` times 2^21, whose bit 16 is 1 for every tile
+   * - partition, 16
+     - ``cve_depth.v:284``, bit 0 of the held ``drain_row_q`` stuck at 1
+     - stays: every data word and flag clear that reads ``drain_row_q``
+       follows a cycle with ``drain_read``. The held value is read only
+       after a cycle without one, which follows an odd row except after a
+       reset. It then changes ``tile_data`` alone, while ``tile_valid`` is
+       low, which the interface leaves undefined
+   * - partition, 17
+     - ``cve_raster.v:308``, the raster's ``busy`` stuck at 0
+     - stays, redundant: the raster walks only inside a started tile buffer,
+       whose ``buffer_free`` bit stays low until the drain releases it, so
+       the depth unit's ``busy`` covers every such cycle
+   * - partition, 109
+     - ``cve_fetch.v:98``, ``in_tile`` stuck at 1
+     - stays: the top's dispatch forwards a RECORD or END only inside an
+       open tile, so the partition sees none outside one. Stuck at 1 then
+       changes only the closing flag of a TILE after an END, when nothing is
+       held and nothing is emitted
+
+``+test=rules`` also sends a RECORD, an END and a kind-3 command outside a
+tile in every cascade, and checks that they are discarded.
+
+Coverage exclusion
+~~~~~~~~~~~~~~~~~~
+
+The saturation arms of ``cve_apb_regs_counter`` (lines 17 and 18) are
+excluded from the top's coverage under ``[[coverage.exclude]]``. They need
+2^32 - 1 counted cycles of one cascade, over 4 * 10^9 ``clk`` cycles, while
+all bench runs together must end within 40 seconds. A count deposited by the
+bench was not used: the top's mutation runs simulate one flattened netlist in
+which no counter instance can be named, and the design's own bench may not
+reach inside the design.
+With the exclusion, the top covers 975 of 975 lines and 518 of 518 branches
+in that run.
+
 RTL freeze
 ----------
 

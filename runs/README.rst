@@ -184,3 +184,21 @@ sign-off's record check compares every later run with it.
      - as routed
      - 0
      - 8,677
+   * - `2026-12-23-bench-exit <2026-12-23-bench-exit.rst>`_
+     - ``cve_top``
+     - bench on RTL, a failing run's exit status
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `2026-12-23-mutants <2026-12-23-mutants.rst>`_
+     - both
+     - bench, coverage and mutants on RTL, recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
