@@ -1,7 +1,7 @@
 diff -ruN a/tb/cve_tb.sv b/tb/cve_tb.sv
---- a/tb/cve_tb.sv	2026-12-23 19:46:33.374855265 +0000
-+++ b/tb/cve_tb.sv	2026-12-23 19:53:09.026481151 +0000
-@@ -1689,6 +1689,8 @@
+--- a/tb/cve_tb.sv	2026-12-23 21:13:56.193850231 +0000
++++ b/tb/cve_tb.sv	2026-12-23 21:13:56.199714527 +0000
+@@ -1692,6 +1692,8 @@
          wait_drained();
      endtask
  
@@ -10,7 +10,7 @@ diff -ruN a/tb/cve_tb.sv b/tb/cve_tb.sv
      // Test selection
      initial begin
          #0;
-@@ -1702,6 +1704,7 @@
+@@ -1706,6 +1708,7 @@
              "second": test_second();
              "row0": test_row0();
              "corners": test_corners();
@@ -20,7 +20,7 @@ diff -ruN a/tb/cve_tb.sv b/tb/cve_tb.sv
          wait_drained();
 diff -ruN a/tb/cve_tb_status.sv b/tb/cve_tb_status.sv
 --- a/tb/cve_tb_status.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cve_tb_status.sv	2026-12-23 20:32:23.806231857 +0000
++++ b/tb/cve_tb_status.sv	2026-12-23 21:13:56.200139724 +0000
 @@ -0,0 +1,513 @@
 +    // Cascade status, STATUS bits 7:4. Included in cve_tb.
 +    //
