@@ -632,3 +632,36 @@ and the SDC derates them by 10%, twice the derate of the cells.
 
 The withdrawn 128x64 register file and the instances that replace it are
 listed in the Shebelle-CVE plan, section Memory change record.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS`` bits 7:4, one for each cascade, which show
+whether the cascade's partition holds work (the interface, section Cascade
+status). It is a functional ECO on the finished top of release 1.0, and the
+partition is unchanged. The power manager can end a shadow pass once bits
+7:4 read 0 in a read made after the binner sent its last command, every
+command has been accepted and ``drain_valid`` has fallen after the last
+``drain_last``. A bit may read the old value up to three ``pclk`` edges
+after its cascade changes, and the four bits are sampled independently.
+
+To software the rest of the register map is as before. Bits 3:2 and 31:8
+of ``STATUS`` read 0, as in release 1.0, and a driver that masks bits 1:0
+sees no change.
+
+The eight new flops sit on the ``pclk`` chain, ``scan_in[39]`` to
+``scan_out[39]``, which grows from 888 to 896 flops. Every other chain is
+as in release 1.0. The flow's chain list of release 1.1 is
+``BUILD/eco/cve_top/cve_top.chains``.
+
+The outline, the pins and their order, and the place of every release 1.0
+cell are unchanged (sign-off check ``frozen`` of ``signoff/cve_top_eco.toml``).
+A chip floorplan built on the release 1.0 LEF therefore holds. The top's
+Liberty views are written again from the ECO'd layout, since the read path
+of ``apb_rdata`` has changed, and replace release 1.0's in chip timing.
+
+``make handoff-eco`` writes the hand-off of the ECO'd top into
+``BUILD/handoff/cve_top_eco`` with the same views and manifest as for
+release 1.0 (see Hand-off views), from the layout in ``BUILD/eco/cve_top``
+and the sign-off run of ``signoff/cve_top_eco.toml``, and adds the chain
+list. The partition's hand-off is release 1.0's.
