@@ -64,8 +64,9 @@ def git_blob_sha256(commit, path):
 class Run:
     """One sign-off run folder and its report."""
 
-    def __init__(self, level, folder, build):
+    def __init__(self, level, folder, build, name=None):
         self.level = level
+        self.name = name or level
         self.folder = folder
         self.build = build
         self.report_path = os.path.join(folder, "report.json")
@@ -79,6 +80,8 @@ class Run:
                 raise HandoffError(f"{self.report_path} has no '{key}'")
         if self.report["top"] != level:
             raise HandoffError(f"{self.report_path} judged {self.report['top']}, not {level}")
+        if self.report["name"] != self.name:
+            raise HandoffError(f"{self.report_path} is a run of {self.report['name']}, not {self.name}")
 
     def path_of(self, key):
         # The configurations name the default build folder
@@ -91,7 +94,7 @@ class Run:
 
     def reader(self, key):
         return {
-            "reader": f"sign-off of {self.level} (recorded in its report)",
+            "reader": f"sign-off of {self.name} (recorded in its report)",
             "path": self.path_of(key),
             "recorded_as": key,
             "report": self.report_path,
@@ -108,7 +111,7 @@ class Run:
         # The report does not record its configuration, so the files are
         # given as the commit and the checkout hold them
         configuration = []
-        name = f"signoff/{self.level}.toml"
+        name = f"signoff/{self.name}.toml"
         while name:
             text = subprocess.run(["git", "cat-file", "blob", f"{commit}:{name}"], capture_output=True)
             if text.returncode != 0:
@@ -140,7 +143,7 @@ def current(reader, path):
     return {"reader": reader, "path": path, "sha256": sha256(path)}
 
 
-def plan(level, build, runs, flat, check_folder):
+def plan(level, build, layout, runs, flat, check_folder, chains=None):
     """Every file of the level's hand-off: where it comes from and who read it."""
     run = runs[level]
     folder = run.folder
@@ -158,15 +161,15 @@ def plan(level, build, runs, flat, check_folder):
     database_def = os.path.join(check_folder, "database.def")
     items.append({
         "file": f"{level}.odb",
-        "from": f"{build}/{level}/7_final.odb",
+        "from": f"{build}/{layout}/7_final.odb",
         "compare_as": current("DEF written again from this database", database_def),
-        "readers": recorded_by(f"build/{level}/7_final.def", [level]),
+        "readers": recorded_by(f"build/{layout}/7_final.def", [level]),
     })
     items.append({
         "file": f"{level}.def",
-        "from": f"{build}/{level}/7_final.def",
-        "readers": recorded_by(f"build/{level}/7_final.def", [level])
-        + [current(f"sign-off of {level}, its export of the layout", os.path.join(folder, "layout", "final.def"))],
+        "from": f"{build}/{layout}/7_final.def",
+        "readers": recorded_by(f"build/{layout}/7_final.def", [level])
+        + [current(f"sign-off of {run.name}, its export of the layout", os.path.join(folder, "layout", "final.def"))],
     })
 
     # GDS; the partition's copy is placed by the flow, since the top's stream merges it
@@ -179,14 +182,14 @@ def plan(level, build, runs, flat, check_folder):
     else:
         items.append({
             "file": f"{level}.gds",
-            "from": f"{build}/{level}/{level}.gds",
-            "readers": recorded_by(f"build/{level}/{level}.gds", [level]),
+            "from": f"{build}/{layout}/{level}.gds",
+            "readers": recorded_by(f"build/{layout}/{level}.gds", [level]),
         })
 
     # LEF and Liberty, written one corner a session from the SDC without drivers
     views = [f"abstract/{level}.lef"] + [f"abstract/{level}_{corner}.lib" for corner in CORNERS]
     for view in views:
-        item = {"file": view, "placed_by": f"flow/write_views.tcl on {build}/{level}/7_final.odb and 7_final.spef"}
+        item = {"file": view, "placed_by": f"flow/write_views.tcl on {build}/{layout}/7_final.odb and 7_final.spef"}
         if level == PARTITION:
             item["readers"] = recorded_by(f"build/handoff/{level}/{view}", [TOP])
         else:
@@ -209,22 +212,31 @@ def plan(level, build, runs, flat, check_folder):
         "from": os.path.join(folder, "layout", "final.v"),
         "note": "without power pins and physical-only cells, for simulation",
         "readers": [
-            current(f"sign-off of {level} (netlist, equivalence and gate-level simulation)",
+            current(f"sign-off of {run.name} (netlist, equivalence and gate-level simulation)",
                     os.path.join(folder, "layout", "final.v")),
             current("flat timing, clock and idle-power checks", os.path.join(flat[level], "layout", "final.v")),
         ],
     })
     items.append({
         "file": f"{level}.pg.v",
-        "from": f"{build}/{level}/7_final.pg.v",
+        "from": f"{build}/{layout}/7_final.pg.v",
         "note": "with power pins, every cell and the stitched scan chains",
         "readers": [current("netlist written again from this level's database", os.path.join(check_folder, "database.pg.v"))],
     })
+    # The scan check keeps no hash of the chain list, so the copy is tied
+    # to the file in the layout folder that the check reads.
+    if chains:
+        items.append({
+            "file": f"{level}.chains",
+            "from": chains,
+            "note": "scan chains in shift order from scan-in, each flop with its polarity, as stitched in this layout",
+            "readers": [current("scan shift check through every chain", chains)],
+        })
 
     # parasitics: the sign-off's own extraction, which the flat checks read too
     for corner in CORNERS:
         spef = os.path.join(folder, "parasitics", f"{corner}.spef")
-        readers = [current(f"sign-off of {level} at {corner}", spef)]
+        readers = [current(f"sign-off of {run.name} at {corner}", spef)]
         flat_spef = os.path.join(flat[level], "parasitics", f"{corner}.spef")
         if corner == "TT":
             readers.append(current("idle-power check", flat_spef))
@@ -272,30 +284,34 @@ def place(source, target):
 
 
 def collect(arguments):
-    runs = {level: Run(level, path, arguments.build) for level, path in pairs(arguments.run, "--run").items()}
-    flat = pairs(arguments.flat, "--flat")
     level = arguments.level
+    name = arguments.name or level
+    layout = arguments.layout or level
+    runs = {run_level: Run(run_level, path, arguments.build, name if run_level == level else None)
+            for run_level, path in pairs(arguments.run, "--run").items()}
+    flat = pairs(arguments.flat, "--flat")
     if set(runs) != {PARTITION, TOP} or set(flat) != {PARTITION, TOP}:
         raise HandoffError("--run and --flat must name both levels")
 
     # The layout in the build must be the one the sign-off judged
     run = runs[level]
-    for key in (f"build/{level}/7_final.def", f"build/{level}/{level}.gds"):
+    for key in (f"build/{layout}/7_final.def", f"build/{layout}/{level}.gds"):
         path = run.path_of(key)
         if run.recorded(key) is None:
-            raise HandoffError(f"the sign-off of {level} recorded no {key}")
+            raise HandoffError(f"the sign-off of {name} recorded no {key}")
         if not os.path.isfile(path) or sha256(path) != run.recorded(key):
-            raise HandoffError(f"{path} is not the file that the sign-off of {level} judged; run make signoff first")
+            raise HandoffError(f"{path} is not the file that the sign-off of {name} in {run.folder} judged; "
+                               "sign it off again first")
 
     # Every repository file that the sign-off hashed must be the same at the commit
     sources = [key for key in run.report["inputs"] if not key.startswith("build/")]
     differing = [key for key in sources if git_blob_sha256(arguments.commit, key) != run.recorded(key)]
     if differing:
-        raise HandoffError(f"the sign-off of {level} read other sources than commit {arguments.commit} holds: "
+        raise HandoffError(f"the sign-off of {name} read other sources than commit {arguments.commit} holds: "
                            + ", ".join(differing[:8]) + (" and more" if len(differing) > 8 else ""))
 
-    items = plan(level, arguments.build, runs, flat, arguments.database_check)
-    folder = os.path.join(arguments.handoff, level)
+    items = plan(level, arguments.build, layout, runs, flat, arguments.database_check, arguments.chains)
+    folder = os.path.join(arguments.handoff, name)
     for item in items:
         target = os.path.join(folder, item["file"])
         if "from" in item:
@@ -308,7 +324,7 @@ def collect(arguments):
     if arguments.gds_check:
         with open(arguments.gds_check) as stream:
             merged = json.load(stream)
-        _, _, components = memory_change.read_def(f"{arguments.build}/{TOP}/7_final.def", {PARTITION})
+        _, _, components = memory_change.read_def(f"{arguments.build}/{layout}/7_final.def", {PARTITION})
         if merged["faults"] or merged["placed_in_top"] != len(components):
             raise HandoffError(f"the top's GDS places {merged['placed_in_top']} copies of {PARTITION}, "
                                f"its DEF {len(components)}, faults: {merged['faults']}")
@@ -321,7 +337,7 @@ def collect(arguments):
         "level": level,
         "written": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
         "commit": arguments.commit,
-        "commit_check": f"the {len(sources)} repository files that the sign-off of {level} hashed are the same at this commit",
+        "commit_check": f"the {len(sources)} repository files that the sign-off of {name} hashed are the same at this commit",
         "signoff": run.summary(arguments.commit),
         "files": items,
     }
@@ -331,8 +347,8 @@ def collect(arguments):
     with open(path, "w") as stream:
         json.dump(manifest, stream, indent=1)
         stream.write("\n")
-    print(f"handoff {level}: {len(items)} files, manifest {path}")
-    print(f"handoff {level}: sign-off verdict {manifest['signoff']['verdict']}, run finished {manifest['signoff']['finished']}")
+    print(f"handoff {name}: {len(items)} files, manifest {path}")
+    print(f"handoff {name}: sign-off verdict {manifest['signoff']['verdict']}, run finished {manifest['signoff']['finished']}")
     return path
 
 
@@ -384,12 +400,12 @@ def verify(path):
             if relative != MANIFEST and relative not in listed:
                 faults.append(f"{relative} is in the folder but not in the manifest")
 
-    level = manifest["level"]
+    name = manifest["signoff"]["name"]
     if faults:
         for fault in faults:
-            print(f"handoff FAIL {level}: {fault}")
+            print(f"handoff FAIL {name}: {fault}")
         return False
-    print(f"handoff PASS {level}: {len(listed)} files match the manifest, and {readers} reads by the sign-off "
+    print(f"handoff PASS {name}: {len(listed)} files match the manifest, and {readers} reads by the sign-off "
           f"and the own checks agree with them")
     return True
 
@@ -399,6 +415,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     gather = commands.add_parser("collect")
     gather.add_argument("--level", required=True, choices=[PARTITION, TOP])
+    gather.add_argument("--name", help="sign-off configuration, and the hand-off folder; default the level")
+    gather.add_argument("--layout", help="layout folder under the build; default the level")
     gather.add_argument("--build", required=True)
     gather.add_argument("--handoff", required=True)
     gather.add_argument("--commit", required=True)
@@ -406,6 +424,7 @@ def main():
     gather.add_argument("--flat", action="append", default=[], help="LEVEL=folder the flat checks read")
     gather.add_argument("--database-check", required=True, help="folder with the DEF and netlist written again")
     gather.add_argument("--gds-check", help="result of scripts/handoff_gds.py, for the top")
+    gather.add_argument("--chains", help="scan chain list of the layout, handed off beside the netlists")
     check = commands.add_parser("verify")
     check.add_argument("manifest")
     arguments = parser.parse_args()
