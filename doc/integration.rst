@@ -623,6 +623,20 @@ by the sign-off runs and the flat timing check had the same hash (run record
 one corner a session without drivers, and no sign-off reads it, because no
 level stands above the top.
 
+Release 1.1 has a hand-off of its own, since only the top changes. ``make
+handoff-eco`` writes it into ``BUILD/handoff/cve_top_eco`` from the ECO'd
+layout in ``BUILD/eco/cve_top`` and the run of ``signoff/cve_top_eco.toml``
+in ``BUILD/signoff/cve_top_eco``. It holds the same files as the top of
+release 1.0, named ``cve_top`` as before, and the views are written in the
+same way. The scan chains of the ECO'd top are handed off as well
+(``cve_top.chains``), because the new synchronizer flops lie on one of the
+``pclk`` chains. The partitions stay as release 1.0 handed them off. The
+manifest makes the same checks as release 1.0's, so the target fails until
+a sign-off has judged the ECO'd layout in the build. No sign-off reads the
+chain list, so the manifest ties it only to the file in the layout folder
+that the scan shift check reads. ``make handoff-eco-bad`` shows the check
+failing on a copy with a tampered SDC.
+
 ASAP7 has one set of extraction rules, so the SPEF of every corner carries
 the same wires (74.8 pF of wire capacitance in the partition and 135.8 pF in
 the top at SS, TT and FF, by each level's sign-off of ``76c74ad``). The
