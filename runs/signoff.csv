@@ -47,3 +47,28 @@ cve_top,sustained_fraction,1
 cve_top,synth_cells,45268
 cve_top,timed_endpoints,44720
 cve_top,wire_length_um,830716
+cve_top_eco,bench_busy_end_ns,11311.3
+cve_top_eco,bench_busy_start_ns,3354.8
+cve_top_eco,bench_configured_samples_per_cycle,4
+cve_top_eco,bench_cycles,16622
+cve_top_eco,bench_idle_end_ns,12299.2
+cve_top_eco,bench_idle_start_ns,12003.2
+cve_top_eco,bench_sustained_samples_per_cycle,4
+cve_top_eco,bench_workload_commands_per_cycle,0.0499
+cve_top_eco,bench_workload_min_blocks_per_record,8
+cve_top_eco,bench_workload_raster_cycles_per_tile,1792
+cve_top_eco,bench_workload_triangles_per_cycle,0.0114
+cve_top_eco,cell_area_um2,8682.84
+cve_top_eco,core_area_um2,113700
+cve_top_eco,die_area_um2,116571
+cve_top_eco,excepted_endpoints,3888
+cve_top_eco,exceptions,14
+cve_top_eco,hold_slack_ns,0.008147
+cve_top_eco,max_delays_ns,0.74
+cve_top_eco,period_ns,0.74
+cve_top_eco,power_mw,478.247
+cve_top_eco,setup_slack_ns,0.016955
+cve_top_eco,sustained_fraction,1
+cve_top_eco,synth_cells,44262
+cve_top_eco,timed_endpoints,44752
+cve_top_eco,wire_length_um,832453
