@@ -20,7 +20,7 @@ binary (``signoff run signoff/cve_top.toml --only bench --out build/so_bench
     build/so_bench/bench/obj/bench +verilator+seed+1 +test=workload +seed=1 +max_cycles=3000 +period_ns=0.74
 
 and the team's simulator with the command of ``tools/sim.mk``, seed 1, on
-``tb/poppy.f`` with ``+test=workload +max_cycles=3000``. Both print::
+its file list in ``tb/`` with ``+test=workload +max_cycles=3000``. Both print::
 
     BENCH ERROR cycle 3000: watchdog: 3000 cycles
     RECORD and triangle of one slot accepted in one cycle: 0 times
