@@ -176,3 +176,10 @@ check-signoff-cve_top_eco: $(ECO_SRC)/ready
 
 ECO_CHECK_TARGETS := check-signoff-cve_top_eco eco-equiv check-eco-scan check-eco-vt
 check: $(ECO_CHECK_TARGETS)
+
+# Which of the ECO's new cells the sign-off's sampled DRC windows held (a
+# count only; the sign-off's drc check is the judgement)
+ECO_DRC_RUN ?= $(ECO_SIGNOFF)
+.PHONY: eco-drc-windows
+eco-drc-windows: scripts/eco_drc_windows.py
+	$(KLAYOUT) -zz -rd results=$(ECO_TOP_RESULTS) -rd run=$(ECO_DRC_RUN) -r scripts/eco_drc_windows.py
