@@ -3,7 +3,7 @@ Choice of SAMPLES
 
 The first synthesis put the partition at 74,808 cells with ``SAMPLES`` = 16,
 against the plan's 45,000, so the engine would place well over the 275,000
-cells that the specification expects. We synthesized the partition again at
+cells that the specification expects. The partition was synthesized again at
 8 and 4 with the level's script and settings (high effort, LVT and SLVT,
 3 threads), on the RTL of commit ``f0144be`` with only the header changed.
 

@@ -104,8 +104,8 @@ on the same RTL:
      - 12.7%
      - -213
 
-The default breaks the 35% cap, and RVT costs far too much time, so we
-synthesize with LVT and SLVT at a price of 0.10.
+The default breaks the 35% cap, and RVT costs far too much time, so the
+levels are synthesized with LVT and SLVT at a price of 0.10.
 
 Equivalence
 -----------

@@ -13,7 +13,7 @@ incrementally and extracted. The stage writes ``6_eco.odb``, ``6_eco.spef``,
 Where nothing misses, the routed layout is written unchanged with its own
 extraction and router report. ``7_final`` now reads ``6_eco.odb``.
 
-We ran it through make in a build folder made from a cached build whose
+It ran through make in a build folder made from a cached build whose
 stage stamps match the flow of ``e9401d1``. The flow was ``e9401d1`` with
 the ECO commits ``30b8136`` and ``a88d178`` on top, with 4 threads. The hook
 file and the late-stage procedures changed, so the clock tree and routing of

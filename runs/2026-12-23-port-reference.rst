@@ -12,7 +12,7 @@ head of ``flow/report_stage.tcl``, after ``save_stage``, and in
 ``scripts/flow_gate.tcl`` after its extraction. Each stage report now also
 lists its worst input and output port path (``port_in_setup_ps`` and so on).
 
-We measured on copies of the release 1.0 build (``76c74ad``, make signoff
+The figures come from copies of the release 1.0 build (``76c74ad``, make signoff
 at 8 threads). The sign-off's figures come from its ``timing/func/*/sta.tsv``
 and ``report.json``. The flow's figures before and after come from one
 session on the top's ``7_final.odb`` that loads and extracts as
@@ -149,10 +149,11 @@ remains against the sign-off is the extraction (2.5 ps on the mean, and a
 few ps on each port wire), at most 5.2 ps (``cmd_data[16]``). The outputs
 still read below the sign-off in every group, by 32 to 55 ps in setup and
 12 to 29 ps in hold, and the drain's output hold moved 5.8 ps further from
-it. The change does not explain that gap, and we have not traced it. The flow's capture at the reference is early, 78 ps before
-its late arrival, with only the shared branch credited. The
-sign-off's output paths are not in its reports, so we could not compare
-them step by step. The flow errs on the safe side there.
+it. The change does not explain that gap, and the gap was not traced. The
+flow's capture at the reference is early, 78 ps before its late arrival,
+with only the shared branch credited. The sign-off's output paths are not
+in its reports, so the two could not be compared step by step. The flow
+errs on the safe side there.
 
 Layout unchanged
 ----------------
@@ -160,7 +161,7 @@ Layout unchanged
 ``make final FLOW_THREADS=8`` on copies of the build reran ``5_cts``,
 ``6_route``, ``6_eco`` and ``7_final`` of both levels with the new scripts
 (11.4 minutes). The partition's views were not rewritten, because their
-inputs kept their content. We compared with ``cmp`` against the release
+inputs kept their content. ``cmp`` compared them with the release
 build:
 
 - every ``5_cts``, ``6_global``, ``6_route``, ``6_eco`` and ``7_final``
@@ -173,5 +174,5 @@ build:
 - the route stage's Vt swap returned the same cells (top 0 back to LVT,
   3,234 SLVT, partition 229 back to LVT, 20,880 SLVT)
 
-We did not rerun synthesis, placement, the hand-off views or the
-sign-off, since their inputs are unchanged.
+Synthesis, placement, the hand-off views and the
+sign-off were not run again, since their inputs are unchanged.
