@@ -1007,7 +1007,7 @@ released and ``make signoff`` still rebuilds release 1.0. The RTL change is
 configuration request's synchronizer, and their outputs in the ``STATUS``
 read. The partition does not change.
 
-We make the change by script (``flow/eco_cascade_busy.tcl``) on the
+The change is made by script (``flow/eco_cascade_busy.tcl``) on the
 finished 1.0 database. The eight flops take the names that resynthesis of
 the patched RTL gives them, since equivalence pairs registers by name, and
 the gates are instanced by the script. Every 1.0 cell is locked while the
@@ -1090,4 +1090,5 @@ as goals: 34 to 44 cells added (up to 10 repair buffers), no cell moved,
 and at most 79 nets rerouted (two for each repair buffer). With the pin
 buffers the flow's extraction gives the crossings 190.8 to 224.2 ps of
 slack against the 717 ps bound, so the cascade 1 wire arrives at about
-526 ps, below the 590 to 660 ps estimated for the unbuffered wire.
+526 ps, below the 590 to 660 ps estimated for the unbuffered wire. Run
+record 2026-12-23-eco-status compares the whole estimate with the result.

@@ -202,3 +202,12 @@ sign-off's record check compares every later run with it.
      - not run
      - not run
      - not run
+   * - `2026-12-23-eco-status <2026-12-23-eco-status.rst>`_
+     - ``cve_top`` (release 1.1)
+     - ECO on the finished 1.0 top, whole sign-off and release, PASS
+     - +17.0
+     - 0
+     - +8.1 (FF)
+     - as routed in 1.0
+     - 0
+     - 8,683
