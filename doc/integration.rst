@@ -679,3 +679,6 @@ of ``apb_rdata`` has changed, and replace release 1.0's in chip timing.
 release 1.0 (see Hand-off views), from the layout in ``BUILD/eco/cve_top``
 and the sign-off run of ``signoff/cve_top_eco.toml``, and adds the chain
 list. The partition's hand-off is release 1.0's.
+In the clean build of ``9788b1c`` (run record 2026-12-23-eco-status) it
+wrote 21 files, and the 18 reads of them by the ECO's sign-off and the own
+checks had the same hashes as the manifest.

@@ -3,7 +3,7 @@ Bench exit status on a failing run
 
 Release 1.0's testbench reported a miss only by its last line. ``finish_run``
 printed ``BENCH FAIL: N errors`` and then called ``$finish``, so both the
-sign-off's Verilator build and the team's simulator ended the run with exit
+sign-off's Verilator build and the project's simulator ended the run with exit
 status 0. The sign-off reads the line and was not misled, but any script or
 make target that judges a run by its status would have taken a failing run
 as passing.
@@ -19,7 +19,7 @@ binary (``signoff run signoff/cve_top.toml --only bench --out build/so_bench
 
     build/so_bench/bench/obj/bench +verilator+seed+1 +test=workload +seed=1 +max_cycles=3000 +period_ns=0.74
 
-and the team's simulator with the command of ``tools/sim.mk``, seed 1, on
+and the project's simulator with the command of ``tools/sim.mk``, seed 1, on
 its file list in ``tb/`` with ``+test=workload +max_cycles=3000``. Both print::
 
     BENCH ERROR cycle 3000: watchdog: 3000 cycles
