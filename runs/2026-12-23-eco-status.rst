@@ -86,6 +86,25 @@ SIGNOFF PASS on 30 checks, setup +15.9 ps at SS and hold +8.6 ps at FF.
 of the ECO'd top, and 18 reads by the sign-off and the own checks agreeing
 with them.
 
+Lines of the release run's log (``build/release/cve_top_eco.log``, times
+in seconds from its start), and the partition's verdict::
+
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  crossings    8 of 8 items passed, 253 s
+    PASS  frozen       4 of 4 items passed, 323 s
+    PASS  slack        42 of 42 items passed, 345 s
+    PASS  coverage     5 of 5 items passed, 349 s
+    PASS  rtl          7 of 7 items passed, 704 s
+    PASS  lvs          7 of 7 items passed, 799 s
+    PASS  routing      6 of 6 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1325 s
+    PASS  drc          3 of 3 items passed, 1858 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 3551 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS cve_top_eco: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS cve_cascade: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 .. list-table::
    :header-rows: 1
 
