@@ -81,7 +81,10 @@ and ``busy_bits_swapped`` (31 errors) in ``test=status``, the two hazard
 faults in ``test=hazard``, the withdrawn register file in the netlist, and
 the partition's root clock gate held open in idle power. The unchanged
 partition's release run (``build/release/cve_cascade``, 17 minutes) gave
-SIGNOFF PASS on 30 checks, setup +15.9 ps at SS and hold +8.6 ps at FF.
+SIGNOFF PASS on 30 checks, setup +15.9 ps at SS and hold +8.6 ps at FF,
+mutants 26 of 30 and 18 of 20 by the design's own bench (survivors 1, 6,
+16, 17, 99 and 109; the extra bench kills 6 and 99, and does not count at
+a release).
 ``make handoff handoff-bad handoff-eco handoff-eco-bad`` passed: 21 files
 of the ECO'd top, and 18 reads by the sign-off and the own checks agreeing
 with them.
