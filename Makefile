@@ -159,9 +159,6 @@ check: $(CHECK_TARGETS)
 # Whole sign-off of both levels and the own checks on its results
 include scripts/signoff.mk
 
-# Release 1.1, the ECO on the finished top
-include scripts/eco.mk
-
 # Small pictures of the placed levels for the documents
 images: pictures $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level)_routed.png)
 	mkdir -p doc/images

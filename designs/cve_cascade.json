@@ -56,7 +56,8 @@
       "tb/cve_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_cascade0",

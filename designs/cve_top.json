@@ -68,7 +68,8 @@
       "tb/cve_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -82,7 +83,8 @@
       "+test=second +seed=1",
       "+test=row0 +seed=1",
       "+test=corners +seed=1",
-      "+test=rules +seed=1"
+      "+test=rules +seed=1",
+      "+test=status +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

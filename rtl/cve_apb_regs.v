@@ -26,7 +26,10 @@ module cve_apb_regs (
     input  wire         acknowledge,
     input  wire [255:0] counters,
     input  wire         config_needed,
-    output wire [311:0] config_data
+    output wire [311:0] config_data,
+
+    // status of the cascades, from clk
+    input  wire [3:0]   cascade_busy
 );
 
     localparam integer SAMPLES = `CVE_SAMPLES;
@@ -81,6 +84,22 @@ module cve_apb_regs (
         .sync_out (needed_sync)
     );
 
+    // Each cascade's busy level has a synchronizer of its own, held by the core reset
+    // alone like the configuration request, so that the bits run through an APB reset.
+    wire [3:0] cascade_busy_sync;
+
+    genvar cascade;
+    generate
+        for (cascade = 0; cascade < 4; cascade = cascade + 1) begin : g_busy_sync
+            cve_sync u_busy_sync (
+                .clk      (pclk),
+                .rst_n    (core_rst_n),
+                .async_in (cascade_busy[cascade]),
+                .sync_out (cascade_busy_sync[cascade])
+            );
+        end
+    endgenerate
+
     // address decode
     wire       access      = apb_sel & apb_enable;
     wire       at_ctrl     = (apb_addr == 12'h000);
@@ -105,7 +124,7 @@ module cve_apb_regs (
     always @(*) begin
         read_value = 32'd0;
         if (at_status)
-            read_value = {30'd0, needed_sync | !core_rst_n, busy};
+            read_value = {24'd0, cascade_busy_sync, 2'd0, needed_sync | !core_rst_n, busy};
         if (at_clear)
             read_value = {8'd0, stage_clear_depth};
         if (at_samples)

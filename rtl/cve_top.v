@@ -240,6 +240,7 @@ module cve_top (
     wire         acknowledge;
     wire [255:0] counters;
     wire [3:0]   stat_eval;
+    wire [3:0]   stat_busy;
     wire         apb_ready_q;
 
     cve_apb_regs u_apb_regs (
@@ -259,7 +260,8 @@ module cve_top (
         .acknowledge    (acknowledge),
         .counters       (counters),
         .config_needed  (config_needed),
-        .config_data    (config_data)
+        .config_data    (config_data),
+        .cascade_busy   (stat_busy)
     );
 
     cve_apb_regs_core u_apb_regs_core (
@@ -305,7 +307,7 @@ module cve_top (
         .cfg_origin_y    (cfg_origin_y[15:0]),
         .cfg_clear_depth (cfg_clear_depth[23:0]),
         .stat_eval       (stat_eval[0]),
-        .stat_busy       (),
+        .stat_busy       (stat_busy[0]),
         .scan_en         (scan_en),
         .scan_in         (scan_in[7:0]),
         .scan_out        (scan_out[7:0])
@@ -333,7 +335,7 @@ module cve_top (
         .cfg_origin_y    (cfg_origin_y[31:16]),
         .cfg_clear_depth (cfg_clear_depth[47:24]),
         .stat_eval       (stat_eval[1]),
-        .stat_busy       (),
+        .stat_busy       (stat_busy[1]),
         .scan_en         (scan_en),
         .scan_in         (scan_in[15:8]),
         .scan_out        (scan_out[15:8])
@@ -361,7 +363,7 @@ module cve_top (
         .cfg_origin_y    (cfg_origin_y[47:32]),
         .cfg_clear_depth (cfg_clear_depth[71:48]),
         .stat_eval       (stat_eval[2]),
-        .stat_busy       (),
+        .stat_busy       (stat_busy[2]),
         .scan_en         (scan_en),
         .scan_in         (scan_in[23:16]),
         .scan_out        (scan_out[23:16])
@@ -389,7 +391,7 @@ module cve_top (
         .cfg_origin_y    (cfg_origin_y[63:48]),
         .cfg_clear_depth (cfg_clear_depth[95:72]),
         .stat_eval       (stat_eval[3]),
-        .stat_busy       (),
+        .stat_busy       (stat_busy[3]),
         .scan_en         (scan_en),
         .scan_in         (scan_in[31:24]),
         .scan_out        (scan_out[31:24])

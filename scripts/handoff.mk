@@ -52,53 +52,6 @@ handoff: $(HANDOFF_SCRIPTS) flow/write_views.tcl
 		$(handoff_folders) --database-check $(HANDOFF_CHECK)/cve_top --gds-check $(HANDOFF_CHECK)/gds.json
 	@echo "handoff: took $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/started) )) s"
 
-# Hand-off of the ECO'd top of release 1.1, from its layout in build/eco and
-# its own sign-off, with the views written as for the top of release 1.0.
-# The check folder is its own, since make handoff empties HANDOFF_CHECK and
-# each manifest names the DEF and netlist written again there.
-HANDOFF_RUN_cve_top_eco ?= $(BUILD)/signoff/cve_top_eco
-HANDOFF_FLAT_cve_top_eco ?= $(BUILD)/signoff/cve_top_eco
-HANDOFF_ECO_CHECK := $(BUILD)/handoff_check_eco
-eco_handoff := $(HANDOFF)/cve_top_eco
-eco_views := abstract/cve_top.lef $(foreach corner,SS TT FF,abstract/cve_top_$(corner).lib)
-
-.PHONY: handoff-eco handoff-eco-bad
-
-handoff-eco: $(HANDOFF_SCRIPTS) flow/write_views.tcl
-	rm -rf $(HANDOFF_ECO_CHECK)
-	mkdir -p $(HANDOFF_ECO_CHECK)/views $(eco_handoff)/abstract
-	@date +%s > $(HANDOFF_ECO_CHECK)/started
-
-# views, SS first since it writes the LEF; written aside, since the view
-# script names its folder after the level
-	rm -f $(addprefix $(eco_handoff)/,$(eco_views))
-	$(foreach corner,SS FF TT,$(call late_env,cve_top) FLOW_RESULTS=$(ECO_TOP_RESULTS) FLOW_HANDOFF=$(HANDOFF_ECO_CHECK)/views \
-		FLOW_SDC=constraints/cve_top.func.sdc FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNER=$(corner) $(handoff_pnr) flow/write_views.tcl \
-		> $(HANDOFF_ECO_CHECK)/views/$(corner).log 2>&1 || { tail -5 $(HANDOFF_ECO_CHECK)/views/$(corner).log; exit 1; };)
-	@for view in $(eco_views); do test -s $(HANDOFF_ECO_CHECK)/views/cve_top/$$view \
-		|| { echo "handoff-eco: $(HANDOFF_ECO_CHECK)/views/cve_top/$$view was not written" >&2; exit 1; }; done
-	$(foreach view,$(eco_views),cp $(HANDOFF_ECO_CHECK)/views/cve_top/$(view) $(eco_handoff)/$(view);)
-
-# database written out again
-	HANDOFF_DATABASE=$(ECO_TOP_RESULTS)/7_final.odb HANDOFF_CHECK=$(HANDOFF_ECO_CHECK)/cve_top \
-		$(handoff_pnr) scripts/handoff_database.tcl > $(HANDOFF_ECO_CHECK)/cve_top.database.log 2>&1 \
-		|| { tail -5 $(HANDOFF_ECO_CHECK)/cve_top.database.log; exit 1; }
-
-# partition inside the top's GDS
-	$(KLAYOUT) -zz -rd top_gds=$(ECO_TOP_RESULTS)/cve_top.gds -rd partition_gds=$(HANDOFF)/cve_cascade/cve_cascade.gds \
-		-rd top=cve_top -rd partition=cve_cascade -rd out=$(HANDOFF_ECO_CHECK)/gds.json -r scripts/handoff_gds.py \
-		> $(HANDOFF_ECO_CHECK)/gds.log 2>&1 || { tail -5 $(HANDOFF_ECO_CHECK)/gds.log; exit 1; }
-	@grep "^handoff_gds" $(HANDOFF_ECO_CHECK)/gds.log
-
-# copies, the chain list, the manifest and its check
-	python3 scripts/handoff.py collect --level cve_top --name cve_top_eco --layout $(patsubst $(BUILD)/%,%,$(ECO_TOP_RESULTS)) \
-		--build $(BUILD) --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) \
-		--run cve_cascade=$(HANDOFF_RUN_cve_cascade) --flat cve_cascade=$(HANDOFF_FLAT_cve_cascade) \
-		--run cve_top=$(HANDOFF_RUN_cve_top_eco) --flat cve_top=$(HANDOFF_FLAT_cve_top_eco) \
-		--database-check $(HANDOFF_ECO_CHECK)/cve_top --gds-check $(HANDOFF_ECO_CHECK)/gds.json \
-		--chains $(ECO_TOP_RESULTS)/cve_top.chains
-	@echo "handoff-eco: took $$(( $$(date +%s) - $$(cat $(HANDOFF_ECO_CHECK)/started) )) s"
-
 # The manifest's check must fail on a tampered copy of a top's hand-off:
 # its functional SDC with the clock cut to 700 ps. The arguments are the
 # hand-off's name and the target that writes it.
@@ -126,9 +79,6 @@ endef
 
 handoff-bad: scripts/handoff.py
 	$(call handoff_tampered,cve_top,handoff)
-
-handoff-eco-bad: scripts/handoff.py
-	$(call handoff_tampered,cve_top_eco,handoff-eco)
 
 # Memory change record
 .PHONY: memory-change check-memory-change check-memory-change-bad

@@ -49,7 +49,7 @@ define power_run
 rm -rf $(1); \
 mkdir -p $(1); \
 $(if $(value sim_activity),true,echo "idle_power FAIL: tools/sim.mk defines no sim_activity, so the simulator records no activity" > $(1)/power.log; exit 1); \
-printf '%s\n' +incdir+rtl $(power_cells)/*.v $(POWER_MODELS) $(2) $(3) $(POWER_BENCH) > $(1)/files.f; \
+printf '%s\n' +incdir+rtl +incdir+tb $(power_cells)/*.v $(POWER_MODELS) $(2) $(3) $(POWER_BENCH) > $(1)/files.f; \
 $(power_run_limit) $(call sim_cmd,$(1)/files.f,idle_power_bench,1) +test=workload $(sim_netlist_options) \
 	> $(1)/workload.log 2>&1 || { tail -5 $(1)/workload.log; echo "idle_power FAIL: the workload did not run on the netlists" > $(1)/power.log; exit 1; }; \
 grep -q "^BENCH PASS" $(1)/workload.log \

@@ -24,7 +24,7 @@ files = [
   "rtl/cve_tri_setup_recip.v", "tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv",
   "tb/cve_tb_drivers.sv", "tb/cve_tb_rules.sv", "tb/cve_tb.sv",
 ]
-inc = ["rtl"]
+inc = ["rtl", "tb"]
 defines = ["CVE_PARTITION_STATUS"]
 plusargs = ["+test=rules +seed=1"]
 

@@ -21,7 +21,7 @@ extra_samples = "4"
 [[extra_bench]]
 top = "cve_tb"
 files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb_rules.sv", "tb/cve_tb.sv"]
-inc = ["rtl"]
+inc = ["rtl", "tb"]
 defines = ["CVE_SAMPLES=$extra_samples"]
 plusargs = ["+test=row0 +seed=2", "+test=random +seed=4", "+test=workload +seed=2"]
 
@@ -135,6 +135,11 @@ modes = ["func"]
 reason = "APB reset, asserted asynchronously and released through a synchronizer in each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cascade*.stat_busy"]
+reason = "each cascade's busy level, a register in the partition, into a two-flop synchronizer of its own in pclk; the bits are read independently, as the interface states"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_commit", "u_apb_regs.commit_step", "u_apb_regs.commit_inv_step",
   "u_apb_regs.commit_origin", "u_apb_regs.commit_clear_depth"]
@@ -202,3 +207,12 @@ release = true
 [[fault]]
 patch = "tests/faults/same_cycle_record_not_marked.patch"
 fails = "bench:run/test=hazard,seed=1"
+
+# Faults of the cascade status bits (release 1.1); the status run must fail
+[[fault]]
+patch = "tests/faults/busy_sync_bypassed.patch"
+fails = "bench:run/test=status,seed=1"
+
+[[fault]]
+patch = "tests/faults/busy_bits_swapped.patch"
+fails = "bench:run/test=status,seed=1"

@@ -1692,6 +1692,8 @@ module cve_tb;
         wait_drained();
     endtask
 
+    `include "cve_tb_status.sv"
+
     // Test selection
     initial begin
         #0;
@@ -1706,6 +1708,7 @@ module cve_tb;
             "second": test_second();
             "row0": test_row0();
             "corners": test_corners();
+            "status": test_status();
             default: sb.error($sformatf("unknown test %s", test_name));
         endcase
         wait_drained();
