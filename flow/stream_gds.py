@@ -68,5 +68,10 @@ if missing:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(design)
-result.write(out)
+
+# No time stamps, so that two streams of one DEF give the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"stream_gds: wrote {out} with {result.cells()} cells")
