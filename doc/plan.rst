@@ -995,8 +995,20 @@ partition's lines and branches stay fully covered, the top's reach 100% and
 those of the freeze (26 of 30 and 18 of 20 in the partition, 27 of 30 and 20
 of 20 at the top).
 
+Release 1.2 takes the release 1.1 change into ``rtl/`` (commit ``76f5d48``):
+the four ``cve_sync`` instances of the cascade status in ``cve_apb_regs`` and
+the partitions' ``stat_busy`` pins wired to them in ``cve_top``. Its reason is
+the release 1.1 specification of ``STATUS`` bits 7:4, which until then was
+built only as an ECO on the 1.0 layout. The partition's RTL does not change,
+and the bench in ``tb/`` is the one release 1.1 signed off with.
+
 Release 1.1: cascade status ECO
 -------------------------------
+
+This section describes release 1.1 as it was built, at commit ``9788b1c``.
+From release 1.2 on the change is part of ``rtl/`` and the layout is built
+from synthesis, so the ECO script, its patches and its configuration are no
+longer on the main line.
 
 Release 1.1 brings each partition's ``stat_busy`` to ``STATUS`` bits 7:4
 (see Cascade status in the interface). It is made as a functional ECO on the
@@ -1092,3 +1104,107 @@ buffers the flow's extraction gives the crossings 190.8 to 224.2 ps of
 slack against the 717 ps bound, so the cascade 1 wire arrives at about
 526 ps, below the 590 to 660 ps estimated for the unbuffered wire. Run
 record 2026-12-23-eco-status compares the whole estimate with the result.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+Release 1.2 lays out both levels again from synthesis, with release 1.1 in
+the RTL, and takes back standard-cell power and area at the same clock,
+constraints, outlines and top pins. Nothing that chip integration sees at
+the top's pins changes. The baseline is release 1.1 as built at
+``9788b1c``, measured by ``scripts/power_report.tcl`` at TT on the workload
+of the idle-power check (run record 2026-12-24-power-baseline). Its main
+figures, from that check's run on the 1.1 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (engine, standard cells, TT)
+     - Release 1.1
+   * - Full load
+     - 57.07 mW: registers 25.56, other logic 16.85, clock buffers and gates 14.79
+   * - Leakage at full load
+     - 1.28 mW
+   * - Idle
+     - 3.33 mW (5.84%)
+   * - Cell area, partition and top (sign-off)
+     - 9,536 um2 and 8,683 um2
+   * - SLVT share, partition and top
+     - 32.0% and 5.1%
+
+Targets
+~~~~~~~
+
+Against the baseline, measured by the same script on the same workload:
+leakage at least 20% lower, full-load power at least 5% lower, standard-cell
+area at least 3% lower at each level, SLVT at most 25% of the cells at each
+level, and idle power still at most 15% of full load. The area targets are
+goals of the sign-off (``cell_area_um2`` at most 9,250 um2 in the partition
+and 8,422 um2 at the top). The others are goals of the power script's check,
+which reports a miss under the key ``cve_engine-power`` in
+``signoff/pending``. The specification's 35% SLVT cap stays the bar of the
+threshold check.
+
+Everything else stays as signed off: the clock at SS with its uncertainty
+and OCV, the modes and their constraints, the port budgets, the insertion
+window and skew through the hierarchy, both outlines and the top's pins and
+their order. Setup at SS and hold at FF stay at or above 0 in both modes at
+each level, at sign-off and in the flat timing check.
+
+Slack floor
+~~~~~~~~~~~
+
+Recovery spends only the setup slack above a floor. The flow times on its
+own extraction and the sign-off on its own, and where the flow's slack is
+the larger, a path that the flow leaves at 0 fails at sign-off. The floor
+is therefore at least the largest amount by which the flow's setup slack at
+SS exceeds the sign-off's on the same layout, over every endpoint of a
+level. Run record 2026-12-24-port-pessimism measures that amount. Hold keeps
+the margins that the flow's repair already uses, since recovery makes cells
+slower and leaves hold no worse on data paths.
+
+Techniques and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each technique is judged at the stage where it first shows, and recorded
+with what it gained. The estimates below were made before the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Technique
+     - Where
+     - Estimated gain
+   * - Output-port pessimism of the flow traced and mended
+     - top, late stages
+     - fewer setup repairs on the output paths, under 1% of the top's area;
+       above all a correct floor
+   * - SLVT back to LVT, and LVT to RVT, on cells whose paths keep slack above
+       the floor
+     - both levels, routed database
+     - leakage 25 to 35% lower, about 0.4 mW of full load; no area
+   * - Downsizing on paths with slack, and repair buffers that are no longer
+       needed
+     - both levels, routed database
+     - 3 to 6% of cell area, about 1 mW of switching power
+   * - Clock tree of smaller buffers at the same insertion delay and skew
+     - both levels, clock tree stage
+     - 5 to 10% of the clock group, 0.7 to 1.5 mW
+   * - Clock gates in front of wide registers that hold for most cycles
+     - RTL or synthesis, where the workload shows such registers
+     - about 0.45 mW for each 1,000 flops held 80% of the time
+
+The threshold estimate follows from the TT Liberty, where a cell leaks about
+ten times as much in SLVT as in LVT and a hundred times as much as in RVT
+(``INVx1``: 2,552, 252 and 26 pW). The partition's 21,000 SLVT cells carry
+nearly all of its leakage, so SLVT at 20% of the cells takes about a third
+of it away. A swap between flavours keeps the footprint, so it needs no new
+routing. The register estimate follows from the registers' internal power,
+24.3 mW for about 43,000 flops, or 0.57 uW a flop at full clock.
+
+Recovery can break other things, and each of those has its own check: hold
+at FF after cells are made slower or smaller, the clock's insertion window
+and skew when the tree changes, scan shift through clock gates, the static
+drop, the idle ratio (full load falls while idle power mostly does not), and
+the top's timing against partition views that change with the partition's
+layout. The design review lists them with the runs that cover them.

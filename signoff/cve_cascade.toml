@@ -91,3 +91,8 @@ gds = "build/cve_cascade/cve_cascade.gds"
 [[fault]]
 patch = "tests/faults/drain_clear_not_latched.patch"
 fails = "bench:run/test=second,seed=1"
+
+# Release 1.2: standard-cell area at most 97% of release 1.1's (9,536.4 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 9250

@@ -216,3 +216,8 @@ fails = "bench:run/test=status,seed=1"
 [[fault]]
 patch = "tests/faults/busy_bits_swapped.patch"
 fails = "bench:run/test=status,seed=1"
+
+# Release 1.2: standard-cell area at most 97% of release 1.1's (8,682.8 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 8422
