@@ -265,3 +265,147 @@ carry the fixes below.
        netlist simulation without delays, and that no read completes while
        ``preset_n`` is asserted.
      - ``test=status`` on the RTL and on both netlists
+
+Release 1.2 recovery
+--------------------
+
+The plan's section on the release 1.2 power and area recovery was reviewed
+from the requirements, the interface and that section alone, with the
+kit's Liberty and LEF for cell figures, before the first recovery run. The
+plan now carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - serious
+     - The plan said that recovery leaves hold no worse on data paths. An
+       ``HB4xp67`` in front of a parameter-buffer SRAM pin (50 ps of hold at
+       every corner) gives +11 ps at FF. The pin has hundreds of ps of setup
+       slack, so recovery takes it first: made an ``HB1xp67`` it leaves
+       -9 ps, removed -25 ps. A capture flop moved from SLVT to RVT needs
+       4 ps more hold (8.7 to 12.7 ps at FF).
+     - Every resize, swap or removal is kept only if hold at FF stays above
+       the flow's hold margin, timed again after each batch. Hold buffers and
+       delay cells are never made smaller or removed on setup grounds.
+     - Sign-off hold at FF in both modes at each level, and flat timing at FF,
+       which covers every SRAM pin
+   * - P2
+     - serious
+     - A tree rebuilt from smaller buffers, or clock buffers moved to RVT,
+       changes the SS to FF ratio of a branch (LVT ``BUFx12f`` 1.93, RVT
+       2.10 to 2.18). A partition branch of 300 ps at SS that is balanced at
+       SS arrives 7 to 12 ps earlier at FF than the top's unchanged tree, and
+       paths from the partition to the top's SRAMs lose that hold margin. A
+       ``BUFx4f`` leaf of 40 flops breaks the 60 ps clock slew limit.
+     - Clock buffers and gates keep their cells in the threshold swap, so the
+       tree stays in one flavour. A change of the tree's buffers is judged at
+       SS and FF and against the slew limit.
+     - The hierarchy clock check, the sign-off's clocks and clock_slew_ps,
+       flat hold at FF across the boundary
+   * - P3
+     - serious
+     - The widest registers that hold are port registers (the 256-bit
+       triangle register loads once in four cycles). A gate in front of one
+       adds 23 to 50 ps to its branch (``ICGx1`` 51 to 88 ps at SS), which
+       takes a port register at 625 ps past the 640 ps cap and out of the
+       610 to 640 ps window.
+     - No new clock gate in front of a port register. A gate elsewhere
+       replaces a buffer stage of its branch.
+     - The hierarchy clock check (port registers 610 to 640 ps), the
+       sign-off's clocks at both levels
+   * - P4
+     - serious
+     - A gate inferred with its test enable tied low stops its registers in
+       shift whenever the functional enable is low (``tri_valid`` is 0 in
+       shift), so 256 flops never shift, while equivalence and gate-level
+       simulation, which hold ``scan_en`` at 0, still pass. An unbalanced
+       gate also costs 12 to 17 ps of shift hold at FF on each hop from an
+       ungated flop.
+     - Every new gate takes ``scan_en`` on its test enable. Chains are
+       stitched after the gates exist, and hold is repaired in shift mode too.
+     - The scan shift check through every chain on the finished netlists, the
+       sign-off's shift-mode hold at FF
+   * - P5
+     - serious
+     - A partition's port paths show large slack inside the partition, so
+       recovery takes them first and the top pays. An ``SDFHx1`` output
+       register in RVT has 90 ps more clock to Q than ``SDFHx2`` LVT, and an
+       input buffer, gate and flop moved to RVT add 73 ps on the crossbar's
+       return path. A top timed on release 1.1's views misses this.
+     - The partition's port registers and port buffers keep their cells. The
+       partition is recovered first, its views are written again one corner a
+       session, and the top is built and recovered on them.
+     - Flat timing at SS and FF in both modes, the top's sign-off on the new
+       views
+   * - P6
+     - serious
+     - The floor covered setup at SS only, was to be measured on release
+       1.1's layouts before the output-port fix moved the very endpoints it
+       came from, and kept nothing for hold buffers added later (an
+       ``HB1xp67`` at a D pin costs 36 ps at SS).
+     - The floor is set for setup at SS and hold at FF at each level, from
+       the flow against the sign-off on the same layout after the port fix,
+       and is measured again on the recovered layout. Hold repair runs before
+       setup recovery.
+     - Run record of the flow against the sign-off (port pessimism), the
+       recovery run record
+   * - P7
+     - minor
+     - Eight cells of one path swapped together, each with slack alone: LVT to
+       RVT costs 7 to 14 ps a stage, so eight add about 88 ps to a path that
+       had 60 ps above the floor, and it ends 28 ps below it.
+     - Swaps go in batches, and the design is timed again after each batch.
+     - The recovery stage's log, sign-off setup at SS
+   * - P8
+     - serious
+     - A register with a synchronous reset behind a new gate whose enable is
+       only its load term keeps its old value through the whole ``rst_n``,
+       while the check of the netlist against the RTL passes because the RTL
+       has the same fault.
+     - A new gate's enable also holds its domain's reset, as every gate of the
+       RTL does. An RTL change follows the freeze rule of the plan.
+     - The locked bench's mid-traffic reset runs on RTL and netlists, the
+       mutants
+   * - P9
+     - minor
+     - A clock gate that synthesis adds has no RTL name, so activity taken
+       from an RTL simulation would give its clock pins the clock's own rate
+       and read no gain.
+     - Power is measured from a simulation of the finished netlists, with at
+       least 95% of the pins annotated, clock pins included.
+     - The power script's annotated share for release 1.1 and release 1.2
+   * - P10
+     - minor
+     - The core side's request synchronizer has nearly a cycle of slack, so
+       a swap to RVT takes it first and cuts the time it has to resolve from
+       644 to 592 ps, with a slower flop.
+     - Synchronizer flops keep their cells.
+     - The recovery stage's list of cells it leaves alone, the threshold check
+   * - P11
+     - minor
+     - The plan's ``INVx1`` leakage figures were half the Liberty's
+       (5,104, 503 and 51 pW), since the zero rows of the ground pin were
+       averaged in.
+     - Figures corrected; the ratios stand.
+     - None needed
+   * - P12
+     - serious
+     - SRAM pins need about 50 ps of hold, about five buffers an input. Those
+       buffers look like repair buffers that no longer serve, and removing
+       two of them takes 26 ps from a margin sized to pass.
+     - As P1: hold-repair cells are never removed on setup grounds.
+     - As P1
+
+The same review recomputed the estimates. The leakage ratios hold (median
+over 202 cells 10.1 from SLVT to LVT, 9.6 from LVT to RVT). A clock gate
+saves about 0.95 mW for each 1,000 flops held 80% of the time, twice the
+plan's first figure, because a held flop that is clocked costs its full
+clock-pin energy, not the workload's average. The idle ratio stays near 6%
+with the estimated gains, and every technique lowers the static drop.

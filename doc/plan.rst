@@ -1192,19 +1192,38 @@ with what it gained. The estimates below were made before the first run.
      - 5 to 10% of the clock group, 0.7 to 1.5 mW
    * - Clock gates in front of wide registers that hold for most cycles
      - RTL or synthesis, where the workload shows such registers
-     - about 0.45 mW for each 1,000 flops held 80% of the time
+     - about 0.95 mW for each 1,000 flops held 80% of the time
 
 The threshold estimate follows from the TT Liberty, where a cell leaks about
 ten times as much in SLVT as in LVT and a hundred times as much as in RVT
-(``INVx1``: 2,552, 252 and 26 pW). The partition's 21,000 SLVT cells carry
+(``INVx1``: 5,104, 503 and 51 pW). The partition's 21,000 SLVT cells carry
 nearly all of its leakage, so SLVT at 20% of the cells takes about a third
 of it away. A swap between flavours keeps the footprint, so it needs no new
-routing. The register estimate follows from the registers' internal power,
-24.3 mW for about 43,000 flops, or 0.57 uW a flop at full clock.
+routing. The register estimate is that of the design review (P9 and its
+estimates): a held flop that is clocked costs 0.64 fJ of clock-pin energy and
+0.24 fJ of pin switching each cycle, about 1.2 uW at 1.35 GHz. The first
+estimate here, 0.57 uW, was the workload's average over all flops and
+half too low.
 
 Recovery can break other things, and each of those has its own check: hold
 at FF after cells are made slower or smaller, the clock's insertion window
 and skew when the tree changes, scan shift through clock gates, the static
 drop, the idle ratio (full load falls while idle power mostly does not), and
 the top's timing against partition views that change with the partition's
-layout. The design review lists them with the runs that cover them.
+layout. The design review of this section (P1 to P12) lists them with the
+runs that cover them, and the recovery keeps these rules:
+
+- A resize, a threshold swap or a removal is kept only if setup at SS stays
+  above the floor and hold at FF above the flow's hold margin, both timed
+  again after each batch of changes. Hold-repair buffers and delay cells
+  are never removed or made smaller on setup grounds.
+- Clock buffers, clock gates, the reset and two-flop synchronizers, and the
+  partition's port registers and port buffers keep their cells, so that
+  the tree keeps one flavour and the partition's views move as little as
+  possible.
+- The partition is recovered first. Its views are then written again, one
+  corner a session, and the top is built and recovered on them. Flat timing
+  in both modes at SS and FF judges the two together.
+- A new clock gate never sits in front of a port register, takes
+  ``scan_en`` on its test enable like every gate of the RTL, and opens
+  while its domain is in reset.
