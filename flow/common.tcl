@@ -60,9 +60,16 @@ proc read_libraries {{corner SS}} {
     }
 }
 
-# Timing set-up shared by every stage after the floorplan
-proc read_timing {sdc} {
-    read_sdc $sdc
+# Timing set-up shared by every stage after the floorplan. Output budgets
+# counted from a reference pin are restated at the end unless restate is 0.
+proc read_timing {sdc {restate 1}} {
+    set ::referenced_outputs {}
+    trace add execution set_output_delay enter note_referenced_output
+    try {
+        read_sdc $sdc
+    } finally {
+        trace remove execution set_output_delay enter note_referenced_output
+    }
     source [file join $::platform_dir setRC.tcl]
     set_wire_rc -clock -layer $::clock_wire_layer
     set_timing_derate -early [expr {1.0 - $::ocv_derate}]
@@ -75,6 +82,75 @@ proc read_timing {sdc} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_layer-$::max_routing_layer
     set_dont_use $::dont_use
+    if {$restate} {
+        restate_referenced_outputs
+    }
+}
+
+proc note_referenced_output {command operation} {
+    if {"-reference_pin" in $command} {
+        lappend ::referenced_outputs [lrange $command 1 end]
+    }
+}
+
+# The sign-off's timer counts an output budget from the clock arrival at
+# its reference pin on the data's own side, late for setup and early for
+# hold, with no reconvergence credit. The layout tool's timer captures at
+# the reference pin as at a register, early for setup and late for hold,
+# which put the output ports 27 to 55 ps of setup and 11 to 28 ps of hold
+# below the sign-off. Each such budget is set again against the clock edge,
+# less the reference's late latency at SS and its early latency at FF, the
+# corners of setup and hold. Setup at FF and hold at SS then count from the
+# other corner's latency. The latencies are those of the parasitics in
+# view, so this runs again when they change.
+proc restate_referenced_outputs {} {
+    foreach words $::referenced_outputs {
+        unset -nocomplain clock
+        set flags {}
+        set sides {}
+        set values {}
+        for {set i 0} {$i < [llength $words]} {incr i} {
+            set word [lindex $words $i]
+            switch -- $word {
+                -clock { set clock [lindex $words [incr i]] }
+                -reference_pin { set pin [lindex $words [incr i]] }
+                -max - -min { lappend sides [string range $word 1 end] }
+                -rise - -fall { lappend flags $word }
+                -source_latency_included - -network_latency_included {}
+                default {
+                    if {[string match -* $word] && ![string is double -strict $word]} {
+                        error "set_output_delay $word with -reference_pin is not restated: $words"
+                    }
+                    lappend values $word
+                }
+            }
+        }
+        if {[llength $values] != 2 || ![info exists clock]} {
+            error "set_output_delay with -reference_pin is not restated: $words"
+        }
+        lassign $values delay ports
+        if {![llength $sides]} {
+            set sides {max min}
+        }
+        foreach side $sides {
+            lassign [dict get {max {SS late} min {FF early}} $side] scene arrival
+            set latency [clock_edge_latency $pin $clock $scene $arrival]
+            set_output_delay {*}$flags -clock $clock -$side -source_latency_included \
+                [expr {$delay - $latency}] $ports
+        }
+    }
+}
+
+# Early or late latency of the rising clock edge at a pin, at one scene
+proc clock_edge_latency {pin clock scene arrival} {
+    set clock [lindex [get_clocks $clock] 0]
+    set head "([get_name $clock] ^) r "
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no rising edge of [get_name $clock] at [get_full_name $pin] in $scene"
+    }
+    expr {[set $arrival] - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
 }
 
 proc load_stage {stage} {

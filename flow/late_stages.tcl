@@ -20,12 +20,13 @@ proc read_corner_libraries {} {
 }
 
 # The SDC propagates the clocks and counts port budgets from the tree once
-# clock_tree_built is set.
+# clock_tree_built is set. A database is read with no wires in view, so
+# the output budgets are restated only once the stage has parasitics.
 proc load_built_stage {stage} {
     read_corner_libraries
     read_db [file join $::results $stage.odb]
     set ::clock_tree_built 1
-    read_timing $::env(FLOW_SDC)
+    read_timing $::env(FLOW_SDC) 0
 }
 
 # M8 and M9 carry no resistance in the platform's estimates, which stops

@@ -12,6 +12,7 @@ dict for {layer adjustment} $global_route_adjustments {
 # global route
 global_route -congestion_report_file [file join $results 6_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+restate_referenced_outputs
 puts [format "Global route: setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -85,7 +85,7 @@ if {$tree_built} {
 read_db $database
 set ::clock_tree_built $tree_built
 utl::teeStringBegin
-read_timing $::env(FLOW_SDC)
+read_timing $::env(FLOW_SDC) 0
 set sdc_messages [utl::teeStringEnd]
 set block [ord::get_db_block]
 
