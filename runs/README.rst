@@ -211,3 +211,39 @@ sign-off's record check compares every later run with it.
      - as routed in 1.0
      - 0
      - 8,683
+   * - `2026-12-24-port-pessimism <2026-12-24-port-pessimism.rst>`_
+     - ``cve_top`` (release 1.1)
+     - final stage rerun with restated output budgets, layout unchanged
+     - +12.7
+     - 0
+     - +8.3 (FF)
+     - as routed in 1.0
+     - 0
+     - 8,683
+   * - `2026-12-24-port-pessimism <2026-12-24-port-pessimism.rst>`_
+     - ``cve_cascade``
+     - final stage rerun with restated output budgets, layout unchanged
+     - +11.0
+     - 0
+     - +8.8 (FF)
+     - as routed
+     - 0
+     - 9,536
+   * - `2026-12-24-port-pessimism <2026-12-24-port-pessimism.rst>`_
+     - ``cve_top``
+     - late stages of 1.0 rebuilt with restated output budgets, not signed off
+     - +12.9
+     - 0
+     - +8.2 (FF)
+     - 11 edges at global route
+     - 0
+     - 8,642
+   * - `2026-12-24-port-pessimism <2026-12-24-port-pessimism.rst>`_
+     - ``cve_cascade``
+     - late stages of 1.0 rebuilt, stopped at global route (finished with a trial pending row)
+     - +10.9
+     - 0
+     - +8.9 (FF)
+     - 1 edge at global route
+     - 0
+     - 9,631
