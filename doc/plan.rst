@@ -1159,9 +1159,17 @@ own extraction and the sign-off on its own, and where the flow's slack is
 the larger, a path that the flow leaves at 0 fails at sign-off. The floor
 is therefore at least the largest amount by which the flow's setup slack at
 SS exceeds the sign-off's on the same layout, over every endpoint of a
-level. Run record 2026-12-24-port-pessimism measures that amount. Hold keeps
-the margins that the flow's repair already uses, since recovery makes cells
-slower and leaves hold no worse on data paths.
+level. Run record 2026-12-24-port-pessimism measures that amount on the
+release 1.1 layouts, with the flow's output budgets read as the sign-off
+reads them: 4.79 ps in the partition and 11.16 ps at the top for setup at
+SS, and 9.33 and 8.25 ps for hold at FF. The setup floors are therefore
+10 ps in the partition, which also covers the few ps by which a block's
+paths read worse in flat timing, and 12 ps at the top. Hold keeps the
+flow's repair margin of 5 ps, and recovery may not take any endpoint's hold
+below it. The flow's hold slack exceeded the sign-off's by more than 5 ps at
+496 endpoints of the top and 37 of the partition, so for hold the sign-off's
+check at FF decides, and it is run on every recovered layout. Both floors
+are measured again on the recovered layouts.
 
 Techniques and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
