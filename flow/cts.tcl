@@ -61,8 +61,8 @@ report_cts
 
 # macro clock pins onto the register tree
 # Each macro gets a leaf buffer of its own beside its clock pins. It is fed
-# from the net above the register leaf nearest to the pins, or from the net
-# above that, whichever brings the macro's clock closer to those registers'.
+# from the net above the register leaf nearest to the pins, or from a net
+# further up, whichever brings the macro's clock closer to those registers'.
 # Clock gates start branches of their own and are not followed.
 proc register_leaves {net} {
     set leaves {}
@@ -141,6 +141,11 @@ dict for {name entries} $by_macro {
         }
         lappend feeds [[$feed_driver findITerm A] getNet]
     }
+    set reference [register_clock_pin $best]
+    if {[info exists macro_feed_buffers]} {
+        estimate_parasitics -placement
+        set target [late_clock_arrival [get_pins $reference]]
+    }
     set pins {}
     foreach entry $entries {
         [lindex $entry 0] connect [lindex $feeds 0]
@@ -158,30 +163,60 @@ dict for {name entries} $by_macro {
     insert_buffer -buffer_cell [$master getName] -load_pins $pins \
         -location [list [microns $buffer_x] [microns $y]] \
         -buffer_name macro_clock -net_name macro_clock
-    set buffer_input [[net_driver [$first_pin getNet]] getInst]
-    set buffer_input [$buffer_input findITerm A]
+    set buffer [[net_driver [$first_pin getNet]] getInst]
+    set buffer_input [$buffer findITerm A]
+    set buffer_cell [get_cells [$buffer getName]]
 
-    # A macro whose clock pin lies far from the leaf runs a long wire from
-    # its buffer, so the buffer may take a feed further up and a weaker cell.
-    set reference [register_clock_pin $best]
+    # A long wire from the feed to the pins' buffer would slow every other
+    # load of the feed, the macro's own registers among them. Where the
+    # level gives macro_feed_buffers, the wire hangs on a second buffer of
+    # the macro's own, beside the feed's driver, so the feed sees one input.
+    set feed_buffer ""
+    if {[info exists macro_feed_buffers]} {
+        insert_buffer -buffer_cell [lindex $macro_feed_buffers end] -load_pins [list [get_pins [$buffer getName]/A]] \
+            -location [list [microns $buffer_x] [microns $y]] -buffer_name macro_feed -net_name macro_feed
+        set feed_buffer [[net_driver [$buffer_input getNet]] getInst]
+        set buffer_input [$feed_buffer findITerm A]
+    }
+
+    # The feed may be taken further up the tree and the cells made weaker,
+    # so that the macro's clock meets its registers'. The gap also counts
+    # how far the join moves those registers.
     set pin_name $name/[[$first_pin getMTerm] getName]
-    set buffer_cell [get_cells [[$buffer_input getInst] getName]]
+    set feed_masters [expr {$feed_buffer eq "" ? [list ""] : $macro_feed_buffers}]
     set chosen ""
     foreach feed $feeds {
         $buffer_input connect $feed
+        if {$feed_buffer ne ""} {
+            $feed_buffer setLocation {*}[[[net_driver $feed] getInst] getLocation]
+        }
         estimate_parasitics -placement
-        foreach master $clock_buffers {
-            replace_cell $buffer_cell [lindex [get_lib_cells */$master] 0]
-            set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - [late_clock_arrival [get_pins $reference]])}]
-            if {$chosen eq "" || $gap < $chosen_gap} {
-                set chosen [list $feed $master]
-                set chosen_gap $gap
+        foreach feed_master $feed_masters {
+            if {$feed_master ne ""} {
+                replace_cell [get_cells [$feed_buffer getName]] [lindex [get_lib_cells */$feed_master] 0]
+            }
+            foreach master $clock_buffers {
+                replace_cell $buffer_cell [lindex [get_lib_cells */$master] 0]
+                set register [late_clock_arrival [get_pins $reference]]
+                set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - $register)}]
+                if {$feed_buffer ne ""} {
+                    set gap [expr {abs([late_clock_arrival [get_pins $pin_name]] - $target) + abs($register - $target)}]
+                }
+                if {$chosen eq "" || $gap < $chosen_gap} {
+                    set chosen [list $feed $feed_master $master]
+                    set chosen_gap $gap
+                }
             }
         }
     }
-    lassign $chosen feed master
+    lassign $chosen feed feed_master master
     $buffer_input connect $feed
     replace_cell $buffer_cell [lindex [get_lib_cells */$master] 0]
+    if {$feed_buffer ne ""} {
+        $feed_buffer setLocation {*}[[[net_driver $feed] getInst] getLocation]
+        replace_cell [get_cells [$feed_buffer getName]] [lindex [get_lib_cells */$feed_master] 0]
+        set master "$feed_master and $master"
+    }
     puts [format "Macro %s: %s on %s, %.1f ps from %s" $name $master [$feed getName] $chosen_gap $reference]
 }
 detailed_placement
@@ -228,7 +263,7 @@ puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps, sam
 # chain of clock buffers between the port and the root buffer delays every
 # sink of the engine alike, partitions included, so the paths between them
 # share it and reconvergence removal takes its derates out. The chain
-# grows until the mean of the registers on the core ports' paths reaches
+# grows until the mean of the registers on the core ports' paths passes
 # port_register_target.
 
 # One clock buffer between the port and its loads, beside the port's pin
@@ -250,7 +285,7 @@ if {[info exists port_register_target]} {
     set now $before
     set step 0.0
     set stages {}
-    while {$port_register_target - $now > $step / 2.0} {
+    while {$now < $port_register_target} {
         delay_stage $clock_root_net $clock_delay_buffer clock_delay
         set stage_buffer [[lindex [net_loads $clock_root_net] 0] getInst]
         lappend stages $stage_buffer
@@ -262,8 +297,12 @@ if {[info exists port_register_target]} {
             error "a delay stage moved the port registers' mean by $step ps"
         }
     }
-    if {[llength $stages]} {
-        closest_cell [lindex $stages 0] $port_pins $port_register_target
+    # The chain grows past the target, and each stage then takes the clock
+    # buffer that brings the mean closest to it. Routing makes the tree
+    # faster, and the ECO stage slows the chain again with cells below BUFx4.
+    set sample [spaced $port_pins 96]
+    foreach inst $stages {
+        closest_cell $inst $sample $port_register_target
     }
 
     # The balance after the detailed route would shorten the chain again.

@@ -124,6 +124,9 @@ set vt_swap_updates 300
 set root_clock_gate   ""
 set macro_clock_pins  {clk}
 set macro_feed_levels 3
+# A bank's clock pin can lie far from its read registers, and that wire
+# hangs on a buffer beside the feed's driver, one of macro_feed_buffers.
+set macro_feed_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
