@@ -167,9 +167,42 @@ proc own_clock_sinks {} {
     return $sinks
 }
 
+# The latest of pins, by the first that is latest
+proc latest_pin {pins} {
+    set found ""
+    foreach pin $pins {
+        set time [late_clock_arrival $pin]
+        if {$found eq "" || $time > $latest} {
+            set found $pin
+            set latest $time
+        }
+    }
+    return $found
+}
+
+# Midpoint of a buffer's sample, or far from any target where the cell
+# takes the latest sink beside it later, once that sink is past the target
+# by the tolerance. A larger cell loads the net that the buffer shares
+# with its siblings, and every branch of that net comes later.
+proc guarded_middle {pins} {
+    set times [lmap pin [concat $pins $::trim_beside] { late_clock_arrival $pin }]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest > $::trim_latest + 0.05 && $latest > $::trim_target + $::clock_trim_tolerance} {
+        return 1e6
+    }
+    middle_arrival $pins
+}
+
 # Each clock buffer that feeds no partition pin, top level first, takes the
-# cell that brings the midpoint of its sinks' sample closest to target.
+# cell that brings the midpoint of its sinks' sample closest to target,
+# unless that cell takes the latest sink on its input net later (see
+# guarded_middle). That net's other branches are watched through the
+# latest pin of each one's sample.
 proc trim_clock_tree {tree target} {
+    set samples {}
+    foreach entry $tree {
+        dict set samples [[lindex $entry 0] getName] [lindex $entry 1]
+    }
     set resized 0
     foreach entry $tree {
         lassign $entry inst pins partition
@@ -177,8 +210,30 @@ proc trim_clock_tree {tree target} {
             || abs([middle_arrival $pins] - $target) < $::clock_trim_tolerance} {
             continue
         }
+        set ::trim_beside {}
+        set pending [net_loads [[$inst findITerm A] getNet]]
+        while {[llength $pending]} {
+            set load [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set beside [$load getInst]
+            if {$beside eq $inst || [is_partition $beside]} {
+                continue
+            }
+            if {[dict exists $samples [$beside getName]]} {
+                set sample [dict get $samples [$beside getName]]
+                if {[llength $sample]} {
+                    lappend ::trim_beside [latest_pin $sample]
+                }
+            } elseif {[$beside findITerm GCLK] ne "NULL"} {
+                lappend pending {*}[net_loads [[$beside findITerm GCLK] getNet]]
+            } elseif {[$beside findITerm Y] eq "NULL"} {
+                lappend ::trim_beside [get_pins [$beside getName]/[[$load getMTerm] getName]]
+            }
+        }
+        set ::trim_target $target
+        set ::trim_latest [tcl::mathfunc::max {*}[lmap pin [concat $pins $::trim_beside] { late_clock_arrival $pin }]]
         set before [[$inst getMaster] getName]
-        closest_cell $inst $pins $target middle_arrival
+        closest_cell $inst $pins $target guarded_middle
         if {[[$inst getMaster] getName] ne $before} {
             incr resized
         }
