@@ -114,6 +114,7 @@ foreach entry $macro_clocks {
     dict lappend by_macro [[$iterm getInst] getName] $entry
 }
 set halo_dbu [dbu $macro_halo]
+set feed_chains {}
 dict for {name entries} $by_macro {
     set inst [$block findInst $name]
     set net_name [lindex $entries 0 1]
@@ -215,6 +216,7 @@ dict for {name entries} $by_macro {
     if {$feed_buffer ne ""} {
         $feed_buffer setLocation {*}[[[net_driver $feed] getInst] getLocation]
         replace_cell [get_cells [$feed_buffer getName]] [lindex [get_lib_cells */$feed_master] 0]
+        lappend feed_chains $feed_buffer $buffer
         set master "$feed_master and $master"
     }
     puts [format "Macro %s: %s on %s, %.1f ps from %s" $name $master [$feed getName] $chosen_gap $reference]
@@ -257,6 +259,17 @@ estimate_parasitics -placement
 set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
 puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps, sample %.1f to %.1f ps" \
     $resized [llength $tree] $tree_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# macro feed chains held
+# A chain's cells stay as they are from here on, through the balance after
+# the detailed route and the ECO stage's trim. A resized buffer on a chain
+# has its long wire routed again, which the trim cannot foresee: on a
+# 207 um chain it read +10.8 ps for BUFx12f to BUFx6f, and the finished
+# layout +23.5 ps (run record 2026-12-24-top-clock).
+foreach inst $feed_chains {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
 
 # common delay at the clock port
 # The neighbouring clusters are clocked later than our tree reaches. A
