@@ -167,7 +167,7 @@ proc own_clock_sinks {} {
     return $sinks
 }
 
-# The latest of pins, by the first that is latest
+# Pin of the latest arrival among pins
 proc latest_pin {pins} {
     set found ""
     foreach pin $pins {
