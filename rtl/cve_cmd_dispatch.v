@@ -107,15 +107,16 @@ module cve_cmd_dispatch (
                 .DEPTH     (16),
                 .ADDR_BITS (4)
             ) u_fifo (
-                .clk       (gated_clk),
-                .rst_n     (rst_n),
-                .push      (fifo_push[lane]),
-                .push_data (in_data),
-                .pop       (fifo_pop[lane]),
-                .pop_data  (head_data[17*lane +: 17]),
-                .empty     (fifo_empty[lane]),
-                .full      (),
-                .count     (fifo_count[5*lane +: 5])
+                .clk         (gated_clk),
+                .rst_n       (rst_n),
+                .test_enable (scan_en),
+                .push        (fifo_push[lane]),
+                .push_data   (in_data),
+                .pop         (fifo_pop[lane]),
+                .pop_data    (head_data[17*lane +: 17]),
+                .empty       (fifo_empty[lane]),
+                .full        (),
+                .count       (fifo_count[5*lane +: 5])
             );
         end
     endgenerate

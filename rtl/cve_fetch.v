@@ -56,7 +56,7 @@ module cve_fetch (
     localparam integer COMMAND_LIMIT = 15;
     localparam integer RECORD_DEPTH  = 8;
 
-    // command and configuration input registers, loaded every cycle
+    // command and configuration input registers
     reg          in_valid;
     reg  [14:0]  in_command;
     reg  [95:0]  in_config;
@@ -69,7 +69,18 @@ module cve_fetch (
             in_valid <= tcmd_valid && tcmd_ready;
     end
 
-    always @(posedge clk) begin
+    // Command and configuration are read only while in_valid, which follows a
+    // cycle with tcmd_ready high, so they load only in those cycles.
+    wire input_clk;
+
+    cve_clock_gate u_cg_input (
+        .clk         (clk),
+        .enable      (tcmd_ready),
+        .test_enable (test_enable),
+        .gated_clk   (input_clk)
+    );
+
+    always @(posedge input_clk) begin
         in_command <= tcmd_data[16:2];
         in_config  <= {cfg_clear_depth, cfg_origin_y, cfg_origin_x, cfg_inv_step, cfg_step};
     end
@@ -114,17 +125,19 @@ module cve_fetch (
     cve_fifo #(
         .WIDTH     (13),
         .DEPTH     (COMMAND_DEPTH),
-        .ADDR_BITS (4)
+        .ADDR_BITS (4),
+        .ROW_GATES (1)
     ) u_command_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (command_push),
-        .push_data (command_entry),
-        .pop       (command_pop),
-        .pop_data  (command_head),
-        .empty     (command_empty),
-        .full      (command_full),
-        .count     (command_count)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (command_push),
+        .push_data   (command_entry),
+        .pop         (command_pop),
+        .pop_data    (command_head),
+        .empty       (command_empty),
+        .full        (command_full),
+        .count       (command_count)
     );
 
     // tile FIFO: position and configuration snapshot of each accepted TILE
@@ -138,17 +151,19 @@ module cve_fetch (
     cve_fifo #(
         .WIDTH     (108),
         .DEPTH     (4),
-        .ADDR_BITS (2)
+        .ADDR_BITS (2),
+        .ROW_GATES (1)
     ) u_tile_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (in_is_tile),
-        .push_data (tile_entry),
-        .pop       (tile_pop),
-        .pop_data  (tile_head),
-        .empty     (tile_empty),
-        .full      (tile_full),
-        .count     (tile_count)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (in_is_tile),
+        .push_data   (tile_entry),
+        .pop         (tile_pop),
+        .pop_data    (tile_head),
+        .empty       (tile_empty),
+        .full        (tile_full),
+        .count       (tile_count)
     );
 
     // Ready is raised only while a command is offered, so the clock gate, which
@@ -236,7 +251,7 @@ module cve_fetch (
             skid_slot <= head_slot;
     end
 
-    // record input register, loaded every cycle
+    // record input register
     reg          return_valid;
     reg  [222:0] return_record;
 
@@ -247,7 +262,17 @@ module cve_fetch (
             return_valid <= record_valid;
     end
 
-    always @(posedge clk) begin
+    // The record is read only while return_valid, so it loads only with record_valid.
+    wire return_clk;
+
+    cve_clock_gate u_cg_return (
+        .clk         (clk),
+        .enable      (record_valid),
+        .test_enable (test_enable),
+        .gated_clk   (return_clk)
+    );
+
+    always @(posedge return_clk) begin
         return_record <= record_data[222:0];
     end
 
@@ -310,15 +335,16 @@ module cve_fetch (
         .DEPTH     (16),
         .ADDR_BITS (4)
     ) u_tag_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (proceed && emit),
-        .push_data ({emit_record, emit_first, head_ends}),
-        .pop       (tag_pop),
-        .pop_data  (tag_head),
-        .empty     (tag_empty),
-        .full      (tag_full),
-        .count     (tag_count)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (proceed && emit),
+        .push_data   ({emit_record, emit_first, head_ends}),
+        .pop         (tag_pop),
+        .pop_data    (tag_head),
+        .empty       (tag_empty),
+        .full        (tag_full),
+        .count       (tag_count)
     );
 
     // output

@@ -128,17 +128,29 @@ module cve_tile_drain (
         end
     end
 
-    // The port register keeps a load enable, because its enable comes from tile_ready.
-    always @(posedge clk) begin
+    // The port register keeps a load enable, because its enable comes from
+    // tile_ready. Its clock runs only while a beat waits or arrives: a load in
+    // any other cycle clears tile_valid, and the beat it took is never read.
+    wire port_clk;
+
+    cve_clock_gate u_cg_port (
+        .clk         (clk),
+        .enable      (skid_valid || push),
+        .test_enable (test_enable),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
         if (advance)
             tile_data <= skid_valid ? skid_data : beat;
     end
 
+    // The skid entry is read only after a cycle in which it took a beat.
     wire skid_clk;
 
     cve_clock_gate u_cg_skid (
         .clk         (clk),
-        .enable      (!skid_valid),
+        .enable      (push),
         .test_enable (test_enable),
         .gated_clk   (skid_clk)
     );
