@@ -1,10 +1,16 @@
 # laypnr's own commands for the layout stages, in place of the plain ones in
 # flow/late_stages.tcl
 
-# The tree builder spends skew on timing unless -max_skew bounds it.
+# The tree builder spends skew on timing unless -max_skew bounds it. Its
+# own slew aim at the registers moves with the design (LPN-0154), and with
+# it the number of leaves, so a level may fix the aim with clock_max_slew.
 proc build_clock_tree {} {
-    clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
-        -apply_ndr root_only -max_skew $::clock_max_skew
+    set options [list -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
+        -apply_ndr root_only -max_skew $::clock_max_skew]
+    if {[info exists ::clock_max_slew]} {
+        lappend options -max_slew $::clock_max_slew
+    }
+    clock_tree_synthesis {*}$options
 }
 
 # Evens out the tree once the macros' clock pins hang on it.
