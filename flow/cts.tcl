@@ -206,22 +206,29 @@ foreach entry $tree {
 }
 set all_sinks [lsort -unique $all_sinks]
 set tree_mean [mean_arrival $all_sinks]
+
+# A level whose clock pin the top times through its view keeps its delay:
+# the tree is evened out to clock_tree_mean where the level sets one.
+set tree_target $tree_mean
+if {[info exists clock_tree_mean]} {
+    set tree_target $clock_tree_mean
+}
 set resized 0
 foreach entry $tree {
     lassign $entry inst pins partition
-    if {$partition || ![llength $pins] || abs([mean_arrival $pins] - $tree_mean) < $clock_trim_tolerance} {
+    if {$partition || ![llength $pins] || abs([mean_arrival $pins] - $tree_target) < $clock_trim_tolerance} {
         continue
     }
     set before [[$inst getMaster] getName]
-    closest_cell $inst $pins $tree_mean
+    closest_cell $inst $pins $tree_target
     if {[[$inst getMaster] getName] ne $before} {
         incr resized
     }
 }
 estimate_parasitics -placement
 set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
-puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps, sample %.1f to %.1f ps" \
-    $resized [llength $tree] $tree_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps aimed at %.1f ps, sample %.1f to %.1f ps" \
+    $resized [llength $tree] $tree_mean $tree_target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # common delay at the clock port
 # The neighbouring clusters are clocked later than our tree reaches. A

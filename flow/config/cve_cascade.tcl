@@ -112,6 +112,13 @@ set macro_feed_levels 3
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    30
+# The builder's own slew aim fell from 37.5 to 33.1 ps when the fetch and
+# drain registers got gates of their own, and it built 524 leaves where
+# 316 had done. The aim stays at 37.5 ps.
+set clock_max_slew    37.5
+# The top places the partition pins for a tree of this mean (287 ps at SS on
+# placement parasitics), and a faster tree would take them past 335 ps.
+set clock_tree_mean   287
 # The builder left the depth macros and some gated register groups 30 ps
 # after the mean, so buffers whose sinks lie further than this from the
 # mean are resized after the tree.
