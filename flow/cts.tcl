@@ -206,37 +206,33 @@ foreach entry $tree {
 }
 set all_sinks [lsort -unique $all_sinks]
 set tree_mean [mean_arrival $all_sinks]
-
-# A level whose clock pin the top times through its view keeps its delay:
-# the tree is evened out to clock_tree_mean where the level sets one.
-set tree_target $tree_mean
-if {[info exists clock_tree_mean]} {
-    set tree_target $clock_tree_mean
-}
 set resized 0
 foreach entry $tree {
     lassign $entry inst pins partition
-    if {$partition || ![llength $pins] || abs([mean_arrival $pins] - $tree_target) < $clock_trim_tolerance} {
+    if {$partition || ![llength $pins] || abs([mean_arrival $pins] - $tree_mean) < $clock_trim_tolerance} {
         continue
     }
     set before [[$inst getMaster] getName]
-    closest_cell $inst $pins $tree_target
+    closest_cell $inst $pins $tree_mean
     if {[[$inst getMaster] getName] ne $before} {
         incr resized
     }
 }
 estimate_parasitics -placement
 set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
-puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps aimed at %.1f ps, sample %.1f to %.1f ps" \
-    $resized [llength $tree] $tree_mean $tree_target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts [format "Tree evened out: %d of %d clock buffers resized, mean %.1f ps, sample %.1f to %.1f ps" \
+    $resized [llength $tree] $tree_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # common delay at the clock port
 # The neighbouring clusters are clocked later than our tree reaches. A
 # chain of clock buffers between the port and the root buffer delays every
 # sink of the engine alike, partitions included, so the paths between them
-# share it and reconvergence removal takes its derates out. The chain
-# grows until the mean of the registers on the core ports' paths reaches
-# port_register_target.
+# share it and reconvergence removal takes its derates out. At the top the
+# chain grows until the mean of the registers on the core ports' paths
+# reaches port_register_target. The top places the partitions' clock pins
+# for the partition tree's delay, so a partition whose own tree comes out
+# faster takes a chain too, until the mean of its sinks reaches
+# clock_tree_mean.
 
 # One clock buffer between the port and its loads, beside the port's pin
 proc delay_stage {net master name} {
@@ -248,29 +244,38 @@ proc delay_stage {net master name} {
         -buffer_name $name -net_name $name
 }
 
+set delay_pins {}
 if {[info exists port_register_target]} {
-    set port_pins [port_register_pins $port_register_ports]
-    if {![llength $port_pins]} {
+    set delay_pins [port_register_pins $port_register_ports]
+    if {![llength $delay_pins]} {
         error "no register on the paths of $port_register_ports"
     }
-    set before [mean_arrival $port_pins]
+    set delay_target $port_register_target
+    set delay_label "port registers"
+} elseif {[info exists clock_tree_mean]} {
+    set delay_pins $all_sinks
+    set delay_target $clock_tree_mean
+    set delay_label "sample of all sinks"
+}
+if {[llength $delay_pins]} {
+    set before [mean_arrival $delay_pins]
     set now $before
     set step 0.0
     set stages {}
-    while {$port_register_target - $now > $step / 2.0} {
+    while {$delay_target - $now > $step / 2.0} {
         delay_stage $clock_root_net $clock_delay_buffer clock_delay
         set stage_buffer [[lindex [net_loads $clock_root_net] 0] getInst]
         lappend stages $stage_buffer
         estimate_parasitics -placement
-        set later [mean_arrival $port_pins]
+        set later [mean_arrival $delay_pins]
         set step [expr {$later - $now}]
         set now $later
         if {$step <= 0.0} {
-            error "a delay stage moved the port registers' mean by $step ps"
+            error "a delay stage moved the mean of the $delay_label by $step ps"
         }
     }
     if {[llength $stages]} {
-        closest_cell [lindex $stages 0] $port_pins $port_register_target
+        closest_cell [lindex $stages 0] $delay_pins $delay_target
     }
 
     # The balance after the detailed route would shorten the chain again.
@@ -280,11 +285,11 @@ if {[info exists port_register_target]} {
     }
     detailed_placement
     estimate_parasitics -placement
-    set port_times [lmap pin $port_pins { late_clock_arrival $pin }]
+    set delay_times [lmap pin $delay_pins { late_clock_arrival $pin }]
     set arrivals [lmap pin $all_sinks { late_clock_arrival $pin }]
-    puts [format "Common delay: %d stages, port registers %.1f -> %.1f ps (%d, %.1f to %.1f ps), sample of all sinks %.1f to %.1f ps" \
-        [llength $stages] $before [mean_arrival $port_pins] [llength $port_pins] \
-        [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
+    puts [format "Common delay: %d stages, %s %.1f -> %.1f ps (%d, %.1f to %.1f ps), sample of all sinks %.1f to %.1f ps" \
+        [llength $stages] $delay_label $before [mean_arrival $delay_pins] [llength $delay_pins] \
+        [tcl::mathfunc::min {*}$delay_times] [tcl::mathfunc::max {*}$delay_times] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 

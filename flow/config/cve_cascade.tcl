@@ -116,9 +116,11 @@ set clock_max_skew    30
 # drain registers got gates of their own, and it built 524 leaves where
 # 316 had done. The aim stays at 37.5 ps.
 set clock_max_slew    37.5
-# The top places the partition pins for a tree of this mean (287 ps at SS on
-# placement parasitics), and a faster tree would take them past 335 ps.
-set clock_tree_mean   287
+# The top places the partition pins for a tree of release 1.1's mean (287 ps
+# at SS on placement parasitics), and a faster tree would take them past
+# 335 ps. A faster tree is delayed at the clock pin.
+set clock_tree_mean    287
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 # The builder left the depth macros and some gated register groups 30 ps
 # after the mean, so buffers whose sinks lie further than this from the
 # mean are resized after the tree.
