@@ -211,3 +211,12 @@ sign-off's record check compares every later run with it.
      - as routed in 1.0
      - 0
      - 8,683
+   * - `2026-12-24-clock-power <2026-12-24-clock-power.rst>`_
+     - ``cve_cascade``
+     - finished database with clock gates on its idle registers
+     - +9.5
+     - 0
+     - +6.0 (FF)
+     - 0 at global route
+     - 0
+     - 9,594
