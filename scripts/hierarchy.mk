@@ -49,10 +49,12 @@ HIER_LIBERTY_DIR := $(HIER_DIR)/liberty
 hier_liberty = $(foreach vt,LVT RVT SLVT,$(HIER_LIBERTY_DIR)/asap7sc7p5t_$(vt)_$(1).lib) \
 	$(HIER_LIBERTY_DIR)/fakeram_256x128.lib $(HIER_LIBERTY_DIR)/fakeregfile_64x64.lib
 
+clock_gate_liberty = awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && last ~ /timing_type : combinational_fall;/ { last = $$0; next } \
+	{ print; last = $$0 }' $(1) > $(2)
+
 $(HIER_LIBERTY_DIR)/%.lib: $(PLATFORM)/ready
 	@mkdir -p $(@D)
-	awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && last ~ /timing_type : combinational_fall;/ { last = $$0; next } \
-		{ print; last = $$0 }' $(LIBERTY)/$*.lib > $@.part
+	$(call clock_gate_liberty,$(LIBERTY)/$*.lib,$@.part)
 	mv $@.part $@
 
 # $(1) mode, $(2) corner, $(3) work folder, $(4) pending list, $(5) SDC files

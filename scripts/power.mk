@@ -112,3 +112,165 @@ check-idle-power-bad: $(power_cells)/ready $(POWER_SCRIPTS) $(POWER_BENCH) $(POW
 		echo "check-idle-power-bad FAIL: the check did not fail on the partition with its root clock gate held open (exit $$status)"; \
 		exit 1; \
 	fi
+
+# Power, area and slack report against the release 1.1 baseline: standard-
+# cell power of the busy and idle windows at TT, on the SAIF files that
+# check-idle-power wrote, with the leakage and cell counts by threshold
+# flavour, cell area and added buffers of each level (scripts/power_report.tcl),
+# setup slack at SS by endpoint at each level (scripts/slack_histogram.tcl),
+# and the release 1.2 goals (scripts/power_goals.tcl). Nothing is simulated.
+#
+# Keys in signoff/pending: cve_engine-power-leakage, cve_engine-power-full-load,
+# cve_engine-power-idle, and LEVEL-power-area and LEVEL-power-slvt for LEVEL
+# cve_cascade or cve_top.
+
+POWER_BASELINE := scripts/power_baseline.txt
+POWER_REPORT_PENDING ?= signoff/pending
+POWER_REPORT_THREADS := 2
+POWER_REPORT_SCOPE := $(subst .,/,$(POWER_SCOPE))
+POWER_SLACK_BIN_PS := 10
+POWER_SLACK_OPEN_PS := 150
+
+# Inputs: the sign-off's layouts and extraction of this build, or with
+# POWER_REPORT_SOURCE=release-1.1 the release 1.1 build through links in
+# $(BUILD)/release-1.1 (runs/2026-12-24-power-baseline.rst lists them).
+POWER_REPORT_SOURCE ?= signoff
+ifeq ($(POWER_REPORT_SOURCE),release-1.1)
+power_report_root := $(BUILD)/release-1.1
+POWER_REPORT_DIR ?= $(POWER)/release-1.1
+POWER_REPORT_TOP ?= $(power_report_root)/signoff/cve_top_eco
+POWER_REPORT_PARTITION ?= $(power_report_root)/signoff/cve_cascade
+POWER_REPORT_PARTITION_VIEW ?= $(power_report_root)/handoff/cve_cascade/abstract/cve_cascade_SS.lib
+POWER_REPORT_ACTIVITY ?= $(power_report_root)/power/check
+POWER_REPORT_PLATFORM ?= $(power_report_root)/platform
+else
+POWER_REPORT_DIR ?= $(POWER)/report
+POWER_REPORT_TOP ?= $(BUILD)/signoff/cve_top
+POWER_REPORT_PARTITION ?= $(BUILD)/signoff/cve_cascade
+POWER_REPORT_PARTITION_VIEW ?= $(BUILD)/handoff/cve_cascade/abstract/cve_cascade_SS.lib
+POWER_REPORT_ACTIVITY ?= $(POWER)/check
+POWER_REPORT_PLATFORM ?= $(PLATFORM)
+endif
+POWER_REPORT_TOP_NETLIST ?= $(POWER_REPORT_TOP)/layout/final.v
+POWER_REPORT_TOP_DEF ?= $(POWER_REPORT_TOP)/layout/final.def
+POWER_REPORT_TOP_ODB ?= $(POWER_REPORT_TOP)/layout/final.odb
+POWER_REPORT_TOP_SPEF_TT ?= $(POWER_REPORT_TOP)/parasitics/TT.spef
+POWER_REPORT_TOP_SPEF_SS ?= $(POWER_REPORT_TOP)/parasitics/SS.spef
+POWER_REPORT_PARTITION_NETLIST ?= $(POWER_REPORT_PARTITION)/layout/final.v
+POWER_REPORT_PARTITION_DEF ?= $(POWER_REPORT_PARTITION)/layout/final.def
+POWER_REPORT_PARTITION_ODB ?= $(POWER_REPORT_PARTITION)/layout/final.odb
+POWER_REPORT_PARTITION_SPEF_TT ?= $(POWER_REPORT_PARTITION)/parasitics/TT.spef
+POWER_REPORT_PARTITION_SPEF_SS ?= $(POWER_REPORT_PARTITION)/parasitics/SS.spef
+POWER_REPORT_LIBERTY_DIR ?= $(POWER_REPORT_PLATFORM)/lib/merged
+POWER_REPORT_LEF ?= $(foreach vt,L R SL,$(POWER_REPORT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+power_report_macros := fakeram_256x128 fakeregfile_64x64
+power_report_tt = $(foreach vt,LVT RVT SLVT,$(POWER_REPORT_LIBERTY_DIR)/asap7sc7p5t_$(vt)_TT.lib) \
+	$(foreach macro,$(power_report_macros),$(POWER_REPORT_LIBERTY_DIR)/$(macro).lib)
+# Slack reads the clock gate as the sign-off does (clock_gate_liberty, scripts/hierarchy.mk)
+power_report_ss = $(foreach vt,LVT RVT SLVT,$(POWER_REPORT_DIR)/liberty/asap7sc7p5t_$(vt)_SS.lib) \
+	$(foreach macro,$(power_report_macros),$(POWER_REPORT_DIR)/liberty/$(macro).lib)
+power_report_figures = $(POWER_REPORT_DIR)/power.figures $(POWER_REPORT_DIR)/slack-cve_cascade.figures \
+	$(POWER_REPORT_DIR)/slack-cve_top.figures
+
+$(POWER_REPORT_DIR)/liberty/%.lib: $(POWER_REPORT_LIBERTY_DIR)/%.lib
+	@mkdir -p $(@D)
+	$(call clock_gate_liberty,$<,$@.part)
+	mv $@.part $@
+
+$(POWER_REPORT_DIR)/power.figures: scripts/power_report.tcl $(power_report_tt) $(POWER_REPORT_LEF) \
+		$(POWER_REPORT_TOP_NETLIST) $(POWER_REPORT_TOP_DEF) $(POWER_REPORT_TOP_SPEF_TT) \
+		$(POWER_REPORT_PARTITION_NETLIST) $(POWER_REPORT_PARTITION_DEF) $(POWER_REPORT_PARTITION_SPEF_TT) \
+		$(foreach file,busy.saif idle.saif windows,$(POWER_REPORT_ACTIVITY)/$(file)) $(POWER_SDC)
+	@mkdir -p $(@D)
+	@echo "power-report: engine power at TT on $(POWER_REPORT_ACTIVITY), log in $(@D)/power.log"
+	@POWER_REPORT_TOP_NETLIST=$(POWER_REPORT_TOP_NETLIST) POWER_REPORT_TOP_DEF=$(POWER_REPORT_TOP_DEF) \
+	POWER_REPORT_TOP_SPEF=$(POWER_REPORT_TOP_SPEF_TT) POWER_REPORT_PARTITION_NETLIST=$(POWER_REPORT_PARTITION_NETLIST) \
+	POWER_REPORT_PARTITION_DEF=$(POWER_REPORT_PARTITION_DEF) POWER_REPORT_PARTITION_SPEF=$(POWER_REPORT_PARTITION_SPEF_TT) \
+	POWER_REPORT_SDC=$(POWER_SDC) POWER_REPORT_SCOPE=$(POWER_REPORT_SCOPE) POWER_REPORT_ACTIVITY=$(POWER_REPORT_ACTIVITY) \
+	POWER_REPORT_LIBERTY="$(power_report_tt)" POWER_REPORT_LEF="$(POWER_REPORT_LEF)" POWER_REPORT_WORK=$(@D) \
+	$(power_run_limit) sta -no_splash -exit -threads $(POWER_REPORT_THREADS) scripts/power_report.tcl > $(@D)/power.log 2>&1 \
+		|| { grep "^power_report FAIL" $(@D)/power.log || tail -5 $(@D)/power.log; echo "power-report FAIL: see $(@D)/power.log"; exit 1; }
+
+# $(1) level, $(2) database, $(3) SS extraction, $(4) Liberty besides the cells'
+power_slack_env = SLACK_LEVEL=$(1) SLACK_ODB=$(2) SLACK_SPEF=$(3) SLACK_LIBERTY="$(power_report_ss) $(4)" \
+	SLACK_SDC=constraints/$(1).func.sdc SLACK_BIN_PS=$(POWER_SLACK_BIN_PS) SLACK_OPEN_PS=$(POWER_SLACK_OPEN_PS) SLACK_WORK=$(POWER_REPORT_DIR)
+slack_inputs_cve_cascade = $(POWER_REPORT_PARTITION_ODB) $(POWER_REPORT_PARTITION_SPEF_SS)
+slack_inputs_cve_top = $(POWER_REPORT_TOP_ODB) $(POWER_REPORT_TOP_SPEF_SS) $(POWER_REPORT_PARTITION_VIEW)
+
+$(POWER_REPORT_DIR)/slack-%.figures: scripts/slack_histogram.tcl constraints/%.func.sdc $(power_report_ss) $$(slack_inputs_$$*)
+	@echo "power-report: setup slack of $* at SS, log in $(@D)/slack-$*.log"
+	@$(call power_slack_env,$*,$(word 1,$(slack_inputs_$*)),$(word 2,$(slack_inputs_$*)),$(word 3,$(slack_inputs_$*))) \
+	$(power_run_limit) openroad -no_splash -exit -threads 1 scripts/slack_histogram.tcl > $(@D)/slack-$*.log 2>&1 \
+		|| { grep "^slack_histogram FAIL" $(@D)/slack-$*.log || tail -5 $(@D)/slack-$*.log; \
+			echo "power-report FAIL: see $(@D)/slack-$*.log"; exit 1; }
+
+# The measurement's tables, then the goals
+power_report_tables = sed -n '/^power_report: engine standard-cell power/,/^power_report: figures/p' $(POWER_REPORT_DIR)/power.log; \
+	for level in cve_cascade cve_top; do sed -n '/^slack_histogram [a-z_]*: setup/,/^slack_histogram: figures/p' \
+		$(POWER_REPORT_DIR)/slack-$$level.log; done
+
+.PHONY: power-figures power-report power-baseline power-report-bad
+power-figures: $(power_report_figures)
+
+power-report: $(power_report_figures) scripts/power_goals.tcl $(POWER_BASELINE)
+	@$(power_report_tables)
+	@tclsh scripts/power_goals.tcl check $(POWER_BASELINE) $(POWER_REPORT_PENDING) $(power_report_figures) \
+		| tee $(POWER_REPORT_DIR)/goals.log
+
+# The baseline is release 1.1's measurement; it is written once and committed
+power-baseline: scripts/power_goals.tcl
+	@$(MAKE) --no-print-directory POWER_REPORT_SOURCE=release-1.1 power-figures
+	tclsh scripts/power_goals.tcl baseline $(POWER_BASELINE) $(addprefix $(POWER)/release-1.1/,power.figures \
+		slack-cve_cascade.figures slack-cve_top.figures)
+
+# Broken cases: release 1.1's own figures against its targets, with a
+# pending list that holds one of the misses and one goal that is met; a
+# figure that cannot be read; and a SAIF file that names a single net, which
+# the measurement must refuse before its long steps.
+POWER_REPORT_BAD := $(POWER)/report_bad
+power-report-bad: scripts/power_goals.tcl scripts/power_report.tcl $(POWER_BASELINE) tests/cases/power_report_bad.pending \
+		tests/cases/power_report_bad.saif $(power_report_tt) $(POWER_REPORT_LEF) $(POWER_REPORT_TOP_NETLIST) \
+		$(POWER_REPORT_PARTITION_NETLIST) $(POWER_SDC)
+	@rm -rf $(POWER_REPORT_BAD)
+	@mkdir -p $(POWER_REPORT_BAD)/activity
+	@{ grep -v '^#' $(POWER_BASELINE); echo "complete power_baseline"; } > $(POWER_REPORT_BAD)/release-1.1.figures
+	@log=$(POWER_REPORT_BAD)/goals.log; \
+	tclsh scripts/power_goals.tcl check $(POWER_BASELINE) tests/cases/power_report_bad.pending \
+		$(POWER_REPORT_BAD)/release-1.1.figures > $$log 2>&1 && status=0 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 0 ] \
+		&& grep -q "^power_goals FAIL: cve_engine-power-leakage, cve_engine-power-full-load, cve_cascade-power-area, cve_cascade-power-slvt$$" $$log \
+		&& grep -q "^power_goals: cve_top-power-area listed in signoff/pending" $$log \
+		&& grep -q "^power_goals warning: signoff/pending lists cve_engine-power-idle, but the goal is met" $$log; then \
+		echo "power-report-bad: release 1.1 failed its own targets, as it must"; \
+	else \
+		echo "power-report-bad FAIL: the goals did not fail as they must on release 1.1's figures (exit $$status)"; exit 1; \
+	fi
+	@sed 's/^\(engine.busy.total_mw\) .*/\1 n\/a/' $(POWER_REPORT_BAD)/release-1.1.figures > $(POWER_REPORT_BAD)/unparsed.figures
+	@log=$(POWER_REPORT_BAD)/unparsed.log; \
+	tclsh scripts/power_goals.tcl check $(POWER_BASELINE) /dev/null $(POWER_REPORT_BAD)/unparsed.figures > $$log 2>&1 \
+		&& status=0 || status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 0 ] && grep -q "^power_goals FAIL: unparsed line [0-9]* of .*: engine.busy.total_mw n/a" $$log; then \
+		echo "power-report-bad: the goals failed on a figure that cannot be read, as they must"; \
+	else \
+		echo "power-report-bad FAIL: the goals did not fail on a figure that cannot be read (exit $$status)"; exit 1; \
+	fi
+	@cp tests/cases/power_report_bad.saif $(POWER_REPORT_BAD)/activity/busy.saif
+	@cp tests/cases/power_report_bad.saif $(POWER_REPORT_BAD)/activity/idle.saif
+	@printf '%s\n' "busy_start_ns 0" "busy_end_ns 100" "idle_start_ns 0" "idle_end_ns 100" > $(POWER_REPORT_BAD)/activity/windows
+	@log=$(POWER_REPORT_BAD)/power.log; \
+	POWER_REPORT_TOP_NETLIST=$(POWER_REPORT_TOP_NETLIST) POWER_REPORT_TOP_DEF=$(POWER_REPORT_TOP_DEF) \
+	POWER_REPORT_TOP_SPEF=$(POWER_REPORT_TOP_SPEF_TT) POWER_REPORT_PARTITION_NETLIST=$(POWER_REPORT_PARTITION_NETLIST) \
+	POWER_REPORT_PARTITION_DEF=$(POWER_REPORT_PARTITION_DEF) POWER_REPORT_PARTITION_SPEF=$(POWER_REPORT_PARTITION_SPEF_TT) \
+	POWER_REPORT_SDC=$(POWER_SDC) POWER_REPORT_SCOPE=$(POWER_REPORT_SCOPE) POWER_REPORT_ACTIVITY=$(POWER_REPORT_BAD)/activity \
+	POWER_REPORT_LIBERTY="$(power_report_tt)" POWER_REPORT_LEF="$(POWER_REPORT_LEF)" POWER_REPORT_WORK=$(POWER_REPORT_BAD) \
+	$(power_run_limit) sta -no_splash -exit -threads $(POWER_REPORT_THREADS) scripts/power_report.tcl > $$log 2>&1 \
+		&& status=0 || status=$$?; \
+	grep "^power_report" $$log || tail -5 $$log; \
+	if [ $$status -ne 0 ] && grep -q "^power_report FAIL: busy: only [0-9.]*% of the pins take activity from " $$log; then \
+		echo "power-report-bad PASS: the goals failed on release 1.1 and on an unreadable figure, and the measurement on a SAIF of one net, as they must"; \
+	else \
+		echo "power-report-bad FAIL: the measurement did not fail on a SAIF of one net (exit $$status)"; exit 1; \
+	fi
