@@ -211,3 +211,12 @@ sign-off's record check compares every later run with it.
      - as routed in 1.0
      - 0
      - 8,683
+   * - `2026-12-24-power-baseline <2026-12-24-power-baseline.rst>`_
+     - ``cve_cascade`` / ``cve_top`` (release 1.1)
+     - power, area and slack report on the release 1.1 sign-off layouts, the release 1.2 baseline; goals FAIL as they must
+     - +15.9 / +17.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,536 / 8,683
