@@ -1140,9 +1140,11 @@ leakage at least 20% lower, full-load power at least 5% lower, standard-cell
 area at least 3% lower at each level, SLVT at most 25% of the cells at each
 level, and idle power still at most 15% of full load. The area targets are
 goals of the sign-off (``cell_area_um2`` at most 9,250 um2 in the partition
-and 8,422 um2 at the top). The others are goals of the power script's check,
-which reports a miss under the key ``cve_engine-power`` in
-``signoff/pending``. The specification's 35% SLVT cap stays the bar of the
+and 8,422 um2 at the top). All of them are also goals of the power script's
+check (``make power-report``), which reports a miss under its own key in
+``signoff/pending`` (``cve_engine-power-leakage``,
+``cve_engine-power-full-load``, ``cve_engine-power-idle``, and
+``LEVEL-power-area`` and ``LEVEL-power-slvt`` for each level). The specification's 35% SLVT cap stays the bar of the
 threshold check.
 
 Everything else stays as signed off: the clock at SS with its uncertainty

@@ -11,8 +11,8 @@ SIGNOFF_OPTIONS_cve_cascade ?=
 SIGNOFF_OPTIONS_cve_top ?=
 
 # The own checks of the hierarchy read the sign-off's layouts and extraction
-SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power own-checks
-.PHONY: signoff-hierarchy signoff-idle-power
+SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power signoff-power-report own-checks
+.PHONY: signoff-hierarchy signoff-idle-power signoff-power-report
 signoff-hierarchy: signoff-cve_cascade signoff-cve_top
 	$(MAKE) -k HIER_SOURCE=signoff $(HIER_TARGETS)
 
@@ -24,6 +24,10 @@ signoff-idle-power: signoff-cve_cascade signoff-cve_top
 		POWER_TOP_NETLIST=$(SIGNOFF_DIR)/cve_top/layout/final.v POWER_TOP_SPEF=$(SIGNOFF_DIR)/cve_top/parasitics/TT.spef \
 		POWER_CASCADE_NETLIST=$(SIGNOFF_DIR)/cve_cascade/layout/final.v \
 		POWER_CASCADE_SPEF=$(SIGNOFF_DIR)/cve_cascade/parasitics/TT.spef
+
+# Power, area and slack against release 1.1, on the idle-power check's activity
+signoff-power-report: signoff-idle-power
+	$(MAKE) -k power-report power-report-bad
 
 signoff_inputs_cve_cascade := $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_cascade/7_final.def \
 	$(BUILD)/cve_cascade/synth/cve_cascade.v
