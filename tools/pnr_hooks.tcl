@@ -47,3 +47,13 @@ proc try_edits {body keep} {
     end_trial -undo
     return 0
 }
+
+# Mends what new wires took below the recovery's floors: setup and
+# limits, and hold only where it misses, since the repair otherwise pads
+# every end that meets hold narrowly.
+proc repair_to_floors {rules drc_report setup hold} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -setup_margin $setup -hold_margin $hold -hold_args {-hold_missed_only} \
+        -design_args [list -slew_margin $::repair_slew_margin] \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}
