@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir late_stages.tcl]
 
-load_built_stage 6_eco
+load_built_stage 6_recover
 set_upper_layer_rc
 
 # fill

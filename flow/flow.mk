@@ -110,18 +110,22 @@ CHECK_TARGETS += check-floorplan check-floorplan-bad
 # GDS are handed over in HANDOFF, and the top's stages take the partition by
 # these routed views.
 HANDOFF := $(BUILD)/handoff
-LATE_STAGES := 5_cts 6_route 6_eco 7_final
+LATE_STAGES := 5_cts 6_route 6_eco 6_recover 7_final
 late_common := flow/late_stages.tcl flow/report_stage.tcl scripts/report_placed.tcl $(PNR_HOOKS)
 stage_script_5_cts = flow/cts.tcl $(late_common)
 stage_script_6_route = flow/route.tcl $(late_common)
 stage_script_6_eco = flow/eco.tcl $(late_common)
+stage_script_6_recover = flow/recover.tcl $(late_common)
 stage_script_7_final = flow/final.tcl $(late_common)
 stage_before_5_cts := 4_place
 stage_before_6_route := 5_cts
 stage_before_6_eco := 6_route
-stage_before_7_final := 6_eco
+stage_before_6_recover := 6_eco
+stage_before_7_final := 6_recover
 # The ECO also reads the routed extraction and the router's report.
 stage_reads_6_eco := 6_route.spef 6_route_drc.rpt
+# Recovery starts from the ECO's extraction and router report.
+stage_reads_6_recover := 6_eco.spef 6_eco_drc.rpt
 late_env = $(call flow_env,$(1)) FLOW_BLOCKS=$(HANDOFF) FLOW_HANDOFF=$(HANDOFF) FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_PENDING=signoff/pending
 
@@ -141,10 +145,11 @@ gds_sources_cve_top = $(gds_sources_cve_cascade) $(HANDOFF)/cve_cascade/cve_casc
 gds_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef $(late_blocks_$(1))
 
-.PHONY: cts route eco final
+.PHONY: cts route eco recover final
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_route.odb)
 eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_eco.odb)
+recover: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_recover.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) $(PARTITION_VIEWS)/cve_cascade.lef
 
 define late_rules
@@ -160,6 +165,8 @@ $(BUILD)/$(1)/$(stage).odb: $(STAMPS)/$(1)-$(stage).sum
 
 $(BUILD)/$(1)/6_route.spef $(BUILD)/$(1)/6_route_drc.rpt: $(BUILD)/$(1)/6_route.odb ;
 $(BUILD)/$(1)/6_eco.spef: $(BUILD)/$(1)/6_eco.odb ;
+$(BUILD)/$(1)/6_eco_drc.rpt: $(BUILD)/$(1)/6_eco.odb ;
+$(BUILD)/$(1)/6_recover.spef: $(BUILD)/$(1)/6_recover.odb ;
 
 $(BUILD)/$(1)/7_final.def $(BUILD)/$(1)/7_final.v $(BUILD)/$(1)/7_final.spef: $(BUILD)/$(1)/7_final.odb ;
 

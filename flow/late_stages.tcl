@@ -275,6 +275,9 @@ proc at_high_effort {body} {
 proc repair_on_routes {rules drc_report} {
 }
 
+proc repair_to_floors {rules drc_report setup hold} {
+}
+
 proc check_wires {} {
     return unchecked
 }

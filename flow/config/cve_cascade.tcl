@@ -148,3 +148,26 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # picture: cells and macros, no grid layers, so the placement shows
 set picture_layers     {}
 set picture_resolution 0.25
+
+# power and area recovery
+# Recovery on the routed extraction spends setup slack at SS down to
+# recover_setup_floor and hold slack at FF down to recover_hold_floor.
+# The setup floor covers the 4.8 ps by which the flow's setup slack can
+# exceed the sign-off's, and the few ps that flat timing takes from a
+# block's paths.
+set recover_setup_floor 10
+set recover_hold_floor  $hold_margin
+set recover_area        1
+set recover_flavours    {SL L R}
+set recover_gap         2
+set recover_batch       2000
+set recover_rounds      5
+set recover_updates     200
+set recover_share       0.6
+set recover_paths       200
+set recover_buffer_load 2.0
+set recover_route_guard {1 0.5}
+set recover_route_turns 1
+set recover_keep_regexp {_sync(_[a-z]+)?\.stage[12]\$}
+set recover_data_inputs  {tcmd_valid tcmd_data* record_valid record_data* fetch_ready tile_ready cfg_*}
+set recover_data_outputs {tcmd_ready fetch_valid fetch_slot* tile_valid tile_data* tile_last stat_*}

@@ -192,3 +192,23 @@ set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t
 # delay), so the ECO repairs setup to 15 ps, hold repair keeps that margin
 # where it can, and the edits are taken back only below setup_margin.
 set eco_setup_margin        15
+
+# power and area recovery
+# As in the partition, with the setup floor over the 11.2 ps by which the
+# flow's setup slack at the top can exceed the sign-off's.
+set recover_setup_floor 12
+set recover_hold_floor  $hold_margin
+set recover_area        1
+set recover_flavours    {SL L R}
+set recover_gap         2
+set recover_batch       2000
+set recover_rounds      5
+set recover_updates     200
+set recover_share       0.6
+set recover_paths       200
+set recover_buffer_load 2.0
+set recover_route_guard {1 0.5}
+set recover_route_turns 1
+set recover_keep_regexp {_sync(_[a-z]+)?\.stage[12]\$}
+set recover_data_inputs  {tri_valid tri_data* cmd_valid cmd_data* drain_ready apb_sel apb_enable apb_write apb_addr* apb_wdata*}
+set recover_data_outputs {tri_ready cmd_ready drain_valid drain_data* drain_cascade* drain_last apb_rdata* apb_ready apb_slverr}
