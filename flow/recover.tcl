@@ -55,12 +55,9 @@ proc kept_cells {} {
     if {![llength $inputs] || ![llength $outputs]} {
         error "recover: no data ports match $::recover_data_inputs or $::recover_data_outputs"
     }
-    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-        dict set kept [get_full_name [get_cells -of_objects $pin]] port_register
-    }
-    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
-        if {[get_property $pin direction] ne "input"} {
-            dict set kept [get_full_name [get_cells -of_objects $pin]] port_register
+    foreach end [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {![catch {$end instance} cell]} {
+            dict set kept [get_full_name $cell] port_register
         }
     }
     foreach port [concat $inputs $outputs] {
