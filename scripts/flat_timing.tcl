@@ -204,6 +204,14 @@ proc source {args} {
     }
     return $result
 }
+# Output budgets counted from a reference pin, noted as the SDC sets them
+set referenced_outputs {}
+proc note_referenced_output {command operation} {
+    if {"-reference_pin" in $command} {
+        lappend ::referenced_outputs [lrange $command 1 end]
+    }
+}
+trace add execution set_output_delay enter note_referenced_output
 set derated 0
 foreach sdc $::env(HIER_SDC) {
     set stream [open [need_file $sdc] r]
@@ -227,10 +235,70 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+trace remove execution set_output_delay enter note_referenced_output
+
 # The SDC asks for clock arrivals before its port delays, and the timer
 # keeps the net models it reduced then. Reading the parasitics again times
 # every later load as set.
 read_parasitics
+
+# The sign-off's timer counts an output budget from the clock arrival at its
+# reference pin on the data's side, late for setup and early for hold, with
+# no reconvergence credit, where this timer captures at the pin as at a
+# register and read the outputs 27 to 55 ps worse (run record
+# 2026-12-24-port-pessimism). Each such budget is set again against the
+# clock edge, less the reference's arrival at this session's corner, as the
+# flow's stages do.
+proc reference_latency {pin clock side} {
+    set clock [lindex [get_clocks $clock] 0]
+    set head "([get_name $clock] ^) r "
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        puts "$::script FAIL $::design $::mode $::corner: no rising edge of [get_name $clock] at [get_full_name $pin]"
+        exit 1
+    }
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    expr {$arrival - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
+}
+set restated 0
+foreach words $referenced_outputs {
+    unset -nocomplain clock pin
+    set flags {}
+    set sides {}
+    set values {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        switch -- $word {
+            -clock { set clock [lindex $words [incr i]] }
+            -reference_pin { set pin [lindex $words [incr i]] }
+            -max - -min { lappend sides [string range $word 1 end] }
+            -rise - -fall { lappend flags $word }
+            -source_latency_included - -network_latency_included {}
+            default {
+                if {[string match -* $word] && ![string is double -strict $word]} {
+                    puts "$script FAIL $design $mode $corner: set_output_delay $word with -reference_pin is not restated"
+                    exit 1
+                }
+                lappend values $word
+            }
+        }
+    }
+    if {[llength $values] != 2 || ![info exists clock] || ![info exists pin]} {
+        puts "$script FAIL $design $mode $corner: set_output_delay with -reference_pin is not restated: $words"
+        exit 1
+    }
+    lassign $values delay ports
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    foreach side $sides {
+        set_output_delay {*}$flags -clock $clock -$side -source_latency_included \
+            [expr {$delay - [reference_latency $pin $clock $side]}] $ports
+        incr restated
+    }
+}
+puts "$script: $restated output budgets restated against the clock edge"
 puts "$script: constraints read after [elapsed] s"
 if {[info exists ::hierarchy_load_only]} {
     return
