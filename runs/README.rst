@@ -211,3 +211,12 @@ sign-off's record check compares every later run with it.
      - as routed in 1.0
      - 0
      - 8,683
+   * - `2026-12-24-route <2026-12-24-route.rst>`_
+     - ``cve_top`` (release 1.1 RTL)
+     - finished database, ``3941d60`` (macros paired by record half)
+     - -4.8 at routing, +9.4 finished
+     - -65.8 at routing, 0 finished
+     - +8.9 (FF) at routing, +5.3 finished
+     - 1 edge one track over at global route (3 before)
+     - 0
+     - 8,539
