@@ -307,6 +307,15 @@ has its own gate with the same kinds of terms. The enable logic, the reset
 synchronizers, the reset pipeline and the two-flop synchronizers run on the
 ungated clock. ``scan_en`` is the test enable of every gate.
 
+From release 1.2 the partition also gates the registers that hold their
+value in nearly every busy cycle: each row of the fetch unit's tile and
+command FIFOs, the record input register (open with ``record_valid``), the
+command and configuration input registers (open with ``tcmd_ready``) and
+the tile drain's port register (open while a beat waits or arrives). None
+of them has a reset. On release 1.1's busy window these registers loaded
+in 0 to 3% of cycles and drew 9.8 of the engine's 24.3 mW of register
+internal power (run record 2026-12-24-clock-power).
+
 Budgets at SS, counted flat from the ``clk`` pin:
 
 .. list-table::
@@ -357,6 +366,18 @@ attempts are recorded there: separate chains to the partition pins and to
 our own sinks, which spread the engine's sinks over 136 ps, and the common
 delay alone, which left the port registers at 600 to 624 ps on routed
 wires.
+
+The upper banks' macros have their clock pins 60 to 90 um past their read
+registers. Hung on a net of the register tree, that wire slowed the whole
+branch of the ``bank_data`` registers, and the trim then made it worse by
+upsizing the leaves on that net. Each macro's long clock wire now hangs on
+a feed buffer of its own beside the feed's driver, the feed chains are
+held after the tree is evened out, and the trim passes over a cell that
+would make the latest sink on its input net later (run record
+2026-12-24-top-clock). In the partition, whose gated registers let the
+builder reach a faster tree, one delay stage at the clock pin brings the
+mean of its sinks back to release 1.1's 287 ps, so that the top's
+partition pins need not move.
 
 The top tree runs from ``clk`` at the middle of the north edge down the
 column to the die centre (130 um), then out to the four partition clock
@@ -525,12 +546,19 @@ The column is 120 um wide at least, from north to south:
      - 36 um
      - drain arbiter, drain and scan pins
 
-The two macros of a bank face each other (MY on the west, R0 on the east)
-across a channel of about 20 um that holds the bank's address, grant and
-output registers, so a row of two banks takes 2 x (2 x 16.72 + 20) = 107 um
-of the 120. As laid out the channel is 20.52 um and the two banks of a row
-stand 8.17 um apart, which leaves about 2.5 um at each side of the column
-(see As laid out). The logic bands give 92 um of height. The column's cells
+Each row holds two pairs of macros, one for each half of a record. The low
+halves of the row's two banks face each other across the west pair channel
+and the high halves across the east one, the first bank's macro MY on the
+west and the second's R0 on the east. Every bank takes the same write
+data, so a write bit reaches both banks of a row from one channel, and the
+read data of the four banks meet in the band in front of the channel of
+their half. With the two halves of one bank paired instead, every write
+bit crossed the row's inner macros on M6, the only horizontal layer over a
+macro, and the global route overflowed beside their pin edges (run record
+2026-12-24-route). A row of two pairs takes 2 x (2 x 16.72 + 20) = 107 um
+of the 120. As laid out the pair channel is 20.52 um and the two pairs of
+a row stand 8.17 um apart, which leaves about 2.5 um at each side of the
+column (see As laid out). The logic bands give 92 um of height. The column's cells
 (50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
 Channels between partitions and the column, and between the two partitions
 of a side, are 12 um. Top signals use M1 to M7, and only M7, which runs
