@@ -546,19 +546,20 @@ The column is 120 um wide at least, from north to south:
      - 36 um
      - drain arbiter, drain and scan pins
 
-Each row holds two pairs of macros, one for each half of a record. The low
-halves of the row's two banks face each other across the west pair channel
-and the high halves across the east one, the first bank's macro MY on the
-west and the second's R0 on the east. Every bank takes the same write
-data, so a write bit reaches both banks of a row from one channel, and the
-read data of the four banks meet in the band in front of the channel of
-their half. With the two halves of one bank paired instead, every write
-bit crossed the row's inner macros on M6, the only horizontal layer over a
-macro, and the global route overflowed beside their pin edges (run record
-2026-12-24-route). A row of two pairs takes 2 x (2 x 16.72 + 20) = 107 um
-of the 120. As laid out the pair channel is 20.52 um and the two pairs of
-a row stand 8.17 um apart, which leaves about 2.5 um at each side of the
-column (see As laid out). The logic bands give 92 um of height. The column's cells
+The two macros of a bank face each other (MY on the west, R0 on the east)
+across a channel of about 20 um that holds the bank's address, grant and
+output registers, so a row of two banks takes 2 x (2 x 16.72 + 20) = 107 um
+of the 120. As laid out the channel is 20.52 um and the two banks of a row
+stand 8.17 um apart, which leaves about 2.5 um at each side of the column
+(see As laid out). Every bank takes the same write data, so each write bit
+links the two banks of a row across their inner macros on M6, the only
+horizontal layer over a macro, and that is where the top's global route
+keeps its last overflowing edges. Pairing the macros by record half
+instead (the low halves of a row's banks facing each other, and the high
+halves) cut the edges left after repair from 1 to 6 to 0 to 3 over six
+placements of release 1.1's netlist, but left 4 on the release 1.2 build's
+own placement against 1 with the banks as they are, so the banks stay
+paired by bank (run record 2026-12-24-route). The logic bands give 92 um of height. The column's cells
 (50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
 Channels between partitions and the column, and between the two partitions
 of a side, are 12 um. Top signals use M1 to M7, and only M7, which runs

@@ -57,10 +57,9 @@ if {[llength [instances_of_master $partition_master]] != [dict size $partition_c
 }
 
 # parameter-buffer banks
-# A row holds two pairs, the low halves of its banks on the west and the
-# high halves on the east. In a pair the first bank's macro is placed MY
-# on the west and the second's R0 on the east, pins facing across the pair
-# channel. The rows are centred in the column, the pairs pair_gap apart.
+# The lower half of a bank is placed MY on the west and the upper half R0
+# on the east, pins facing across the bank channel. The rows are centred
+# in the column, the banks bank_gap apart.
 set macros [instances_of_master $bank_macro_master]
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [microns [$macro_master getWidth]]
@@ -75,35 +74,25 @@ foreach inst $macros {
     }
     set bank_macro($bank,$half) $inst
 }
-set banks [expr {[llength $macros] / [llength $bank_halves]}]
-if {$banks_per_row != 2 || $banks != 2 * $banks_per_row} {
-    error "$banks banks with $banks_per_row a row: the floorplan holds two rows of two banks"
-}
-
 # The pin edges and the band's edges fall on the global router's grid, so
 # that no gcell at a pin edge keeps only a sliver of its tracks.
-set channel    [snap_up $pair_channel $route_grid]
-set pair_width [expr {2 * $macro_width + $channel}]
-set pair_pitch [snap_up [expr {$pair_width + $pair_gap}] $route_grid]
-set pairs      [llength $bank_halves]
-set row_west [expr {($column_west + $column_east - $pairs * $pair_pitch + $pair_pitch - $pair_width) / 2.0}]
+set channel    [snap_up $bank_channel $route_grid]
+set bank_width [expr {2 * $macro_width + $channel}]
+set bank_pitch [snap_up [expr {$bank_width + $bank_gap}] $route_grid]
+set row_west [expr {($column_west + $column_east - $banks_per_row * $bank_pitch + $bank_pitch - $bank_width) / 2.0}]
 set row_west [expr {[snap_up [expr {$row_west + $macro_width}] $route_grid] - $macro_width}]
 set centre_y [expr {$height / 2.0}]
-for {set row 0} {$row < $banks / $banks_per_row} {incr row} {
-    set west_bank [expr {$row * $banks_per_row}]
-    set east_bank [expr {$west_bank + 1}]
-    if {$row == 0} {
+set banks    [expr {[llength $macros] / 2}]
+for {set bank 0} {$bank < $banks} {incr bank} {
+    set x [expr {$row_west + ($bank % $banks_per_row) * $bank_pitch}]
+    if {$bank < $banks_per_row} {
         set y [snap_up [expr {$centre_y + $centre_band / 2.0}] $route_grid]
     } else {
         set y [expr {[snap_down [expr {$centre_y - $centre_band / 2.0}] $route_grid] - $macro_height}]
     }
-    set x $row_west
-    foreach half $bank_halves {
-        place_macro -macro_name [$bank_macro($west_bank,$half) getName] -location [list $x $y] -orientation MY
-        place_macro -macro_name [$bank_macro($east_bank,$half) getName] \
-            -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
-        set x [expr {$x + $pair_pitch}]
-    }
+    place_macro -macro_name [$bank_macro($bank,[lindex $bank_halves 0]) getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$bank_macro($bank,[lindex $bank_halves 1]) getName] \
+        -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0
 }
 foreach inst $macros {
     $inst setPlacementStatus FIRM

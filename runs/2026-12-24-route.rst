@@ -193,3 +193,28 @@ is unchanged. The power grid is unchanged. The macro positions in
 description of the column are now out of date, so ``make
 check-memory-change`` fails until the memory change record is written
 again from the finished layouts.
+
+On the release 1.2 build
+------------------------
+
+The release 1.2 netlist (release 1.1 in the RTL, the flow's restated output
+budgets, the top's clock closure and the recovery stage) was placed with
+both floorplans by the flow's own seed. With the banks paired by bank the
+route after repair kept 1 edge (capacity 8, usage 9, horizontal, at
+(188.1, 76.4) um beside the inner pin edge of the lower row's west bank).
+With the macros paired by record half it kept 4. The release 1.2 build
+therefore keeps the banks as they were, and ``cve_top-route-overflow``
+stays in ``signoff/pending`` with 1 edge, after three attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan (release 1.2 netlist, seed 1)
+     - Edges after repair
+     - Setup at global route after repair
+   * - Banks paired by bank (kept)
+     - 1
+     - +18.6 ps
+   * - Macros paired by record half
+     - 4
+     - +9.1 ps

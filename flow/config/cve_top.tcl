@@ -31,24 +31,18 @@ set partition_corners {
 set column_min_width 120.0
 
 # Banks 0 and 1 above the die centre, 2 and 3 below it, the crossbar
-# between. Every bank takes the same write data, so each row holds two
-# pairs, one for each half of a record, and a pair holds that half of both
-# banks of the row, pins facing across the pair channel. With the two
-# halves of one bank paired, each write-data bit crossed the two inner
-# macros of its row on M6, the only horizontal layer over a macro, and the
-# route after repair kept 1 to 6 gcell edges over the reserve, most beside
-# their pin edges (0 to 3 with the pairs, run record 2026-12-24-route).
-# The crossbar's band is 48 um: at 20 um its record buses overflowed 2,354
-# global-route edges at placement, at 36 um the route overflowed by 766
-# tracks below the die centre (323 at 48), and 50 um did worse with the
-# pairs. The gap between the pairs took the route after repair from 264
-# tracks to 140; narrower and wider gaps or channels did worse.
+# between. The two halves of a bank face each other across a channel, and
+# the banks of a row stand bank_gap apart. The crossbar's band is 48 um:
+# at 20 um its record buses overflowed 2,354 global-route edges at
+# placement, and at 36 um the route overflowed by 766 tracks below the die
+# centre (323 at 48). The gap between the banks took the route after
+# repair from 264 tracks to 140.
 set bank_macro_master fakeram_256x128
 set bank_macro_regexp {g_bank\[(\d+)\]\.u_(low|high)\.}
 set bank_halves       {low high}
 set banks_per_row     2
-set pair_channel      20.0
-set pair_gap          8.0
+set bank_channel      20.0
+set bank_gap          8.0
 # gcell pitch of the global route
 set route_grid        0.57
 set centre_band       48.0
