@@ -558,7 +558,7 @@ keeps its last overflowing edges. Pairing the macros by record half
 instead (the low halves of a row's banks facing each other, and the high
 halves) cut the edges left after repair from 1 to 6 to 0 to 3 over six
 placements of release 1.1's netlist, but left 4 on the release 1.2 build's
-own placement against 1 with the banks as they are, so the banks stay
+own placement against 2 with the banks as they are, so the banks stay
 paired by bank (run record 2026-12-24-route). The logic bands give 92 um of height. The column's cells
 (50,000 x 0.12 = 6,000 um2) and macros (11,236 um2) fill 55% of its area.
 Channels between partitions and the column, and between the two partitions

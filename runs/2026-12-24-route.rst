@@ -200,11 +200,12 @@ On the release 1.2 build
 The release 1.2 netlist (release 1.1 in the RTL, the flow's restated output
 budgets, the top's clock closure and the recovery stage) was placed with
 both floorplans by the flow's own seed. With the banks paired by bank the
-route after repair kept 1 edge (capacity 8, usage 9, horizontal, at
-(188.1, 76.4) um beside the inner pin edge of the lower row's west bank).
+route after repair kept 2 edges, one track each (the one left in
+``6_congestion.rpt``: capacity 8, usage 9, horizontal, at (188.1, 76.4) um
+beside the inner pin edge of the lower row's west bank).
 With the macros paired by record half it kept 4. The release 1.2 build
 therefore keeps the banks as they were, and ``cve_top-route-overflow``
-stays in ``signoff/pending`` with 1 edge, after three attempts.
+stays in ``signoff/pending`` with 2 edges, after three attempts.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,8 @@ stays in ``signoff/pending`` with 1 edge, after three attempts.
      - Edges after repair
      - Setup at global route after repair
    * - Banks paired by bank (kept)
-     - 1
-     - +18.6 ps
+     - 2
+     - +9.4 ps
    * - Macros paired by record half
      - 4
      - +9.1 ps
