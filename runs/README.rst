@@ -274,3 +274,21 @@ sign-off's record check compares every later run with it.
      - 1 edge one track over at global route (3 before)
      - 0
      - 8,539
+   * - `2026-12-24-release-1.2 <2026-12-24-release-1.2.rst>`_
+     - ``cve_cascade``
+     - release 1.2 record sign-off, OPEN (cell-area goal)
+     - +10.0
+     - 0
+     - +4.7 (FF)
+     - 2 edges at global route
+     - 0
+     - 9,322
+   * - `2026-12-24-release-1.2 <2026-12-24-release-1.2.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off, OPEN (levels)
+     - +12.7
+     - 0
+     - +1.0 (FF)
+     - 2 edges at global route
+     - 0
+     - 8,395
