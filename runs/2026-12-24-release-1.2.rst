@@ -203,6 +203,18 @@ density screens and channel changes in the partition was not finished in
 time. Both rows stand in ``signoff/pending``, and both detailed routes end
 with 0 violations.
 
+Weakness of the recovery's hold floor
+-------------------------------------
+
+The stage judges hold against the flow's 5 ps margin, while the flow's hold
+slack at the top can read up to 8.25 ps better than the sign-off's. In a
+trial build of the top from a later version of the stage, the area step
+made a hold buffer smaller (``BUFx4`` to ``BUFx2``) and the sign-off then
+read hold at FF 0.05 ps short at one endpoint, where the flow read every
+endpoint at +5.14 ps or more. The release 1.2 top passed, at +0.99 ps. A
+change that takes hold away should be judged against the floor plus that
+endpoint's gap to the sign-off. This is not done yet.
+
 Not run
 -------
 
