@@ -10,6 +10,11 @@ dict for {layer adjustment} $global_route_adjustments {
 }
 
 # global route
+# Reports of an earlier run are removed, since a route without overflow
+# writes none.
+foreach name {6_congestion 6_congestion_first 6_congestion_incremental} {
+    file delete -force [file join $results $name.rpt]
+}
 global_route -congestion_report_file [file join $results 6_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 restate_referenced_outputs
@@ -37,15 +42,28 @@ proc overflow_edges {report} {
     close $stream
     return $edges
 }
+
+# The report is written from the congestion markers kept in the database,
+# and a route that leaves no overflow keeps the markers of the route before
+# it, so the report then shows the old edges again. The markers are dropped
+# before each route that is counted.
+proc drop_congestion_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
 set congestion_report [file join $results 6_congestion.rpt]
 if {[file exists $congestion_report]} {
     file rename -force $congestion_report [file join $results 6_congestion_first.rpt]
 }
+drop_congestion_markers
 global_route -end_incremental
 set overflow_edges [overflow_edges $congestion_report]
 if {$overflow_edges > 0} {
     puts "Incremental route after repair: $overflow_edges gcell edges over capacity"
     file rename -force $congestion_report [file join $results 6_congestion_incremental.rpt]
+    drop_congestion_markers
     global_route -verbose
     set overflow_edges [overflow_edges $congestion_report]
 }
