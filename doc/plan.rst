@@ -1202,6 +1202,34 @@ below it. The flow's hold slack exceeded the sign-off's by more than 5 ps at
 check at FF decides, and it is run on every recovered layout. Both floors
 are measured again on the recovered layouts.
 
+Revised after the first release 1.2 build (run record
+2026-12-24-hold-floor). The first recovery held hold only at the flow's
+5 ps margin, and its setup floor fell to the worst slack that the ECO stage
+left (6.78 ps in the partition), so it spent slack that the floor keeps:
+801 of the partition's 953 removed buffers and 2,134 of the top's 2,261
+were hold-repair buffers, and the top's sign-off hold came out at
++0.99 ps. Measured again on those layouts, the flow's slack exceeded the
+sign-off's by up to 4.35 and 10.17 ps (partition setup and hold) and
+12.30 and 12.35 ps (top). The floors are now:
+
+- partition: setup 10 ps, hold 10.5 ps; top: setup 12.5 ps, hold 12.5 ps,
+  each above the largest excess of both measurements;
+- held at every endpoint: no endpoint above a floor goes below it, and one
+  that stands below it when a step begins (from the flow's own repair
+  margins) may lose at most 0.2 ps in the registers' or the logic's
+  flavour step and 1.0 ps in the area step, whose nets are routed again;
+  after that step's routed repair, a hold endpoint still below its own
+  floor gets a hold buffer at its pin;
+- checked on every finished layout by ``make check-floor``, which measures
+  the excess again and fails where it is above a floor.
+
+Two changes came with the revision, each judged on the partition's ECO
+layout before the build: registers take their slower flavours ahead of the
+area step, since an RVT register's clock to output is 6 to 7 ps longer at
+FF and gives the hold buffers after it room to come out, and hold buffers
+may become ``HB1xp67``, 20% smaller than ``BUFx2`` with as much delay or
+more, under the same slew and load floors.
+
 Techniques and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

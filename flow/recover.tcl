@@ -95,21 +95,88 @@ proc worst_shares {} {
     list [sta::max_slew_check_slack_limit] [sta::max_capacitance_check_slack_limit]
 }
 
-# The floors are the settings, or where a check stood at the start of the
-# stage if that is lower. Slew and capacitance are read with the scan
-# enable under its case analysis here, and freed of it at the end.
+# The level's floors are recover_setup_floor and recover_hold_floor, each
+# at least the largest amount by which the flow's slack has read above the
+# sign-off's at any endpoint of the level. Each endpoint keeps its own
+# floor: the level's, or, where it stood lower when a step began (the
+# registers' flavours, the area step, the logic's flavours), that less
+# recover_tolerance, and less recover_route_tolerance once the area step's
+# nets are routed again. The worst slack of the level is held the same way
+# (setup_floor and hold_floor). Slew and
+# capacitance are read with the scan enable under its case analysis here,
+# and freed of it at the end.
 proc set_floors {} {
     set ::setup_floor [expr {min($::recover_setup_floor, [worst_slack -max])}]
     set ::hold_floor [expr {min($::recover_hold_floor, [worst_slack -min])}]
+    set ::endpoint_guards {0.0 0.0}
+    begin_step
     lassign [worst_shares] slew capacitance
     set ::slew_floor [expr {min($::repair_slew_margin / 100.0, $slew)}]
     set ::capacitance_floor [expr {min(0.0, $capacitance)}]
     set ::slew_limit [sta::max_slew_check_limit]
 }
 
+proc timed {slack} {
+    expr {[string is double -strict $slack] && abs($slack) < 1e6}
+}
+
+# Setup and hold slack of every endpoint, by name
+proc endpoint_slacks {} {
+    set slacks [dict create]
+    foreach pin [sta::endpoints] {
+        dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    return $slacks
+}
+
+# An endpoint's own floor: the level's floor, or where the endpoint stood
+# when the step began less the tolerance of the moment if it stood below
+# the level's floor then. While the area step edits cells ahead of routing
+# them, an endpoint above the floor keeps the guard above it too, as far as
+# it stood above it.
+proc endpoint_floor {start floor guard tolerance} {
+    set own [expr {$start < $floor ? $start - $tolerance : $floor}]
+    if {$guard > 0.0 && $start >= $floor} {
+        set own [expr {max($own, min($floor + $guard, $start - $tolerance))}]
+    }
+    return $own
+}
+
+# Each step of the stage starts from the endpoints as they then stand
+proc begin_step {} {
+    set ::start_slacks [endpoint_slacks]
+    set ::endpoint_tolerance $::recover_tolerance
+}
+
+# Endpoints below their own floors, {check name slack}
+proc endpoint_losses {} {
+    set losses {}
+    lassign $::endpoint_guards setup_guard hold_guard
+    foreach pin [sta::endpoints] {
+        set name [get_full_name $pin]
+        if {![dict exists $::start_slacks $name]} {
+            continue
+        }
+        lassign [dict get $::start_slacks $name] setup_start hold_start
+        foreach {check now start floor guard} [list setup [get_property $pin slack_max] $setup_start \
+                $::recover_setup_floor $setup_guard hold [get_property $pin slack_min] $hold_start \
+                $::recover_hold_floor $hold_guard] {
+            if {[timed $now] && [timed $start] && $now < [endpoint_floor $start $floor $guard $::endpoint_tolerance]} {
+                lappend losses [list $check $name $now]
+            }
+        }
+    }
+    return $losses
+}
+
 # What stands below its floor
 proc floor_losses {} {
     set losses {}
+    set endpoints [endpoint_losses]
+    if {[llength $endpoints]} {
+        lassign [lindex $endpoints 0] check name slack
+        lappend losses [format "%d endpoints below their floors, first %s at %s (%.3f)" [llength $endpoints] $check $name $slack]
+    }
     lassign [worst_shares] slew capacitance
     foreach {check value floor} [list setup [worst_slack -max] $::setup_floor hold [worst_slack -min] $::hold_floor \
             slew $slew $::slew_floor capacitance $capacitance $::capacitance_floor] {
@@ -136,6 +203,11 @@ proc area_losses {} {
     }
     foreach loss $losses {
         puts "Recovery loss: $loss"
+    }
+    foreach loss [lrange [endpoint_losses] 0 19] {
+        lassign $loss check name slack
+        puts [format "Recovery loss: %s at %s, %.3f ps, started at %.3f ps" $check $name $slack \
+            [lindex [dict get $::start_slacks $name] [expr {$check eq "setup" ? 0 : 1}]]]
     }
     return $losses
 }
@@ -219,34 +291,64 @@ proc change_below_floors {cell} {
 
 # Changed cells that may have put a path below a floor: those on the
 # path, those that drive a side input of it, whose slew reaches the path,
-# and the registers on the clock net of its capture register
-proc suspects_on_failing_paths {changed} {
+# those that load a net of the path, whose input moves the driver's delay
+# (a smaller load makes a register's output faster, which takes hold from
+# the scan path that it starts), and the registers on the clock net of its
+# capture register
+proc failing_paths {checks} {
+    set paths {}
+    foreach {check side floor} [list setup max $::setup_floor hold min $::hold_floor] {
+        if {$check in $checks} {
+            lappend paths {*}[find_timing_paths -path_delay $side -slack_max $floor -group_path_count $::recover_paths]
+        }
+    }
+    foreach loss [lrange [endpoint_losses] 0 [expr {$::recover_paths - 1}]] {
+        lassign $loss check name
+        if {$check ni $checks} {
+            continue
+        }
+        set end [get_pins -quiet $name]
+        if {$end eq ""} {
+            set end [get_ports -quiet $name]
+        }
+        lappend paths {*}[find_timing_paths -to $end -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
+    }
+    return $paths
+}
+
+proc suspects_on_failing_paths {changed {checks {setup hold}}} {
     set suspects [dict create]
-    foreach {side floor} [list max $::setup_floor min $::hold_floor] {
-        foreach path [find_timing_paths -path_delay $side -slack_max $floor -group_path_count $::recover_paths] {
-            set cells {}
-            foreach pin [[$path path] pins] {
-                lappend cells [get_cells -of_objects $pin]
+    foreach path [failing_paths $checks] {
+        set cells {}
+        foreach pin [[$path path] pins] {
+            lappend cells [get_cells -of_objects $pin]
+        }
+        set end [get_property $path endpoint]
+        foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end]] {
+            if {[get_property $pin is_register_clock]} {
+                lappend cells {*}[get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
             }
-            set end [get_property $path endpoint]
-            foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end]] {
-                if {[get_property $pin is_register_clock]} {
-                    lappend cells {*}[get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+        }
+        set loaded {}
+        foreach cell $cells {
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $input]
+                if {$net ne ""} {
+                    lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
                 }
             }
-            foreach cell $cells {
-                foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-                    set net [get_nets -quiet -of_objects $input]
-                    if {$net ne ""} {
-                        lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-                    }
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {$net ne ""} {
+                    lappend loaded {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
                 }
             }
-            foreach cell $cells {
-                set name [get_full_name $cell]
-                if {[dict exists $changed $name]} {
-                    dict set suspects $name 1
-                }
+        }
+        lappend cells {*}$loaded
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            if {[dict exists $changed $name]} {
+                dict set suspects $name 1
             }
         }
     }
@@ -291,6 +393,7 @@ proc change_in_batches {changes} {
         }
         if {[info exists ::env(RECOVER_DEBUG)]} {
             puts "debug: batch [llength $batch] kept [dict size $kept] setup [worst_slack -max] hold [worst_slack -min] shares [worst_shares]"
+            puts "debug: [floor_losses] [lrange [endpoint_losses] 0 9]"
         }
         dict for {name entry} $kept {
             replace_cell [lindex $entry 0] [lib_cell [lindex $entry 1]]
@@ -352,7 +455,7 @@ proc recover_rounds {step pick {registers ""}} {
         set slacks {}
         foreach entry [recovery_cells] {
             lassign $entry cell master slack register
-            if {$slack < $::setup_floor + $::recover_gap + $::setup_guard
+            if {$slack < $::recover_setup_floor + $::recover_gap + $::setup_guard
                 || ($registers ne "" && $register != $registers)} {
                 continue
             }
@@ -368,7 +471,7 @@ proc recover_rounds {step pick {registers ""}} {
         }
         set chosen {}
         dict for {slack members} $groups {
-            set budget [expr {$::recover_share * ($slack - $::setup_floor)}]
+            set budget [expr {$::recover_share * ($slack - $::recover_setup_floor)}]
             set spent 0.0
             foreach member [lsort -real -index 0 $members] {
                 lassign $member cost change
@@ -403,7 +506,18 @@ proc slower_flavour {from to master} {
 }
 
 # The next smaller cell of the same function and flavour, dont_use taken
-# as for flavours
+# as for flavours. The cells of recover_small_buffers may be taken though
+# the flow's dont_use bars them: a hold buffer's small footprint, where its
+# weak drive is judged by the slew and load floors like any other change.
+proc is_small_buffer {master} {
+    foreach pattern $::recover_small_buffers {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc smaller_cell {master} {
     if {[info exists ::smaller($master)]} {
         return $::smaller($master)
@@ -416,7 +530,7 @@ proc smaller_cell {master} {
     foreach equivalent [sta::find_equiv_cells $cell] {
         set name [get_name $equivalent]
         set equivalent_area [get_property $equivalent area]
-        if {[string match *_ASAP7_75t_$flavour $name] && (![is_dont_use $name] || [is_dont_use $master])
+        if {[string match *_ASAP7_75t_$flavour $name] && (![is_dont_use $name] || [is_dont_use $master] || [is_small_buffer $name])
             && $equivalent_area < $area - 1e-6 && $equivalent_area > $best_area} {
             set best $name
             set best_area $equivalent_area
@@ -428,7 +542,7 @@ proc smaller_cell {master} {
 
 # Buffers whose removal leaves their paths above the floors: the hold
 # slack at each corner less the buffer's delay there, and the setup
-# slack, each recover_gap above its floor. Hold is mostly least at FF,
+# slack, each recover_gap above the level's floor. Hold is mostly least at FF,
 # but at SS on some port paths. The buffer's delay at FF is its early
 # one, and at SS its late one, which is larger than the early one there.
 # The driver takes on the buffer's output
@@ -440,7 +554,7 @@ proc removable_buffers {} {
     set found {}
     foreach entry [recovery_cells] {
         lassign $entry cell master slack
-        if {![get_property [lib_cell $master] is_buffer] || $slack < $::setup_floor + $::recover_gap + $::setup_guard} {
+        if {![get_property [lib_cell $master] is_buffer] || $slack < $::recover_setup_floor + $::recover_gap + $::setup_guard} {
             continue
         }
         set input [get_pins [get_full_name $cell]/A]
@@ -457,7 +571,7 @@ proc removable_buffers {} {
                 set delay [tcl::mathfunc::max [get_property $arc delay_${side}_rise] [get_property $arc delay_${side}_fall]]
                 set path [find_timing_paths -through $load -path_delay min -scenes $scene]
                 if {[llength $path]} {
-                    set room [expr {min($room, [get_property $path slack] - $delay - $::hold_floor)}]
+                    set room [expr {min($room, [get_property $path slack] - $delay - $::recover_hold_floor)}]
                 }
             }
         }
@@ -582,8 +696,8 @@ dict for {name reason} $kept {
 puts "Recovery keeps [dict size $kept] cells as they are: $kept_counts"
 set_floors
 set setup_guard 0.0
-set start_lines [list [format "recover_floors    setup %.2f ps, hold %.2f ps, slew %.3f, capacitance %.3f" \
-    $setup_floor $hold_floor $slew_floor $capacitance_floor]]
+set start_lines [list [format "recover_floors    setup %.2f ps, hold %.2f ps at the endpoints (worst %.2f and %.2f), slew %.3f, capacitance %.3f, tolerance %.2f ps" \
+    $recover_setup_floor $recover_hold_floor $setup_floor $hold_floor $slew_floor $capacitance_floor $recover_tolerance]]
 puts "Recovery floors: [lindex $start_lines 0]"
 step_figures start 0
 
@@ -648,8 +762,9 @@ proc route_changes {pins_before} {
     return $repinned
 }
 
-# Resized cells that sit on a path below a floor, or drive a net over the
-# slew floor, each back to its old master
+# Resized cells that sit on a path below a setup floor, or drive a net over
+# the slew floor, each back to its old master. Paths below a hold floor are
+# left to the routed repair: their cells' old masters are mostly faster.
 proc restore_sizes {} {
     set resized [dict create]
     foreach cell [get_cells *] {
@@ -658,7 +773,7 @@ proc restore_sizes {} {
             dict set resized [get_full_name $cell] [list $cell $earlier]
         }
     }
-    set restored [suspects_on_failing_paths $resized]
+    set restored [suspects_on_failing_paths $resized setup]
     set highest [expr {(1.0 - $::slew_floor) * $::slew_limit}]
     dict for {name entry} $resized {
         foreach output [get_pins -of_objects [lindex $entry 0] -filter "direction == output"] {
@@ -676,11 +791,27 @@ proc restore_sizes {} {
     return [llength $restored]
 }
 
+# Registers take their slower flavours first where recover_registers_first
+# is set: a slower register's clock-to-output adds to the hold slack of
+# every path that it starts, so that more hold buffers can come out in the
+# area step.
+proc register_flavours {} {
+    begin_step
+    foreach from [lrange $::recover_flavours 0 end-1] to [lrange $::recover_flavours 1 end] {
+        recover_rounds vt_${from}_${to}_registers [list slower_flavour $from $to] 1
+    }
+}
+if {$recover_registers_first} {
+    register_flavours
+}
+
 if {$recover_area} {
     set area_kept [try_edits {
         global_route -start_incremental
         set floors [list $setup_floor $hold_floor]
         lassign $recover_route_guard setup_guard hold_guard
+        set endpoint_guards $recover_route_guard
+        begin_step
         set setup_floor [expr {max($setup_floor, min($setup_floor + $setup_guard, [worst_slack -max]))}]
         set hold_floor [expr {max($hold_floor, min($hold_floor + $hold_guard, [worst_slack -min]))}]
         step_figures buffers [remove_in_batches [removable_buffers]]
@@ -688,6 +819,8 @@ if {$recover_area} {
         step_figures buffers_again [remove_in_batches [removable_buffers]]
         lassign $floors setup_floor hold_floor
         set setup_guard 0.0
+        set endpoint_guards {0.0 0.0}
+        set endpoint_tolerance $recover_route_tolerance
         set repinned [route_changes $pins_before]
         step_figures routed [llength $repinned]
         for {set turn 1} {$turn <= $recover_route_turns && ![floors_hold]} {incr turn} {
@@ -700,12 +833,15 @@ if {$recover_area} {
 
         # The router moves neighbouring wires too, so a path that no edit
         # touched can end below a floor. The routed repair mends those,
-        # to the floors, without SLVT, and without padding hold where it
-        # is met.
+        # setup to the level's floor and hold to the worst of the start,
+        # without SLVT, and without padding hold where it is met. A hold
+        # endpoint still below its own floor then gets a hold buffer of
+        # its own at its pin.
         if {![floors_hold]} {
             set pins_turn [net_pins]
             set_dont_use *_ASAP7_75t_SL
-            repair_to_floors [file join $platform_dir rcx_patterns.rules] $drc_report $setup_floor $hold_floor
+            repair_to_floors [file join $platform_dir rcx_patterns.rules] $drc_report \
+                [expr {max($setup_floor, $recover_setup_floor)}] $hold_floor
             unset_dont_use *_ASAP7_75t_SL
             set_dont_use $dont_use
             extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
@@ -717,6 +853,20 @@ if {$recover_area} {
                 }
             }
             step_figures repaired 0
+        }
+        set hold_ends [lsearch -all -inline -index 0 [endpoint_losses] hold]
+        if {[llength $hold_ends] && [llength $hold_ends] <= $recover_hold_mends} {
+            global_route -start_incremental
+            set pins_turn [net_pins]
+            foreach loss $hold_ends {
+                set end [get_pins -quiet [lindex $loss 1]]
+                if {$end ne ""} {
+                    insert_buffer -buffer_cell $recover_hold_buffer -load_pins [list $end] \
+                        -buffer_name recover_hold -net_name recover_hold
+                }
+            }
+            lappend repinned {*}[route_changes $pins_turn]
+            step_figures hold_mended [llength $hold_ends]
         }
         set repinned [lsort -unique $repinned]
     } {![llength [area_losses]]}]
@@ -736,9 +886,12 @@ if {!$area_kept} {
 # RVT, registers first at each step. A register's clock pin loads the
 # tree, so its change of flavour moves the clock of its neighbours a
 # little, which the logic's rounds then see.
+begin_step
 foreach from [lrange $recover_flavours 0 end-1] to [lrange $recover_flavours 1 end] {
     foreach {class registers} {registers 1 logic 0} {
-        recover_rounds vt_${from}_${to}_$class [list slower_flavour $from $to] $registers
+        if {!($registers && $recover_registers_first)} {
+            recover_rounds vt_${from}_${to}_$class [list slower_flavour $from $to] $registers
+        }
     }
 }
 

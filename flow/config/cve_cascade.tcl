@@ -151,12 +151,21 @@ set picture_resolution 0.25
 
 # power and area recovery
 # Recovery on the routed extraction spends setup slack at SS down to
-# recover_setup_floor and hold slack at FF down to recover_hold_floor.
-# The setup floor covers the 4.8 ps by which the flow's setup slack can
-# exceed the sign-off's, and the few ps that flat timing takes from a
-# block's paths.
+# recover_setup_floor and hold slack at FF down to recover_hold_floor, at
+# each endpoint. The floors cover the largest amount by which the flow's
+# slack read above the sign-off's at any endpoint of the partition: 4.8 ps
+# of setup and 9.3 ps of hold on release 1.1's layout, 4.4 and 10.2 ps on
+# release 1.2's first layout (run records 2026-12-24-port-pessimism and
+# 2026-12-24-hold-floor). The setup floor also leaves the few ps that flat
+# timing takes from a block's paths. No endpoint above a floor goes below
+# it. One that stands below a floor when a step begins may lose at most
+# recover_tolerance in the step (the registers' flavours, the logic's
+# flavours), or recover_route_tolerance in the area step, whose nets are
+# routed again and whose router moves neighbouring wires too.
 set recover_setup_floor 10
-set recover_hold_floor  $hold_margin
+set recover_hold_floor  10.5
+set recover_tolerance   0.2
+set recover_route_tolerance 1.0
 set recover_area        1
 set recover_flavours    {SL L R}
 set recover_gap         2
@@ -168,6 +177,14 @@ set recover_paths       200
 set recover_buffer_load 2.0
 set recover_route_guard {1 0.5}
 set recover_route_turns 1
+# Registers take their slower flavours ahead of the area step, and hold
+# buffers may become HB1xp67, a buffer of smaller footprint and more delay.
+set recover_registers_first 1
+set recover_small_buffers {HB1xp67_ASAP7_75t_*}
+# After the routed repair, up to recover_hold_mends hold endpoints that
+# routing took below their own floors get a hold buffer at the pin.
+set recover_hold_buffer HB1xp67_ASAP7_75t_R
+set recover_hold_mends  50
 set recover_keep_regexp {_sync(_[a-z]+)?\.stage[12]\$}
 set recover_data_inputs  {tcmd_valid tcmd_data* record_valid record_data* fetch_ready tile_ready cfg_*}
 set recover_data_outputs {tcmd_ready fetch_valid fetch_slot* tile_valid tile_data* tile_last stat_*}

@@ -194,10 +194,13 @@ set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t
 set eco_setup_margin        15
 
 # power and area recovery
-# As in the partition, with the setup floor over the 11.2 ps by which the
-# flow's setup slack at the top can exceed the sign-off's.
-set recover_setup_floor 12
-set recover_hold_floor  $hold_margin
+# As in the partition. The flow's slack at the top read up to 11.2 ps of
+# setup and 8.3 ps of hold above the sign-off's on release 1.1's layout,
+# and 12.3 and 12.4 ps on release 1.2's first layout.
+set recover_setup_floor 12.5
+set recover_hold_floor  12.5
+set recover_tolerance   0.2
+set recover_route_tolerance 1.0
 set recover_area        1
 set recover_flavours    {SL L R}
 set recover_gap         2
@@ -209,6 +212,14 @@ set recover_paths       200
 set recover_buffer_load 2.0
 set recover_route_guard {1 0.5}
 set recover_route_turns 1
+# Registers take their slower flavours ahead of the area step, and hold
+# buffers may become HB1xp67, a buffer of smaller footprint and more delay.
+set recover_registers_first 1
+set recover_small_buffers {HB1xp67_ASAP7_75t_*}
+# After the routed repair, up to recover_hold_mends hold endpoints that
+# routing took below their own floors get a hold buffer at the pin.
+set recover_hold_buffer HB1xp67_ASAP7_75t_R
+set recover_hold_mends  50
 set recover_keep_regexp {_sync(_[a-z]+)?\.stage[12]\$}
 set recover_data_inputs  {tri_valid tri_data* cmd_valid cmd_data* drain_ready apb_sel apb_enable apb_write apb_addr* apb_wdata*}
 set recover_data_outputs {tri_ready cmd_ready drain_valid drain_data* drain_cascade* drain_last apb_rdata* apb_ready apb_slverr}
