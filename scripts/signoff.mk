@@ -11,7 +11,7 @@ SIGNOFF_OPTIONS_cve_cascade ?=
 SIGNOFF_OPTIONS_cve_top ?=
 
 # The own checks of the hierarchy read the sign-off's layouts and extraction
-SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power signoff-power-report own-checks
+SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power signoff-power-report signoff-floor own-checks
 .PHONY: signoff-hierarchy signoff-idle-power signoff-power-report
 signoff-hierarchy: signoff-cve_cascade signoff-cve_top
 	$(MAKE) -k HIER_SOURCE=signoff $(HIER_TARGETS)
@@ -33,6 +33,42 @@ signoff_inputs_cve_cascade := $(BUILD)/cve_cascade/cve_cascade.gds $(BUILD)/cve_
 	$(BUILD)/cve_cascade/synth/cve_cascade.v
 signoff_inputs_cve_top := $(BUILD)/cve_top/cve_top.gds $(BUILD)/cve_top/7_final.def \
 	$(BUILD)/cve_top/synth/cve_top.v $(PARTITION_VIEWS)/cve_cascade.lef $(HANDOFF)/cve_cascade/cve_cascade.gds
+
+# The recovery's floors against the largest amount by which the flow's
+# slack exceeds the sign-off's at any endpoint of a level, on the finished
+# layouts (scripts/floor_gap.tcl and floor_gap.py). Keys in signoff/pending:
+# LEVEL-floor-setup and LEVEL-floor-hold. The broken case lowers the
+# partition's hold floor to 1 ps and must fail.
+FLOOR_DIR := $(BUILD)/floor
+floor_dump = mkdir -p $(FLOOR_DIR)/$(1) && \
+	python3 scripts/floor_gap.py $(1) $(SIGNOFF_DIR)/$(1) - flow/config/$(1).tcl signoff/pending \
+		--ends $(FLOOR_DIR)/$(1)/ends.txt && \
+	$(call late_env,$(1)) FLOOR_ENDS=$(FLOOR_DIR)/$(1)/ends.txt FLOOR_OUT=$(FLOOR_DIR)/$(1)/flow.txt \
+		$(pnr_cmd) scripts/floor_gap.tcl > $(FLOOR_DIR)/$(1)/flow.log 2>&1 \
+		|| { tail -5 $(FLOOR_DIR)/$(1)/flow.log; echo "floor_gap FAIL: the flow session of $(1) failed"; exit 1; }
+.PHONY: signoff-floor check-floor check-floor-bad
+signoff-floor: signoff-cve_cascade signoff-cve_top
+	$(MAKE) -k check-floor check-floor-bad
+check-floor: scripts/floor_gap.tcl scripts/floor_gap.py
+	@mkdir -p $(FLOOR_DIR)
+	@failed=0; for level in $(LEVELS); do \
+		{ $(call floor_dump,$$level) && python3 scripts/floor_gap.py $$level $(SIGNOFF_DIR)/$$level \
+			$(FLOOR_DIR)/$$level/flow.txt flow/config/$$level.tcl signoff/pending; } \
+			> $(FLOOR_DIR)/$$level.log 2>&1 || failed=1; \
+		cat $(FLOOR_DIR)/$$level.log; \
+	done; test $$failed = 0
+check-floor-bad: check-floor tests/cases/floor_bad.sed
+	@mkdir -p $(FLOOR_DIR)/bad
+	@sed -f tests/cases/floor_bad.sed flow/config/cve_cascade.tcl > $(FLOOR_DIR)/bad/cve_cascade.tcl
+	@: > $(FLOOR_DIR)/bad/pending
+	@python3 scripts/floor_gap.py cve_cascade $(SIGNOFF_DIR)/cve_cascade $(FLOOR_DIR)/cve_cascade/flow.txt \
+		$(FLOOR_DIR)/bad/cve_cascade.tcl $(FLOOR_DIR)/bad/pending > $(FLOOR_DIR)/bad/floor.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^floor_gap FAIL" $(FLOOR_DIR)/bad/floor.log \
+		&& grep -q "^floor_gap: cve_cascade hold: the excess .* is above the floor of 1.00 ps" $(FLOOR_DIR)/bad/floor.log; then \
+		echo "check-floor-bad PASS: the check failed on a hold floor of 1 ps, as it must"; \
+	else \
+		cat $(FLOOR_DIR)/bad/floor.log; echo "check-floor-bad FAIL: the check did not fail as it must (exit $$status)"; exit 1; \
+	fi
 
 .PHONY: signoff signoff-cve_cascade signoff-cve_top
 signoff: signoff-cve_cascade signoff-cve_top $(SIGNOFF_OWN_CHECKS)
