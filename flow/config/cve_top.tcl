@@ -201,7 +201,12 @@ set recover_setup_floor 12.5
 set recover_hold_floor  12.5
 set recover_tolerance   0.2
 set recover_route_tolerance 1.0
-set recover_area        1
+# No area step at the top: the nets that it routes again lie beside the
+# top's clock trunks and took the tree 9 ps later (latest sink 645.1 ps on
+# the flow's extraction and 647.4 ps at sign-off against 640 ps, the
+# partitions' pins to 337.3 ps against 335 ps, run record
+# 2026-12-24-hold-floor), after the ECO stage had trimmed it to its window.
+set recover_area        0
 set recover_flavours    {SL L R}
 set recover_gap         2
 set recover_batch       2000
