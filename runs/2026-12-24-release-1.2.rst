@@ -12,6 +12,12 @@ their content stamps), built at 7 threads. The baseline is release 1.1 as
 built at ``9788b1c``, measured by ``make power-baseline`` (run record
 2026-12-24-power-baseline).
 
+This record is of the first release 1.2 build. Its recovery spent hold
+below the floor that the plan's design review asked for, and the layouts
+were built again at ``dbbba90`` with both floors held at every endpoint;
+run record 2026-12-24-hold-floor gives that build, which the README's
+figures now come from.
+
 Baseline against result
 -----------------------
 
