@@ -682,3 +682,85 @@ list. The partition's hand-off is release 1.0's.
 In the clean build of ``9788b1c`` (run record 2026-12-23-eco-status) it
 wrote 21 files, and the 18 reads of them by the ECO's sign-off and the own
 checks had the same hashes as the manifest.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out both levels again from the RTL of release 1.1, with
+clock gates added inside the partition and the standard cells' power and
+area recovered (run records 2026-12-24-release-1.2 and
+2026-12-24-hold-floor). Its figures come from the layouts of ``8e36e88``
+(the partition's unchanged since ``dbbba90``) and their record sign-off
+runs.
+
+What the chip sees unchanged:
+
+- The outline, the pins, their order and their shapes: the ``DIEAREA`` and
+  the 753 pin entries of the top's ``7_final.def`` equal release 1.1's, and
+  so do the partition's 667 (compared on the two builds' DEFs).
+- The bump sites, the supply and the static drop share of each level.
+- The port budgets, the clocks and the modes, and both SDCs.
+- The scan chains' ports, clocks and lengths (1,044 and 1,043 flops in each
+  partition, 1,267 and 1,265 on the top's ``clk`` chains and 896 on the
+  ``pclk`` chain). The order of the flops on each chain follows the new
+  placement, so the chain list of the hand-off replaces release 1.1's.
+- The clock's window at the ports: the registers at the top's ports at
+  615.3 to 632.8 ps from ``clk``, engine skew 42.2 ps (the clock check
+  through the hierarchy on the sign-off's layouts). The latest sink, in the
+  top's command FIFO, reaches 640.8 ps against the specification's 640 ps;
+  this is open.
+
+What changes:
+
+- Every view of both levels (Liberty, LEF, netlists, SPEF, GDS), since
+  every cell moved. The Liberty views are written from the new layouts one
+  corner a session, and replace release 1.1's in chip timing.
+- Power and supply current, below.
+
+.. list-table:: Supply current of release 1.2 (layouts of ``8e36e88``, record sign-off runs)
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+     - Per site
+     - Source
+   * - full load, engine
+     - 466.7 mW (478.2 mW in release 1.0)
+     - 667 mA
+     - 8.7 mA (``VDD``), 9.5 mA (``VSS``)
+     - top sign-off, power (``power_mw``)
+   * - full load, each partition
+     - 105.4 mW (97.6 mW in its memories)
+     - 151 mA
+     - through 75 pin shapes a rail on M6
+     - partition sign-off, power (``power_mw``, ``macro_power_mw``)
+   * - idle, engine
+     - 10.4 mW (3.1 mW in standard cells)
+     - 15 mA
+     - 0.2 mA
+     - idle-power check
+
+.. list-table:: Static drop at full load, TT, of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - ``cve_cascade``, from its M6 pins
+     - 1.0% (7 mV)
+     - 0.60% (4.21 mV)
+     - 0.60% (4.17 mV)
+     - partition sign-off, ir
+   * - ``cve_top``, from the bump sites
+     - 2.0% (14 mV)
+     - 1.41% (9.88 mV)
+     - 0.71% (4.99 mV)
+     - top sign-off, ir
+
+Most of the full-load figure is the specification's estimates for the
+memories, which did not change. The engine's standard cells at TT on the
+idle-power check's workload fell from 57.20 mW to 43.78 mW at full load,
+and their leakage from 1.276 to 0.930 mW (``make power-report``).

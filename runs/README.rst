@@ -292,3 +292,32 @@ sign-off's record check compares every later run with it.
      - 2 edges at global route
      - 0
      - 8,395
+   * - `2026-12-24-hold-floor <2026-12-24-hold-floor.rst>`_
+     - ``cve_cascade``
+     - release 1.2 record sign-off at ``dbbba90``, OPEN (cell-area goal)
+     - +13.2
+     - 0
+     - +5.7 (FF)
+     - 0 edges at global route
+     - 0
+     - 9,315
+   * - `2026-12-24-hold-floor <2026-12-24-hold-floor.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off at ``dbbba90``, OPEN (levels, cell-area
+       goal); own clock check failed (latest sink 647.4 ps)
+     - +15.1
+     - 0
+     - +7.3 (FF)
+     - 4 edges at global route
+     - 0
+     - 8,468
+   * - `2026-12-24-hold-floor <2026-12-24-hold-floor.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off at ``8e36e88`` (no area step), OPEN
+       (levels, cell-area goal)
+     - +11.3
+     - 0
+     - +6.2 (FF)
+     - 4 edges at global route
+     - 0
+     - 8,840
