@@ -1230,6 +1230,32 @@ FF and gives the hold buffers after it room to come out, and hold buffers
 may become ``HB1xp67``, 20% smaller than ``BUFx2`` with as much delay or
 more, under the same slew and load floors.
 
+Revised after the build of ``8e36e88`` (run record 2026-12-24-small-cells).
+Both levels ended above their area goals, the partition at 97.68% under
+the floors, and the top at 101.80% without its area step. Two changes, each
+judged on the level's ECO layout before the build:
+
+- The area step may take the library's weakest drives, the ``*xp*`` and
+  ``*x1p*`` cells, which the platform's dont_use list keeps from synthesis
+  and repair (``recover_small_cells``). The smaller step had stopped at the
+  x1 and x2 cells that synthesis gave: ``XOR2x2`` and ``XNOR2x2``
+  (0.160 um2, 2,920 in the partition) have ``XOR2xp5`` and ``XNOR2xp5``
+  (0.131 um2), and ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+  ``AOI22x1`` and ``OAI22x1`` (5,800 in the partition) have xp twins a third
+  to a half smaller. Estimate before the trial: at most 240 um2 in the
+  partition if every such cell had the slack, half of it more likely. Each
+  change keeps the slew and load floors and the timing floors as any other;
+  the router's violations, the antenna check and the sign-off's rule decks
+  judge the small cells' pin access. Of two cells of the same area the
+  stronger is taken.
+- The top runs its area step again. Once the step's nets are routed, each
+  buffer of the top's tree, those over the partitions' pins included, is
+  resized back to where the ECO stage left its sinks (within 1 ps), ahead
+  of any restore or repair. The ECO stage aims the port registers with
+  4 ps more room under the insertion ceiling than before
+  (``eco_late_allowance``), since the sign-off's extraction put the latest
+  sink 3.6 ps later than the flow's on the layouts of ``8e36e88``.
+
 Techniques and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

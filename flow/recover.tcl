@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir late_stages.tcl]
+source [file join $flow_dir clock_trim.tcl]
 
 set started [clock seconds]
 load_built_stage 6_eco
@@ -506,16 +507,32 @@ proc slower_flavour {from to master} {
 }
 
 # The next smaller cell of the same function and flavour, dont_use taken
-# as for flavours. The cells of recover_small_buffers may be taken though
-# the flow's dont_use bars them: a hold buffer's small footprint, where its
-# weak drive is judged by the slew and load floors like any other change.
-proc is_small_buffer {master} {
-    foreach pattern $::recover_small_buffers {
+# as for flavours. The cells of recover_small_cells may be taken though the
+# flow's dont_use bars them: the library's weakest drives, which synthesis
+# and repair are kept from, where each change is judged by the slew and
+# load floors and the timing floors like any other. Of two cells of the
+# same area the stronger is taken.
+proc is_small_cell {master} {
+    foreach pattern $::recover_small_cells {
         if {[string match $pattern $master]} {
             return 1
         }
     }
     return 0
+}
+
+# Drive strength from a cell's name: xp33 0.33, xp5 0.5, x1p5 1.5, x12f 12
+proc drive_strength {master} {
+    if {![regexp {x(p?)(\d+)(?:p(\d+))?f?_ASAP7} $master -> point whole part]} {
+        return 0.0
+    }
+    if {$point eq "p"} {
+        return [expr "0.$whole"]
+    }
+    if {$part ne ""} {
+        return [expr "$whole.$part"]
+    }
+    return [expr {double($whole)}]
 }
 
 proc smaller_cell {master} {
@@ -530,8 +547,10 @@ proc smaller_cell {master} {
     foreach equivalent [sta::find_equiv_cells $cell] {
         set name [get_name $equivalent]
         set equivalent_area [get_property $equivalent area]
-        if {[string match *_ASAP7_75t_$flavour $name] && (![is_dont_use $name] || [is_dont_use $master] || [is_small_buffer $name])
-            && $equivalent_area < $area - 1e-6 && $equivalent_area > $best_area} {
+        if {[string match *_ASAP7_75t_$flavour $name] && (![is_dont_use $name] || [is_dont_use $master] || [is_small_cell $name])
+            && $equivalent_area < $area - 1e-6
+            && ($equivalent_area > $best_area + 1e-6
+                || (abs($equivalent_area - $best_area) <= 1e-6 && [drive_strength $name] > [drive_strength $best]))} {
             set best $name
             set best_area $equivalent_area
         }
@@ -688,6 +707,14 @@ proc entry {dictionary key} {
 }
 
 # start
+set clock_resized {}
+# The top's tree is brought back to its start after the area step's
+# routing where recover_clock_trim is set, and its window is printed at the
+# start and the finish.
+set clock_trim [expr {[info exists eco_port_window] && [info exists recover_clock_trim] && $recover_clock_trim}]
+if {[info exists eco_port_window]} {
+    set clock_lines [list "recover_clock_start    [clock_window_line]"]
+}
 set kept [kept_cells]
 set kept_counts [dict create]
 dict for {name reason} $kept {
@@ -765,10 +792,14 @@ proc route_changes {pins_before} {
 # Resized cells that sit on a path below a setup floor, or drive a net over
 # the slew floor, each back to its old master. Paths below a hold floor are
 # left to the routed repair: their cells' old masters are mostly faster.
+# Clock buffers that the tree's restore resized keep their new cells.
 proc restore_sizes {} {
     set resized [dict create]
     foreach cell [get_cells *] {
         set earlier [lindex [entry $::cells_before [get_full_name $cell]] 0]
+        if {[get_full_name $cell] in $::clock_resized} {
+            continue
+        }
         if {$earlier ne "" && $earlier ne [get_property $cell ref_name]} {
             dict set resized [get_full_name $cell] [list $cell $earlier]
         }
@@ -789,6 +820,51 @@ proc restore_sizes {} {
         replace_cell [lindex [dict get $resized $name] 0] [lib_cell [lindex [dict get $resized $name] 1]]
     }
     return [llength $restored]
+}
+
+# Midpoint of each clock buffer's sample, by name, partitions' pins included
+proc clock_midpoints {} {
+    set block [ord::get_db_block]
+    set midpoints [dict create]
+    foreach entry [clock_tree_below [[$block findBTerm $::clock_port] getNet]] {
+        lassign $entry inst pins
+        if {[llength $pins]} {
+            dict set midpoints [$inst getName] [middle_arrival $pins]
+        }
+    }
+    return $midpoints
+}
+
+# Each clock buffer of the tree, top level first, takes the cell that brings
+# its sample's midpoint closest to where it stood at the stage's start,
+# where it has moved by more than recover_clock_tolerance. The buffers over
+# the partitions' pins are included, and the common delay's stages, which
+# are held, keep their cells. Returns the buffers resized.
+proc restore_clock_tree {midpoints} {
+    set block [ord::get_db_block]
+    set resized {}
+    foreach entry [clock_tree_below [[$block findBTerm $::clock_port] getNet]] {
+        lassign $entry inst pins
+        set name [$inst getName]
+        if {![llength $pins] || [$inst isDoNotTouch] || ![dict exists $midpoints $name]} {
+            continue
+        }
+        set target [dict get $midpoints $name]
+        if {abs([middle_arrival $pins] - $target) < $::recover_clock_tolerance} {
+            continue
+        }
+        set before [[$inst getMaster] getName]
+        closest_cell $inst $pins $target middle_arrival
+        if {[[$inst getMaster] getName] ne $before} {
+            lappend resized $name
+        }
+    }
+    set ::clock_resized $resized
+    return [llength $resized]
+}
+
+if {$clock_trim} {
+    set clock_start [clock_midpoints]
 }
 
 # Registers take their slower flavours first where recover_registers_first
@@ -823,6 +899,19 @@ if {$recover_area} {
         set endpoint_tolerance $recover_route_tolerance
         set repinned [route_changes $pins_before]
         step_figures routed [llength $repinned]
+        # The new wires beside the top's clock trunks take its tree later
+        # (run record 2026-12-24-hold-floor), so each buffer of the tree is
+        # brought back to where the ECO stage left it, and its nets routed
+        # again, before any path is restored or repaired.
+        if {$clock_trim} {
+            global_route -start_incremental
+            set pins_turn [net_pins]
+            puts "Recovery clock before the trim: [clock_window_line]"
+            set trimmed [restore_clock_tree $clock_start]
+            lappend repinned {*}[route_changes $pins_turn]
+            puts "Recovery clock after the trim: [clock_window_line]"
+            step_figures clock_trimmed $trimmed
+        }
         for {set turn 1} {$turn <= $recover_route_turns && ![floors_hold]} {incr turn} {
             global_route -start_incremental
             set pins_turn [net_pins]
@@ -900,6 +989,10 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $results 6_recover.spef]
 read_extraction [file join $results 6_recover.spef]
 step_figures finished 0
+if {[info exists eco_port_window]} {
+    lappend clock_lines "recover_clock_finished [clock_window_line]"
+    puts [join $clock_lines \n]
+}
 
 set route_violations [violation_count $drc_report]
 set wiring_faults [check_wires]
@@ -941,6 +1034,9 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 set recover_lines $start_lines
 foreach line $step_lines {
     lappend recover_lines "recover_$line"
+}
+if {[info exists clock_lines]} {
+    lappend recover_lines {*}$clock_lines
 }
 lappend recover_lines [format "recover_area     %s" [expr {!$recover_area ? "off" : ($area_kept ? "kept" : "taken back")}]]
 lappend recover_lines [format "cells_removed    %d" [llength $removed]]

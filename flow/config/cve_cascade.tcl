@@ -177,10 +177,14 @@ set recover_paths       200
 set recover_buffer_load 2.0
 set recover_route_guard {1 0.5}
 set recover_route_turns 1
-# Registers take their slower flavours ahead of the area step, and hold
-# buffers may become HB1xp67, a buffer of smaller footprint and more delay.
+# Registers take their slower flavours ahead of the area step. The area
+# step may take the library's weakest drives, which the platform's dont_use
+# keeps from synthesis and repair (*xp* and *x1p*): HB1xp67, a buffer of
+# smaller footprint and more delay, and the xp twins of the two-input
+# gates, XOR2 and the AOI and OAI cells, a third to a half smaller than the
+# x1 cells that synthesis gave. Each change keeps the slew and load floors.
 set recover_registers_first 1
-set recover_small_buffers {HB1xp67_ASAP7_75t_*}
+set recover_small_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 # After the routed repair, up to recover_hold_mends hold endpoints that
 # routing took below their own floors get a hold buffer at the pin.
 set recover_hold_buffer HB1xp67_ASAP7_75t_R

@@ -179,6 +179,11 @@ set picture_resolution 0.5
 set eco_port_window         {610 640}
 set eco_top_target          618
 set eco_clock_margin        3
+# The sign-off's extraction put the latest sink 3.6 ps later than the
+# flow's on the layouts of 8e36e88 (640.8 against 637.2 ps, run record
+# 2026-12-24-hold-floor), so the insertion ceiling keeps eco_late_allowance
+# more room than the window.
+set eco_late_allowance      4
 set eco_partition_pin_limit 335
 set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # The trim delays the port registers' clock, and an input path's budget
@@ -201,12 +206,17 @@ set recover_setup_floor 12.5
 set recover_hold_floor  12.5
 set recover_tolerance   0.2
 set recover_route_tolerance 1.0
-# No area step at the top: the nets that it routes again lie beside the
-# top's clock trunks and took the tree 9 ps later (latest sink 645.1 ps on
-# the flow's extraction and 647.4 ps at sign-off against 640 ps, the
-# partitions' pins to 337.3 ps against 335 ps, run record
-# 2026-12-24-hold-floor), after the ECO stage had trimmed it to its window.
-set recover_area        0
+# The area step's nets routed again beside the top's clock trunks took the
+# tree 9 ps later (latest sink 645.1 ps on the flow's extraction and
+# 647.4 ps at sign-off against 640 ps, the partitions' pins to 337.3 ps
+# against 335 ps, run record 2026-12-24-hold-floor), after the ECO stage
+# had trimmed it to its window. The recovery therefore brings each buffer
+# of the tree, those over the partitions' pins included, back to where the
+# ECO stage left its sinks, within recover_clock_tolerance, once those nets
+# are routed (recover_clock_trim), ahead of restoring or repairing any path.
+set recover_area        1
+set recover_clock_trim  1
+set recover_clock_tolerance 1.0
 set recover_flavours    {SL L R}
 set recover_gap         2
 set recover_batch       2000
@@ -217,10 +227,14 @@ set recover_paths       200
 set recover_buffer_load 2.0
 set recover_route_guard {1 0.5}
 set recover_route_turns 1
-# Registers take their slower flavours ahead of the area step, and hold
-# buffers may become HB1xp67, a buffer of smaller footprint and more delay.
+# Registers take their slower flavours ahead of the area step. The area
+# step may take the library's weakest drives, which the platform's dont_use
+# keeps from synthesis and repair (*xp* and *x1p*): HB1xp67, a buffer of
+# smaller footprint and more delay, and the xp twins of the two-input
+# gates, XOR2 and the AOI and OAI cells, a third to a half smaller than the
+# x1 cells that synthesis gave. Each change keeps the slew and load floors.
 set recover_registers_first 1
-set recover_small_buffers {HB1xp67_ASAP7_75t_*}
+set recover_small_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 # After the routed repair, up to recover_hold_mends hold endpoints that
 # routing took below their own floors get a hold buffer at the pin.
 set recover_hold_buffer HB1xp67_ASAP7_75t_R
