@@ -688,16 +688,15 @@ Release 1.2
 
 Release 1.2 lays out both levels again from the RTL of release 1.1, with
 clock gates added inside the partition and the standard cells' power and
-area recovered (run records 2026-12-24-release-1.2 and
-2026-12-24-hold-floor). Its figures come from the layouts of ``8e36e88``
-(the partition's unchanged since ``dbbba90``) and their record sign-off
-runs.
+area recovered (run records 2026-12-24-release-1.2, 2026-12-24-hold-floor
+and 2026-12-24-small-cells). Its figures come from the layouts of
+``f1e7f75`` and their sign-off runs.
 
 What the chip sees unchanged:
 
 - The outline, the pins, their order and their shapes: the ``DIEAREA`` and
   the 753 pin entries of the top's ``7_final.def`` equal release 1.1's, and
-  so do the partition's 667 (compared on the two builds' DEFs).
+  so do the partition's 667 (compared on the DEFs of the two builds).
 - The bump sites, the supply and the static drop share of each level.
 - The port budgets, the clocks and the modes, and both SDCs.
 - The scan chains' ports, clocks and lengths (1,044 and 1,043 flops in each
@@ -705,10 +704,11 @@ What the chip sees unchanged:
   ``pclk`` chain). The order of the flops on each chain follows the new
   placement, so the chain list of the hand-off replaces release 1.1's.
 - The clock's window at the ports: the registers at the top's ports at
-  615.3 to 632.8 ps from ``clk``, engine skew 42.2 ps (the clock check
-  through the hierarchy on the sign-off's layouts). The latest sink, in the
-  top's command FIFO, reaches 640.8 ps against the specification's 640 ps;
-  this is open.
+  612.7 to 629.6 ps from ``clk``, latest sink 635.9 ps, engine skew
+  39.7 ps (the clock check through the hierarchy on the sign-off's
+  layouts). The partitions' clock pins reach 337.8 ps against the
+  specification's 335 ps; this is open, and the partitions' own insertion
+  (297.4 to 298.1 ps) passes.
 
 What changes:
 
@@ -717,29 +717,30 @@ What changes:
   corner a session, and replace release 1.1's in chip timing.
 - Power and supply current, below.
 
-.. list-table:: Supply current of release 1.2 (layouts of ``8e36e88``, record sign-off runs)
+.. list-table:: Supply current of release 1.2 (layouts of ``f1e7f75``, sign-off runs)
    :header-rows: 1
 
    * - Load
      - Power
      - Current per rail
-     - Per site
      - Source
    * - full load, engine
-     - 466.7 mW (478.2 mW in release 1.0)
-     - 667 mA
-     - 8.7 mA (``VDD``), 9.5 mA (``VSS``)
+     - 466.5 mW (478.2 mW in release 1.0)
+     - 666 mA
      - top sign-off, power (``power_mw``)
    * - full load, each partition
      - 105.4 mW (97.6 mW in its memories)
-     - 151 mA
-     - through 75 pin shapes a rail on M6
+     - 151 mA, through 75 pin shapes a rail on M6
      - partition sign-off, power (``power_mw``, ``macro_power_mw``)
    * - idle, engine
-     - 10.4 mW (3.1 mW in standard cells)
+     - 10.5 mW (3.26 mW in standard cells)
      - 15 mA
-     - 0.2 mA
      - idle-power check
+
+The current through each bump site was not computed again on these
+layouts; release 1.2's full-load current is within 0.1% of the figure for
+which it was given (8.7 mA on ``VDD`` and 9.5 mA on ``VSS`` at 466.7 mW,
+layouts of ``8e36e88``).
 
 .. list-table:: Static drop at full load, TT, of release 1.2
    :header-rows: 1
@@ -751,13 +752,13 @@ What changes:
      - Source
    * - ``cve_cascade``, from its M6 pins
      - 1.0% (7 mV)
-     - 0.60% (4.21 mV)
-     - 0.60% (4.17 mV)
+     - 0.60% (4.22 mV)
+     - 0.58% (4.04 mV)
      - partition sign-off, ir
    * - ``cve_top``, from the bump sites
      - 2.0% (14 mV)
      - 1.41% (9.88 mV)
-     - 0.71% (4.99 mV)
+     - 0.71% (4.98 mV)
      - top sign-off, ir
 
 Most of the full-load figure is the specification's estimates for the

@@ -321,3 +321,23 @@ sign-off's record check compares every later run with it.
      - 4 edges at global route
      - 0
      - 8,840
+   * - `2026-12-24-small-cells <2026-12-24-small-cells.rst>`_
+     - ``cve_cascade``
+     - release 1.2 sign-off at ``f1e7f75``, PASS (record run FAIL on the
+       stale area row); own floor check open (hold excess 10.58 ps)
+     - +13.0
+     - 0
+     - +5.5 (FF)
+     - 0 edges at global route
+     - 0
+     - 9,146
+   * - `2026-12-24-small-cells <2026-12-24-small-cells.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off at ``f1e7f75``, PASS; own clock check
+       open (partition pins 337.8 ps), own floor check open
+     - +11.8
+     - 0
+     - +6.5 (FF)
+     - 3 edges at global route
+     - 0
+     - 8,251
