@@ -199,6 +199,11 @@ levels check reads the partition's PASS).
      - 0, 0
      - 0, 0
 
+The release runs (``signoff run --release``, each with its own
+``--out``) on the same layouts ended SIGNOFF PASS at both levels: the
+partition with 30 checks passed, the top with 31, its faults check
+(6 faults) taking 52 minutes.
+
 Own checks on the sign-off's layouts and extraction:
 
 - Flat timing passes in both modes: func SS setup +12.91 ps, FF hold
