@@ -75,7 +75,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=3 +passes=4",
       "+test=hazard +seed=1",
       "+test=reset +seed=1",
@@ -84,7 +83,8 @@
       "+test=row0 +seed=1",
       "+test=corners +seed=1",
       "+test=rules +seed=1",
-      "+test=status +seed=1"
+      "+test=status +seed=1",
+      "+test=passes +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,14 @@ inc = ["rtl", "tb"]
 defines = ["CVE_SAMPLES=$extra_samples"]
 plusargs = ["+test=row0 +seed=2", "+test=random +seed=4", "+test=workload +seed=2"]
 
+# The bench takes twelve runs at most, so the second random seed runs here, at
+# the bench's own sample count
+[[extra_bench]]
+top = "cve_tb"
+files = ["tb/cve_ref_model.sv", "tb/cve_tb_scoreboard.sv", "tb/cve_tb_stimulus.sv", "tb/cve_tb_drivers.sv", "tb/cve_tb_rules.sv", "tb/cve_tb.sv"]
+inc = ["rtl", "tb"]
+plusargs = ["+test=random +seed=2"]
+
 # The saturation arms need 2^32 - 1 evaluations of one cascade, over 4 * 10^9
 # clk cycles, where every bench run together must end within 40 seconds. A
 # count deposited by the bench cannot stand in, because the mutation runs

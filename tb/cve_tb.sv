@@ -1692,6 +1692,58 @@ module cve_tb;
         wait_drained();
     endtask
 
+    // ------------------------------------------------------------------
+    // Pass starts of one cascade back to back: its last start of pass p, then
+    // its first start of pass p+1, which ends the open tile
+    // ------------------------------------------------------------------
+    task automatic test_passes();
+        config_set_t set;
+        config_set_t next;
+        int tile_x;
+        int tile_y;
+        int last;
+
+        power_up();
+        set = traffic.random_set();
+        commit(set);
+        for (int round = 0; round < 8; round++) begin
+            last = (round + random.range(0, 3)) % 4;
+
+            // pass p in every cascade but one
+            for (int c = 0; c < 4; c++) begin
+                if (c != last) begin
+                    traffic.random_tile(set.cascade[c], tile_x, tile_y);
+                    traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b1));
+                    traffic.record_shape(c, NEAR, traffic.take_slot(), set.cascade[c], tile_x, tile_y);
+                    traffic.command(traffic.end_command(c));
+                end
+            end
+            wait_drained();
+
+            // a commit that ends before pass p+1 starts, so pass p+1 takes it
+            next = traffic.random_set();
+            commit(next);
+
+            // the last start of pass p and the same cascade's start of pass p+1 in the next cycle
+            traffic.random_tile(set.cascade[last], tile_x, tile_y);
+            traffic.command(traffic.tile_command(last, tile_x, tile_y, 1'b1));
+            traffic.random_tile(next.cascade[last], tile_x, tile_y);
+            traffic.command(traffic.tile_command(last, tile_x, tile_y, 1'b1));
+            traffic.record_shape(last, NEAR, traffic.take_slot(), next.cascade[last], tile_x, tile_y);
+            traffic.command(traffic.end_command(last));
+            for (int c = 0; c < 4; c++) begin
+                if (c != last) begin
+                    traffic.random_tile(next.cascade[c], tile_x, tile_y);
+                    traffic.command(traffic.tile_command(c, tile_x, tile_y, 1'b1));
+                    traffic.record_shape(c, NEAR, traffic.take_slot(), next.cascade[c], tile_x, tile_y);
+                    traffic.command(traffic.end_command(c));
+                end
+            end
+            wait_drained();
+            set = next;
+        end
+    endtask
+
     `include "cve_tb_status.sv"
 
     // Test selection
@@ -1709,6 +1761,7 @@ module cve_tb;
             "row0": test_row0();
             "corners": test_corners();
             "status": test_status();
+            "passes": test_passes();
             default: sb.error($sformatf("unknown test %s", test_name));
         endcase
         wait_drained();
