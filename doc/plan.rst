@@ -1028,8 +1028,18 @@ Release 1.2 takes the release 1.1 change into ``rtl/`` (commit ``76f5d48``):
 the four ``cve_sync`` instances of the cascade status in ``cve_apb_regs`` and
 the partitions' ``stat_busy`` pins wired to them in ``cve_top``. Its reason is
 the release 1.1 specification of ``STATUS`` bits 7:4, which until then was
-built only as an ECO on the 1.0 layout. The partition's RTL does not change,
-and the bench in ``tb/`` is the one release 1.1 signed off with.
+built only as an ECO on the 1.0 layout.
+
+Release 1.2 also mends the pass handling of ``cve_cmd_dispatch``. A pass
+start that a partition takes in the current cycle was not yet in the
+registered ``applied`` mask, so the same cascade's next pass start, right
+behind it in its queue, could pop in that cycle and be offered with the old
+pass set, and the mask's clear one cycle later dropped its take. The mask is
+now read together with the starts taken in the same cycle, and the clear
+keeps them. The reason is the failing bench run ``test=passes``, which sends
+a cascade's last start of one pass and its start of the next on consecutive
+cycles after a commit. The partition's RTL does not change in release 1.2, and
+the bench in ``tb/`` is release 1.1's with that test added.
 
 Release 1.1: cascade status ECO
 -------------------------------

@@ -141,10 +141,14 @@ module cve_cmd_dispatch (
     // the pending set is fixed one cycle after the decision, keeping the FIFO heads
     // off the paths into the pass set
     reg        fix_now;
-    wire       pass_open  = (applied == 4'd0) & pending_valid;
-    wire [3:0] pass_ok    = ~head_pass | (~applied & {4{!pass_open}});
     wire [3:0] out_free   = ~tcmd_valid | tcmd_ready;
     wire [3:0] taken_pass = offered_pass & tcmd_ready;
+
+    // A start taken this cycle counts as applied. Otherwise the same cascade's
+    // next start, right behind it, pops with the old set.
+    wire [3:0] applied_now = applied | taken_pass;
+    wire       pass_open   = (applied_now == 4'd0) & pending_valid;
+    wire [3:0] pass_ok     = ~head_pass | (~applied_now & {4{!pass_open}});
 
     assign fifo_pop = ~fifo_empty & out_free & pass_ok;
 
@@ -180,10 +184,7 @@ module cve_cmd_dispatch (
                 config_needed <= 1'b0;
                 cfg_load      <= 4'hF;
             end else begin
-                if (&applied)
-                    applied <= 4'd0;
-                else
-                    applied <= applied | taken_pass;
+                applied <= (&applied ? 4'd0 : applied) | taken_pass;
                 if (capture && capture_commit)
                     pending_valid <= 1'b1;
                 else if (fix_now)
