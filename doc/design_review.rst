@@ -54,9 +54,10 @@ registers at 611.3 to 622.8 ps.
      - serious
      - At six layers of work per tile the drain port is full. One idle
        cycle per handover gives 384/388 = 0.9897, under the 0.99 goal.
-     - The drain arbiter hands over without an idle cycle and skips
-       partitions with nothing finished. The sustained workload has at least
-       448 raster cycles per tile.
+     - The drain arbiter leaves no idle cycle between tiles of different
+       cascades, and a cascade's own next tile follows after one idle
+       cycle. It skips partitions with nothing finished. The sustained
+       workload has at least 448 raster cycles per tile.
      - Sustained run, throughput goal, ``drain_valid`` high across
        handovers in steady state
    * - R4

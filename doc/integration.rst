@@ -318,7 +318,11 @@ Resets
 
 ``rst_n`` resets the core and ``preset_n`` the APB registers. Both may be
 asserted at any time, asynchronously and in any order, with both clocks
-running, and each must be held for at least its minimum length.
+running, and each must be held for at least its minimum length. With a
+``clk`` period above 2.3 ns, ``preset_n`` is asserted only together with
+``rst_n``, because a configuration load already under way in the core can
+then end after the ``pclk`` edge at which ``preset_n`` resets the committed
+set.
 
 .. list-table:: Reset lengths, from the Shebelle-CVE plan (section Resets)
    :header-rows: 1
@@ -331,7 +335,8 @@ running, and each must be held for at least its minimum length.
      - 40 ns and 16 ``clk`` cycles
      - all core work and both tile buffers of every cascade, the counters,
        the pass state and the core side of each crossing
-     - the APB registers
+     - the APB registers and the records in the parameter buffer (a
+       triangle in setup when ``rst_n`` falls may or may not be written)
    * - ``preset_n`` alone
      - 40 ns
      - the APB registers and the APB side of each crossing
@@ -365,9 +370,11 @@ values.
 Binner
 ------
 
-Triangles may be offered every cycle, and the block takes at most one per 4
-cycles. ``tri_ready`` also falls while a triangle waits for an older fetch of
-its slot (below).
+Triangles may be offered every cycle. An entry register holds one triangle
+ahead of the setup, which starts one every 4 cycles, so two triangles can be
+accepted 3 cycles apart, and any m+1 take at least 4m-1 cycles.
+``tri_ready`` also falls while a triangle waits for an older fetch of its
+slot (below).
 
 Tile commands form tiles for each cascade: one TILE, any number of RECORDs
 and one END. Commands for different cascades may be interleaved freely, and
@@ -429,8 +436,8 @@ After both resets the block loads the APB reset values into every cascade by
 itself. To set up a pass:
 
 1. Write ``STEP[c]``, ``INV_STEP[c]`` and ``ORIGIN[c]`` for each cascade and
-   ``CLEAR_DEPTH``. ``INV_STEP[c]`` must be ``round(2^24 / step)`` or larger,
-   or covered samples at the edge of a bounding box are not drawn.
+   ``CLEAR_DEPTH``. Software must give ``INV_STEP[c]`` as
+   ``round(2^24 / step)``, or covered samples can be left undrawn.
 2. Write ``CTRL`` with ``commit`` set.
 3. Wait for ``STATUS.busy`` to clear. A write to ``CTRL`` while it is set
    waits in its access phase.

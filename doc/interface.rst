@@ -19,6 +19,12 @@ A valid/ready transfer takes place in each cycle in which both are high. Once
 ``valid`` is high it stays high, with its data unchanged, until the transfer.
 ``ready`` may change at any time.
 
+On an idle port, ``tri_ready`` and ``cmd_ready`` rise two cycles after
+their ``valid``. ``cmd_ready`` is low during reset, during the configuration
+load after ``rst_n`` and while a command FIFO is full, which counts the
+commands already accepted. Besides these, it can be low for one cycle after
+the dispatch has emptied. Otherwise one command is taken each cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -250,6 +256,8 @@ Tile-command word
      - reserved
      - ignored
 
+Bits that a command's kind does not use are ignored.
+
 Each cascade's commands form tiles: one TILE, any number of RECORDs, one END.
 A RECORD or END outside a tile is discarded. A TILE inside an open tile first
 ends that tile, as an END would. A command of kind 3 is discarded.
@@ -295,7 +303,7 @@ Only blocks that meet the record's bounding box are visited. With
 
 Block r is visited when its samples meet ``[Xlo, Xhi]`` in X and ``[Ylo, Yhi]``
 in Y. A covered sample in a block that is not visited is not drawn, so
-software must give ``inv_step`` as ``round(2^24 / step)`` or larger. The one
+software must give ``inv_step`` as ``round(2^24 / step)``. The one
 sample of margin on each side covers the rounding of that value.
 
 A drawn sample replaces the stored depth when ``zs`` is less than it. The
@@ -317,8 +325,9 @@ bits, sample (u mod 4, v mod 4) = (i, j) at bits ``24*(4*j + i) +: 24``. Beats
 
 Each cascade's tiles leave in the order of their END commands. Tiles of
 different cascades leave whole, in rotation among the cascades that have a
-finished tile. In steady state the first beat of the next tile is on the port
-in the cycle after ``drain_last``.
+finished tile. In steady state there is no idle cycle between tiles of
+different cascades, and a cascade's own next tile follows after one idle
+cycle.
 
 Parameter buffer and slot ordering
 ----------------------------------
@@ -375,11 +384,13 @@ Resets
      - every triangle, command, fetch, block and tile in flight, both tile
        buffers of every cascade, the performance counters, the pass state,
        the core side of each crossing
-     - APB registers
+     - APB registers, the records in the parameter buffer (a triangle in
+       setup when ``rst_n`` falls may or may not be written)
    * - ``preset_n`` alone
      - 40 ns
      - APB registers to their reset values, the APB side of each crossing
-       but the two synchronizers named under Keeps
+       but the two synchronizers named under Keeps. A commit whose transfer
+       it cuts short is made pending or lost.
      - the configuration that the core has applied, its pending set, all
        core work, the synchronizer of the core's configuration request and
        those of the cascade status (``STATUS`` bits 7:4), which only
@@ -390,11 +401,12 @@ Resets
      -
 
 Both resets may be asserted at any time, asynchronously, and both clocks run
-throughout. While ``rst_n`` is asserted, and until its release has been
-synchronized, ``tri_ready``, ``cmd_ready`` and ``drain_valid`` are low. While
-``preset_n`` is asserted ``apb_ready`` is low. A tile cut short at the drain
-port is not continued. The binner and the drain receiver reset their own
-interface state with ``rst_n``.
+throughout. With a ``clk`` period above 2.3 ns, ``preset_n`` is asserted
+only together with ``rst_n``. While ``rst_n`` is asserted, and until its
+release has been synchronized, ``tri_ready``, ``cmd_ready`` and
+``drain_valid`` are low. While ``preset_n`` is asserted ``apb_ready`` is low.
+A tile cut short at the drain port is not continued. The binner and the
+drain receiver reset their own interface state with ``rst_n``.
 
 After ``rst_n`` the core holds no configuration. It asks the APB side for
 its committed set, and ``cmd_ready`` stays low until that set has been loaded
@@ -441,7 +453,7 @@ changes nothing. Byte strobes are not used.
      - bit 0 ``commit``: copy the staging set to the committed set and send it
        to the core. Bit 1 ``snapshot``: send a transfer without a commit.
        Both start one transfer, after which the counters are refreshed.
-       Reads as 0.
+       A write with neither bit set starts nothing. Reads as 0.
    * - 0x004
      - ``STATUS``
      - R
@@ -465,7 +477,7 @@ changes nothing. Byte strobes are not used.
      - ``STEP[c]``
      - RW
      - 0x0100
-     - bits 15:0, ``step`` of cascade c
+     - bits 15:0, ``step`` of cascade c, 2 to 0xFFFF
    * - 0x014 + 16c
      - ``INV_STEP[c]``
      - RW
@@ -487,7 +499,8 @@ changes nothing. Byte strobes are not used.
      - 0
      - cycles from the first such cycle of cascade c to its last, both counted
 
-Reads of a staging register return the value written. The committed set is
+Reads of a staging register return the value written. Bits outside a
+register's field are ignored when written and read 0. The committed set is
 not readable. ``EVAL`` and ``SPAN`` are counted from the end of ``rst_n`` and
 read as they stood when the last transfer ended. They stop at 2^32 - 1.
 The sustained rate of cascade c is ``SAMPLES * EVAL[c] / SPAN[c]``.

@@ -46,9 +46,12 @@ Units of the top:
    * - Unit
      - Function
    * - ``cve_tri_setup``
-     - Accepts a triangle every 4 cycles and computes its edges, bounding
-       box and depth plane. The multipliers are shared over the 4-cycle
-       interval. Writes the record to the slot named in the triangle word.
+     - Holds one triangle in an entry register ahead of the setup, which
+       starts one every 4 cycles, so two triangles can be accepted 3 cycles
+       apart, and any m+1 take at least 4m-1 cycles. Computes the edges,
+       bounding box and depth plane, with the multipliers shared over the
+       4-cycle interval, and writes the record to the slot named in the
+       triangle word.
    * - ``cve_param_buffer``
      - 1,024 records in four banks (bank = slot[1:0], row = slot[9:2]). A bank
        is two single-port 256x128 SRAMs holding the low and high 128 bits.
@@ -60,11 +63,14 @@ Units of the top:
        interface.
    * - ``cve_cmd_dispatch``
      - Splits the command stream into four FIFOs of at least 16 commands,
-       one for each cascade. A full FIFO holds ``cmd_ready`` low for all.
+       one for each cascade. A full FIFO, which counts the commands already
+       accepted, holds ``cmd_ready`` low for all. ``cmd_ready`` can also be
+       low for one cycle after the dispatch has emptied.
    * - ``cve_drain_arb``
      - Moves whole tiles from the partitions to the drain port in rotation,
        skipping a partition with nothing finished, with no idle cycle
-       between tiles.
+       between tiles of different cascades. A cascade's own next tile
+       follows after one idle cycle.
    * - ``cve_apb_regs``
      - APB registers, the staging and committed sets, the request and
        acknowledge crossing into ``clk`` and the pass set held there.
@@ -232,8 +238,8 @@ samples a block takes longer, and every bound eases by 16/``SAMPLES``.
 
 The throughput goal is ``SAMPLES x EVAL[c] / SPAN[c]`` of at least 0.99 of
 ``SAMPLES`` in every cascade. A single idle cycle per handover at six layers
-would give 384/388 = 0.9897, hence the handover without a gap and the seventh
-layer.
+would give 384/388 = 0.9897, hence the handover between cascades without a
+gap and the seventh layer.
 
 Memories
 --------

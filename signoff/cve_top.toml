@@ -143,7 +143,7 @@ reason = "each cascade's busy level, a register in the partition, into a two-flo
 scheme = "qualified"
 from = ["u_apb_regs.request_commit", "u_apb_regs.commit_step", "u_apb_regs.commit_inv_step",
   "u_apb_regs.commit_origin", "u_apb_regs.commit_clear_depth"]
-reason = "the committed set is held in the pclk domain while the request level is up, and the core loads it only on the synchronized request"
+reason = "the committed set is held in the pclk domain while the request level is up, and the core loads it only on the synchronized request. preset_n resets the set and the commit flag at the first pclk edge after it falls, and a load under way ends at most 0.74 ns and four clk periods after the pclk edge that raised the request, so before the next pclk edge while the clk period is 2.3 ns or less. With a slower clk, preset_n is asserted only together with rst_n, as the interface states, so the set stays stable through every load that the core keeps"
 
 [[crossing]]
 scheme = "qualified"
