@@ -1,7 +1,8 @@
 // Drain arbiter. Whole tiles are taken from the partitions in rotation, skipping a
 // partition with nothing to drain, and the next owner is chosen in the cycle of the
-// last beat so that a handover costs no cycle. Beats pass through an output register
-// and a skid register, which lets tile_ready be registered.
+// last beat so that a handover to another cascade costs no cycle. The owner's own next
+// tile is not yet visible then, so it follows after one idle cycle. Beats pass through
+// an output register and a skid register, which lets tile_ready be registered.
 module cve_drain_arb (
     input  wire          clk,
     input  wire          rst_n,
