@@ -897,9 +897,12 @@ own scripts cover what the command does not measure.
      - utilization, keep-outs, channels of at most 12 um, pin sides, macro
        orientation, routing layers and scan chain lengths
    * - Scan shift
-     - project's simulation
+     - project's simulation, on the finished netlists (the flow's in CI,
+       the sign-off's in ``make signoff``) and as an early check on the
+       placed ones
      - a pattern shifted through every chain of each level's netlist
-       arrives intact after the chain's length
+       arrives intact after the chain's length, and every flop of the chain
+       list holds its bit
    * - Four-state reset
      - project's simulation
      - no control output is unknown after each reset at its minimum length

@@ -9,8 +9,8 @@ CHECK_THREADS := 3
 CHECK_TIMEOUT_S ?= 900
 check_run = timeout $(CHECK_TIMEOUT_S)
 
-OWN_CHECKS := check-reset-x check-reset-x-bad check-scan check-scan-bad check-vt check-vt-bad \
-	check-utilization check-utilization-bad
+OWN_CHECKS := check-reset-x check-reset-x-bad check-scan-placed check-scan-placed-bad check-scan check-scan-bad \
+	check-vt check-vt-bad check-utilization check-utilization-bad
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 CHECK_TARGETS += $(OWN_CHECKS)
@@ -91,50 +91,79 @@ scan_run = mkdir -p $(2) \
 	&& printf '%s\n' +incdir+tests/scan $(scan_cells)/*.v $(SCAN_MACRO_MODELS) $(3) $(2)/scan_tb.sv > $(2)/files.f \
 	&& $(check_run) $(call sim_cmd,$(2)/files.f,scan_tb,1) $(sim_netlist_options) >> $(2)/scan.log 2>&1
 
-scan_inputs = $(BUILD)/$(1)/4_place.v $(BUILD)/$(1)/4_place.chains
-
-check-scan: $(scan_cells)/ready $(SCAN_BENCH) $(call scan_inputs,cve_cascade) $(call scan_inputs,cve_top)
-	@rm -rf $(CHECKS)/scan/cve_cascade $(CHECKS)/scan/cve_top
-	@failed=0; \
+# Both levels in folder $(1): $(2) and $(3) the partition's and the top's
+# netlists, $(4) and $(5) their chain lists, $(6) the check's name
+scan_levels = failed=0; \
 	for level in cve_cascade cve_top; do \
-		log=$(CHECKS)/scan/$$level/scan.log; \
+		log=$(1)/$$level/scan.log; \
 		if [ $$level = cve_top ]; then \
-			( $(call scan_run,cve_top,$(CHECKS)/scan/cve_top,$(BUILD)/cve_top/4_place.v $(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_top/4_place.chains,$(BUILD)/cve_cascade/4_place.chains) ) \
-				&& status=0 || status=$$?; \
+			( $(call scan_run,cve_top,$(1)/cve_top,$(3) $(2),$(5),$(4)) ) && status=0 || status=$$?; \
 		else \
-			( $(call scan_run,cve_cascade,$(CHECKS)/scan/cve_cascade,$(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_cascade/4_place.chains,-) ) \
-				&& status=0 || status=$$?; \
+			( $(call scan_run,cve_cascade,$(1)/cve_cascade,$(2),$(4),-) ) && status=0 || status=$$?; \
 		fi; \
 		if [ $$status -eq 0 ] && grep -q "^scan PASS" $$log; then \
 			grep "^scan flops" $$log; \
-			echo "check-scan: $$level: $$(grep -c '^scan scan_in' $$log) chains pass"; \
+			echo "$(6): $$level: $$(grep -c '^scan scan_in' $$log) chains pass"; \
 		else \
 			grep "^scan FAIL" $$log 2>/dev/null | head -12 || true; \
-			echo "check-scan: $$level: fail (exit $$status), see $$log"; \
+			echo "$(6): $$level: fail (exit $$status), see $$log"; \
 			failed=1; \
 		fi; \
 	done; \
-	if [ $$failed = 0 ]; then echo "check-scan PASS"; else echo "check-scan FAIL"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "$(6) PASS"; else echo "$(6) FAIL"; exit 1; fi
 
-# The broken case swaps the scan inputs of two flops on different chains
-# in a copy of the partition's netlist (tests/cases/check_scan_bad.tcl).
-check-scan-bad: $(scan_cells)/ready $(SCAN_BENCH) tests/cases/check_scan_bad.tcl $(call scan_inputs,cve_cascade)
-	@rm -rf $(CHECKS)/scan_bad
-	@mkdir -p $(CHECKS)/scan_bad
-	@tclsh tests/cases/check_scan_bad.tcl $(BUILD)/cve_cascade/4_place.chains $(BUILD)/cve_cascade/4_place.v \
-		$(CHECKS)/scan_bad/4_place.v
-	@log=$(CHECKS)/scan_bad/scan.log; \
-	( $(call scan_run,cve_cascade,$(CHECKS)/scan_bad,$(CHECKS)/scan_bad/4_place.v,$(BUILD)/cve_cascade/4_place.chains,-) ) \
-		&& status=0 || status=$$?; \
+# The broken case swaps the scan inputs of flop 500 on scan_in[2] and flop
+# 300 on scan_in[5] in a copy of the partition's netlist $(2), chain list $(3),
+# in folder $(1); $(4) is the check's name
+scan_broken = rm -rf $(1) && mkdir -p $(1) \
+	&& tclsh tests/cases/check_scan_bad.tcl $(3) $(2) $(1)/netlist.v; \
+	log=$(1)/scan.log; \
+	( $(call scan_run,cve_cascade,$(1),$(1)/netlist.v,$(3),-) ) && status=0 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^scan FAIL: scan_in\[2\] reaches scan_out\[2\] through [0-9]* flops" $$log \
 		&& grep -q "^scan FAIL: scan_in\[5\] reaches scan_out\[5\]" $$log; then \
 		grep "^scan FAIL: scan_in" $$log; \
-		echo "check-scan-bad PASS: the check failed on the netlist with two chain links swapped, as it must"; \
+		echo "$(4) PASS: the check failed on the netlist with two chain links swapped, as it must"; \
 	else \
 		tail -5 $$log; \
-		echo "check-scan-bad FAIL: the check did not fail on the netlist with two chain links swapped (exit $$status)"; \
+		echo "$(4) FAIL: the check did not fail on the netlist with two chain links swapped (exit $$status)"; \
 		exit 1; \
 	fi
+
+# The finished netlists, which the sign-off judges and the hand-off carries:
+# the flow's in a landing, the sign-off's own with SCAN_SOURCE=signoff. Their
+# chain lists keep the stitch's order, each flop found in the finished
+# netlist as a scan flop (scripts/scan_chains.tcl).
+SCAN_SOURCE ?= flow
+ifeq ($(SCAN_SOURCE),signoff)
+scan_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+else
+scan_netlist = $(BUILD)/$(1)/7_final.v
+endif
+SCAN_DIR := $(CHECKS)/scan_$(SCAN_SOURCE)
+
+$(SCAN_DIR)/%.chains: scripts/scan_chains.tcl $(BUILD)/%/4_place.chains $$(call scan_netlist,$$*)
+	@mkdir -p $(@D)
+	@tclsh scripts/scan_chains.tcl $* $(BUILD)/$*/4_place.chains $(call scan_netlist,$*) $@.new > $@.log 2>&1 \
+		|| { cat $@.log; exit 1; }
+	@cat $@.log
+	@mv $@.new $@
+
+check-scan: $(scan_cells)/ready $(SCAN_BENCH) $(foreach level,$(LEVELS),$(SCAN_DIR)/$(level).chains)
+	@rm -rf $(SCAN_DIR)/cve_cascade $(SCAN_DIR)/cve_top
+	@$(call scan_levels,$(SCAN_DIR),$(call scan_netlist,cve_cascade),$(call scan_netlist,cve_top),$(SCAN_DIR)/cve_cascade.chains,$(SCAN_DIR)/cve_top.chains,check-scan ($(SCAN_SOURCE)))
+
+check-scan-bad: $(scan_cells)/ready $(SCAN_BENCH) tests/cases/check_scan_bad.tcl $(SCAN_DIR)/cve_cascade.chains
+	@$(call scan_broken,$(SCAN_DIR)/bad,$(call scan_netlist,cve_cascade),$(SCAN_DIR)/cve_cascade.chains,check-scan-bad ($(SCAN_SOURCE)))
+
+# Early check on the placed netlists and the stitch's lists, before any route
+scan_placed = $(BUILD)/$(1)/4_place.v $(BUILD)/$(1)/4_place.chains
+
+check-scan-placed: $(scan_cells)/ready $(SCAN_BENCH) $(call scan_placed,cve_cascade) $(call scan_placed,cve_top)
+	@rm -rf $(CHECKS)/scan_placed
+	@$(call scan_levels,$(CHECKS)/scan_placed,$(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_top/4_place.v,$(BUILD)/cve_cascade/4_place.chains,$(BUILD)/cve_top/4_place.chains,check-scan-placed)
+
+check-scan-placed-bad: $(scan_cells)/ready $(SCAN_BENCH) tests/cases/check_scan_bad.tcl $(call scan_placed,cve_cascade)
+	@$(call scan_broken,$(CHECKS)/scan_placed_bad,$(BUILD)/cve_cascade/4_place.v,$(BUILD)/cve_cascade/4_place.chains,check-scan-placed-bad)
 
 # Threshold mix, at most 35% SLVT per level, on the finished netlists.
 # Placement may stand a little above the cap, since repair after the tree

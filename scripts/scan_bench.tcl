@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Writes the scan shift bench of a placed level from its netlist and chain lists
+# Writes the scan shift bench of a level from its netlist and chain lists
 # usage: scan_bench.tcl LEVEL NETLIST CHAINS PARTITION_CHAINS OUT.sv
 # PARTITION_CHAINS is "-" for a level without partitions.
 
@@ -34,7 +34,7 @@ proc read_chains {path flops_name} {
     set listed {}
     set port ""
     foreach line [split [read_file $path] \n] {
-        if {[string trim $line] eq ""} {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
             continue
         }
         if {[regexp {^chain (\d+) clock (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+)$} $line -> index clock port out length]} {

@@ -11,10 +11,13 @@ SIGNOFF_OPTIONS_cve_cascade ?=
 SIGNOFF_OPTIONS_cve_top ?=
 
 # The own checks of the hierarchy read the sign-off's layouts and extraction
-SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-idle-power signoff-power-report signoff-floor own-checks
-.PHONY: signoff-hierarchy signoff-idle-power signoff-power-report
+SIGNOFF_OWN_CHECKS := signoff-hierarchy signoff-scan signoff-idle-power signoff-power-report signoff-floor own-checks
+.PHONY: signoff-hierarchy signoff-scan signoff-idle-power signoff-power-report
 signoff-hierarchy: signoff-cve_cascade signoff-cve_top
 	$(MAKE) -k HIER_SOURCE=signoff $(HIER_TARGETS)
+
+signoff-scan: signoff-cve_cascade signoff-cve_top
+	$(MAKE) -k SCAN_SOURCE=signoff check-scan check-scan-bad
 
 # Idle power takes about half an hour and 8 GB a window, so it runs here and
 # not in every landing

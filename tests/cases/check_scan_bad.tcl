@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Broken case of the scan check: a copy of a placed netlist in which flop 500
+# Broken case of the scan check: a copy of a netlist in which flop 500
 # of the chain on scan_in[2] and flop 300 of the chain on scan_in[5] have
 # their scan inputs exchanged, so both chains change length.
 # usage: check_scan_bad.tcl CHAINS NETLIST_IN NETLIST_OUT
