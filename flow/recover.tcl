@@ -902,14 +902,26 @@ if {$recover_area} {
         # The new wires beside the top's clock trunks take its tree later
         # (run record 2026-12-24-hold-floor), so each buffer of the tree is
         # brought back to where the ECO stage left it, and its nets routed
-        # again, before any path is restored or repaired.
+        # again, before any path is restored or repaired. A resize is chosen
+        # on the wires as they stand, and the new cell's nets are then routed
+        # again, so the restore takes up to recover_clock_turns turns.
         if {$clock_trim} {
-            global_route -start_incremental
-            set pins_turn [net_pins]
+            set trimmed 0
+            set clock_changed {}
             puts "Recovery clock before the trim: [clock_window_line]"
-            set trimmed [restore_clock_tree $clock_start]
-            lappend repinned {*}[route_changes $pins_turn]
-            puts "Recovery clock after the trim: [clock_window_line]"
+            for {set turn 1} {$turn <= $recover_clock_turns} {incr turn} {
+                global_route -start_incremental
+                set pins_turn [net_pins]
+                set resized [restore_clock_tree $clock_start]
+                lappend clock_changed {*}$clock_resized
+                lappend repinned {*}[route_changes $pins_turn]
+                incr trimmed $resized
+                puts "Recovery clock after turn $turn, $resized buffers resized: [clock_window_line]"
+                if {!$resized} {
+                    break
+                }
+            }
+            set clock_resized [lsort -unique $clock_changed]
             step_figures clock_trimmed $trimmed
         }
         for {set turn 1} {$turn <= $recover_route_turns && ![floors_hold]} {incr turn} {

@@ -214,9 +214,15 @@ set recover_route_tolerance 1.0
 # of the tree, those over the partitions' pins included, back to where the
 # ECO stage left its sinks, within recover_clock_tolerance, once those nets
 # are routed (recover_clock_trim), ahead of restoring or repairing any path.
+# Each turn of that restore resizes on the wires as they stand, and the
+# routing of the new cells moves the tree again: one turn left the dispatch's
+# gated branch 24 ps late (latest sink 655.9 ps), and the third brought it to
+# 641.3 ps on the layouts of the dispatch mend (run record
+# 2026-12-25-pass-start).
 set recover_area        1
 set recover_clock_trim  1
 set recover_clock_tolerance 1.0
+set recover_clock_turns 6
 set recover_flavours    {SL L R}
 set recover_gap         2
 set recover_batch       2000
@@ -236,9 +242,11 @@ set recover_route_turns 1
 set recover_registers_first 1
 set recover_small_cells {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 # After the routed repair, up to recover_hold_mends hold endpoints that
-# routing took below their own floors get a hold buffer at the pin.
+# routing took below their own floors get a hold buffer at the pin. The
+# dispatch mend's layout left 111 of them, mostly scan inputs of the
+# dispatch's pass-set registers, each 8 to 12.5 ps.
 set recover_hold_buffer HB1xp67_ASAP7_75t_R
-set recover_hold_mends  50
+set recover_hold_mends  200
 set recover_keep_regexp {_sync(_[a-z]+)?\.stage[12]\$}
 set recover_data_inputs  {tri_valid tri_data* cmd_valid cmd_data* drain_ready apb_sel apb_enable apb_write apb_addr* apb_wdata*}
 set recover_data_outputs {tri_ready cmd_ready drain_valid drain_data* drain_cascade* drain_last apb_rdata* apb_ready apb_slverr}
