@@ -101,7 +101,7 @@ $(BUILD)/equiv/$(1).pass: $(STAMPS)/equiv-$(1).sum
 early_input_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 early-$(1): $$(early_input_$(1))
 	@test -f signoff/$(1).toml || { echo "early: signoff/$(1).toml is missing" >&2; exit 1; }
-	signoff run signoff/$(1).toml --early $$(early_input_$(1))
+	signoff run signoff/$(1).toml --early $$(early_input_$(1)) --out $(BUILD)/signoff/$(1).early
 
 check-signoff-$(1):
 	@test -f signoff/$(1).toml || { echo "check: signoff/$(1).toml is missing" >&2; exit 1; }
