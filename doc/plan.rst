@@ -1275,6 +1275,15 @@ judged on the level's ECO layout before the build:
   (``eco_late_allowance``), since the sign-off's extraction put the latest
   sink 3.6 ps later than the flow's on the layouts of ``8e36e88``.
 
+Revised on the top laid out with the dispatch mend (run record
+2026-12-25-pass-start). There, one turn of that restore left the
+dispatch's gated branch 24 ps late, because each buffer's new cell is
+chosen on the wires as they stand and its routing then moves the tree
+again, and the area step ended with 111 hold endpoints below their floors
+and was taken back. The restore now runs up to six turns, each on the
+routed result of the last, and up to 200 hold endpoints may take a hold
+buffer at their pins.
+
 Techniques and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

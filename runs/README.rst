@@ -341,3 +341,35 @@ sign-off's record check compares every later run with it.
      - 3 edges at global route
      - 0
      - 8,251
+   * - `2026-12-25-pass-start <2026-12-25-pass-start.rst>`_
+     - ``cve_top``
+     - build at ``9a808fa`` (dispatch mend), finished; the recovery took
+       its area step back (111 hold endpoints below their floors), not
+       signed off; the flow's figures
+     - +12.5
+     - 0
+     - +7.0 (FF)
+     - 5 edges at global route
+     - 0
+     - 8,618
+   * - `2026-12-25-pass-start <2026-12-25-pass-start.rst>`_
+     - ``cve_cascade``
+     - release 1.2 sign-off of the unchanged layout, PASS; own floor check
+       open (hold excess 10.58 ps)
+     - +13.0
+     - 0
+     - +5.5 (FF)
+     - 0 edges at global route
+     - 0
+     - 9,146
+   * - `2026-12-25-pass-start <2026-12-25-pass-start.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off at ``beac22c``, PASS; own clock check
+       open (8 port registers under 610 ps), own floor check open (hold
+       excess 16.11 ps)
+     - +10.6
+     - 0
+     - +4.8 (FF)
+     - 5 edges at global route
+     - 0
+     - 8,241
