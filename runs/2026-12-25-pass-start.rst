@@ -150,6 +150,8 @@ the top's recorded (``--record``):
      - 3 edges
      - 5 edges
 
+The top's release run (``signoff run --release``) on the same layouts
+ended SIGNOFF PASS, 31 passed, its faults check with 6 faults.
 ``cve_cascade`` ended SIGNOFF PASS, 30 passed, with setup +12.97 ps and
 hold +5.50 ps, and its record check matched ``runs/signoff.csv``.
 
