@@ -181,6 +181,12 @@ on these runs):
   wrote 21 and 20 files, each matching its manifest, and the memory change
   record regenerated from the layouts equals the committed one.
 
+A clean clone of ``5682ff9`` (``.ci/run``, with a build folder of its own
+and an empty ``HOME``) passed in 57 minutes, and its recovery stages ended
+with the same figures at both levels (the top at 8,241.3 um2, setup
+12.51 ps and hold 8.13 ps on the flow's extraction, its latest sink at
+635.2 ps).
+
 Not run or left open
 --------------------
 
