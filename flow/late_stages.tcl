@@ -292,13 +292,6 @@ proc try_edits {body keep} {
     return 1
 }
 
-# A fresh global route of every net, kept if keep, an expression, holds
-# after it. Without a way to take a route back, the fresh route stays.
-proc try_fresh_route {body keep} {
-    uplevel 1 $body
-    return 1
-}
-
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
