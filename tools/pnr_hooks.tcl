@@ -57,16 +57,3 @@ proc repair_to_floors {rules drc_report setup hold} {
         -design_args [list -slew_margin $::repair_slew_margin] \
         -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
 }
-
-# A fresh global route, taken back with its guides and congestion markers
-# if keep fails after it
-proc try_fresh_route {body keep} {
-    begin_trial
-    uplevel 1 $body
-    if {[uplevel 1 [list expr $keep]]} {
-        end_trial -keep
-        return 1
-    }
-    end_trial -undo
-    return 0
-}
