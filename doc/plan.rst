@@ -367,7 +367,18 @@ Routing makes the tree about 10 ps faster and spreads the top's sinks, so
 the ECO stage sets the window again on the routed extraction: it resizes
 the top's own clock buffers to bring the midpoint of each one's sinks to
 618 ps and the delay's stages to centre the port registers in the window
-(run records 2026-12-23-clock and 2026-12-23-clock-eco). Two earlier
+(run records 2026-12-23-clock and 2026-12-23-clock-eco). The sign-off's
+extraction reads clock arrivals a few picoseconds apart from the flow's, in
+either direction, so the flow holds a narrower window on its own
+extraction: port registers from 614 ps, the latest sink and port register
+by 636 ps and the partitions' pins by 331 ps (``eco_early_allowance`` and
+``eco_late_allowance``, 4 ps each). Where the port registers reach from too
+early to too late for that room, the ECO stage also lifts the earliest
+ones by their own leaf buffers (or the buffers above the leaves), to 617 ps
+under 633 ps, and aims the delay again. The recovery stage holds the same
+window at its end, and the clock check on the flow's extraction judges
+it, so that a window that the sign-off's extraction would miss fails in
+CI. Two earlier
 attempts are recorded there: separate chains to the partition pins and to
 our own sinks, which spread the engine's sinks over 136 ps, and the common
 delay alone, which left the port registers at 600 to 624 ps on routed
@@ -891,7 +902,10 @@ own scripts cover what the command does not measure.
      - project's script, after the first clock tree
      - from the flat timing: insertion at most 640 ps and skew at most
        120 ps over every sink, the top, partition and between-level shares,
-       and port registers between 610 and 640 ps
+       and port registers between 610 and 640 ps; on the flow's own
+       extraction (CI) the window's floor is 4 ps higher and the insertion,
+       window ceiling and partition pin limits 4 ps lower, the allowances
+       that the flow holds for the sign-off's extraction
    * - Floorplan and utilization
      - project's script, in CI
      - utilization, keep-outs, channels of at most 12 um, pin sides, macro
@@ -1270,10 +1284,14 @@ judged on the level's ECO layout before the build:
 - The top runs its area step again. Once the step's nets are routed, each
   buffer of the top's tree, those over the partitions' pins included, is
   resized back to where the ECO stage left its sinks (within 1 ps), ahead
-  of any restore or repair. The ECO stage aims the port registers with
-  4 ps more room under the insertion ceiling than before
-  (``eco_late_allowance``), since the sign-off's extraction put the latest
-  sink 3.6 ps later than the flow's on the layouts of ``8e36e88``.
+  of any restore or repair. The ECO stage sets the window with 4 ps of
+  allowance on each side for the sign-off's extraction (see Clocks). Where
+  the held window misses after the path restores, the routed repair and
+  the hold buffers, the restore runs again with the earliest port
+  registers lifted, up to six turns, then, where the tree's cells can't
+  bring a branch back, the common delay is aimed again with the lift, and
+  the floors are mended after them. Those turns are taken back on their
+  own if a floor still fails.
 
 Revised on the top laid out with the dispatch mend (run record
 2026-12-25-pass-start). There, one turn of that restore left the

@@ -299,6 +299,14 @@ if {$kept && $clock_trim} {
         [dict get $clock_figures trimmed] [dict get $clock_figures top_target]]
     lappend eco_lines [format "clock_delay      %s, ports aimed at %.1f ps" \
         [join [dict get $clock_figures stages] ,] [dict get $clock_figures port_target]]
+    lappend eco_lines [format "clock_lifted     %d buffers" [dict get $clock_figures lifted]]
+}
+# The held window on the stage's own extraction, after its repair and
+# routing; the recovery restores the tree to where this stage leaves it.
+if {$clock_trim} {
+    set window_missed [window_misses]
+    lappend eco_lines [format "clock_window     %s: %s" [expr {[llength $window_missed] ? "missed" : "held"}] \
+        [expr {[llength $window_missed] ? [join $window_missed "; "] : [clock_window_line]}]]
 }
 foreach key {setup_SS setup_FF hold_SS hold_FF} {
     lappend eco_lines [format "%-16s %.2f -> %.2f" ${key}_ps [dict get $before $key] [dict get $after $key]]

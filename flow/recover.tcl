@@ -839,14 +839,15 @@ proc clock_midpoints {} {
 # its sample's midpoint closest to where it stood at the stage's start,
 # where it has moved by more than recover_clock_tolerance. The buffers over
 # the partitions' pins are included, and the common delay's stages, which
-# are held, keep their cells. Returns the buffers resized.
+# are held, keep their cells, as do the buffers that this stage has lifted
+# (lift_port_registers). Returns the buffers resized.
 proc restore_clock_tree {midpoints} {
     set block [ord::get_db_block]
     set resized {}
     foreach entry [clock_tree_below [[$block findBTerm $::clock_port] getNet]] {
         lassign $entry inst pins
         set name [$inst getName]
-        if {![llength $pins] || [$inst isDoNotTouch] || ![dict exists $midpoints $name]} {
+        if {![llength $pins] || [$inst isDoNotTouch] || ![dict exists $midpoints $name] || $name in $::clock_lifted} {
             continue
         }
         set target [dict get $midpoints $name]
@@ -865,6 +866,49 @@ proc restore_clock_tree {midpoints} {
 
 if {$clock_trim} {
     set clock_start [clock_midpoints]
+}
+set clock_lifted {}
+
+# The router moves neighbouring wires too, so a path that no edit touched
+# can end below a floor. The routed repair mends those, setup to the
+# level's floor and hold to the worst of the start, without SLVT, and
+# without padding hold where it is met. A hold endpoint still below its own
+# floor then gets a hold buffer of its own at its pin. The steps are named
+# by repaired and mended in the stage's figures.
+proc mend_floors {repaired mended} {
+    global platform_dir drc_report setup_floor hold_floor recover_setup_floor dont_use results \
+        recover_hold_mends recover_hold_buffer repinned
+    if {![floors_hold]} {
+        set pins_turn [net_pins]
+        set_dont_use *_ASAP7_75t_SL
+        repair_to_floors [file join $platform_dir rcx_patterns.rules] $drc_report \
+            [expr {max($setup_floor, $recover_setup_floor)}] $hold_floor
+        unset_dont_use *_ASAP7_75t_SL
+        set_dont_use $dont_use
+        extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+        write_spef [file join $results 6_recover.spef]
+        read_extraction [file join $results 6_recover.spef]
+        dict for {name pins} [net_pins] {
+            if {[entry $pins_turn $name] ne $pins} {
+                lappend repinned $name
+            }
+        }
+        step_figures $repaired 0
+    }
+    set hold_ends [lsearch -all -inline -index 0 [endpoint_losses] hold]
+    if {[llength $hold_ends] && [llength $hold_ends] <= $recover_hold_mends} {
+        global_route -start_incremental
+        set pins_turn [net_pins]
+        foreach loss $hold_ends {
+            set end [get_pins -quiet [lindex $loss 1]]
+            if {$end ne ""} {
+                insert_buffer -buffer_cell $recover_hold_buffer -load_pins [list $end] \
+                    -buffer_name recover_hold -net_name recover_hold
+            }
+        }
+        lappend repinned {*}[route_changes $pins_turn]
+        step_figures $mended [llength $hold_ends]
+    }
 }
 
 # Registers take their slower flavours first where recover_registers_first
@@ -932,42 +976,57 @@ if {$recover_area} {
             step_figures restored_$turn $restored
         }
 
-        # The router moves neighbouring wires too, so a path that no edit
-        # touched can end below a floor. The routed repair mends those,
-        # setup to the level's floor and hold to the worst of the start,
-        # without SLVT, and without padding hold where it is met. A hold
-        # endpoint still below its own floor then gets a hold buffer of
-        # its own at its pin.
-        if {![floors_hold]} {
-            set pins_turn [net_pins]
-            set_dont_use *_ASAP7_75t_SL
-            repair_to_floors [file join $platform_dir rcx_patterns.rules] $drc_report \
-                [expr {max($setup_floor, $recover_setup_floor)}] $hold_floor
-            unset_dont_use *_ASAP7_75t_SL
-            set_dont_use $dont_use
-            extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-            write_spef [file join $results 6_recover.spef]
-            read_extraction [file join $results 6_recover.spef]
-            dict for {name pins} [net_pins] {
-                if {[entry $pins_turn $name] ne $pins} {
-                    lappend repinned $name
+        mend_floors repaired hold_mended
+
+        # The steps after the restore move the tree again, through the new
+        # wires beside it. Where the held window then misses, each buffer
+        # goes back to where the ECO stage left its sinks and the earliest
+        # port registers are lifted (lift_port_registers), their nets
+        # routed again, for up to recover_clock_turns turns, and the floors
+        # are mended again after them. Those turns are taken back on their
+        # own if a floor then fails, and the window's miss is reported.
+        if {$clock_trim && [llength [set window_missed [window_misses]]]} {
+            puts "Recovery clock window missed after the repair: [join $window_missed {; }]"
+            file copy -force $drc_report $drc_report.before_window
+            set window_kept [try_edits {
+                lassign [held_window] early late
+                set window_resized 0
+                for {set turn 1} {$turn <= $recover_clock_turns} {incr turn} {
+                    global_route -start_incremental
+                    set pins_turn [net_pins]
+                    set resized [restore_clock_tree $clock_start]
+                    lappend clock_changed {*}$clock_resized
+                    incr resized [lift_port_registers [expr {$early + $eco_clock_margin}] [expr {$late - $eco_clock_margin}]]
+                    lappend repinned {*}[route_changes $pins_turn]
+                    incr window_resized $resized
+                    puts "Recovery clock window, turn $turn, $resized buffers resized: [clock_window_line]"
+                    if {!$resized || ![llength [window_misses]]} {
+                        break
+                    }
                 }
-            }
-            step_figures repaired 0
-        }
-        set hold_ends [lsearch -all -inline -index 0 [endpoint_losses] hold]
-        if {[llength $hold_ends] && [llength $hold_ends] <= $recover_hold_mends} {
-            global_route -start_incremental
-            set pins_turn [net_pins]
-            foreach loss $hold_ends {
-                set end [get_pins -quiet [lindex $loss 1]]
-                if {$end ne ""} {
-                    insert_buffer -buffer_cell $recover_hold_buffer -load_pins [list $end] \
-                        -buffer_name recover_hold -net_name recover_hold
+                # Where the tree's cells can't bring a branch back, as where
+                # its buffers are already the largest, the common delay is
+                # aimed again and the earliest port registers lifted, as in
+                # the ECO stage, and their nets routed again.
+                for {set turn 1} {$turn <= $recover_clock_turns && [llength [window_misses]]} {incr turn} {
+                    global_route -start_incremental
+                    set pins_turn [net_pins]
+                    aim_common_delay
+                    set resized [lift_port_registers [expr {$early + $eco_clock_margin}] [expr {$late - $eco_clock_margin}]]
+                    lappend repinned {*}[route_changes $pins_turn]
+                    incr window_resized [expr {$resized + 1}]
+                    puts "Recovery clock window, common delay turn $turn, $resized buffers lifted: [clock_window_line]"
                 }
+                set clock_resized [lsort -unique [concat $clock_changed $clock_lifted]]
+                step_figures clock_window $window_resized
+                mend_floors repaired_again hold_mended_again
+            } {![llength [area_losses]]}]
+            if {!$window_kept} {
+                puts "Recovery: the clock window's turns miss a floor, and are taken back"
+                file rename -force $drc_report.before_window $drc_report
+                step_figures clock_window_taken_back 0
             }
-            lappend repinned {*}[route_changes $pins_turn]
-            step_figures hold_mended [llength $hold_ends]
+            file delete $drc_report.before_window
         }
         set repinned [lsort -unique $repinned]
     } {![llength [area_losses]]}]
@@ -1003,6 +1062,9 @@ read_extraction [file join $results 6_recover.spef]
 step_figures finished 0
 if {[info exists eco_port_window]} {
     lappend clock_lines "recover_clock_finished [clock_window_line]"
+    set window_missed [window_misses]
+    lappend clock_lines [format "recover_clock_window   %s, held at %s ps" \
+        [expr {[llength $window_missed] ? "missed: [join $window_missed {; }]" : "held"}] [join [held_window] /]]
     puts [join $clock_lines \n]
 }
 

@@ -171,18 +171,27 @@ set picture_resolution 0.5
 # ECO
 # The port registers' window is set again on the routed extraction: the
 # top's own clock buffers first, then the common delay's stages, each kept
-# eco_clock_margin inside the window, the insertion ceiling and the
-# partition pins' limit. The stages may go below BUFx4 to slow the chain.
+# eco_clock_margin inside the held window, the insertion ceiling and the
+# partition pins' limit, and the earliest port registers' own buffers
+# where the common delay alone can't. The stages may go below BUFx4 to
+# slow the chain.
 # At full speed the crossbar's gated branch reaches about 17 ps past the
 # midpoint of the top's other sinks, so the top is aimed at 618 ps to keep
 # that branch below 637 ps.
 set eco_port_window         {610 640}
 set eco_top_target          618
 set eco_clock_margin        3
-# The sign-off's extraction put the latest sink 3.6 ps later than the
-# flow's on the layouts of 8e36e88 (640.8 against 637.2 ps, run record
-# 2026-12-24-hold-floor), so the insertion ceiling keeps eco_late_allowance
-# more room than the window.
+# The sign-off's extraction reads clock arrivals a few picoseconds apart
+# from the flow's, in either direction: the latest sink 3.6 ps later on the
+# layouts of 8e36e88 (run record 2026-12-24-hold-floor), the partition pins
+# up to 5.3 ps later on those of f1e7f75 (2026-12-24-small-cells), and the
+# earliest port registers 1.9 ps earlier on those of beac22c
+# (2026-12-25-pass-start). The flow therefore holds the window and the
+# partition pins' limit with eco_early_allowance above the floor and
+# eco_late_allowance under the ceilings (held_window in clock_trim.tcl), in
+# the ECO's trim, at the recovery's end and in the clock check on the
+# flow's extraction.
+set eco_early_allowance     4
 set eco_late_allowance      4
 set eco_partition_pin_limit 335
 set eco_delay_buffers       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -218,7 +227,15 @@ set recover_route_tolerance 1.0
 # routing of the new cells moves the tree again: one turn left the dispatch's
 # gated branch 24 ps late (latest sink 655.9 ps), and the third brought it to
 # 641.3 ps on the layouts of the dispatch mend (run record
-# 2026-12-25-pass-start).
+# 2026-12-25-pass-start). The path restores, the routed repair and the hold
+# buffers after it then took the earliest port register from 612.4 to
+# 610.5 ps there. Where the held window misses after them, the restore
+# runs again with the earliest port registers lifted, for up to
+# recover_clock_turns turns; where the tree's cells can't bring a branch
+# back, the common delay is aimed again with the lift, as in the ECO
+# stage, for as many turns; the floors are mended after them, and the
+# turns are taken back on their own if a floor still fails. The ECO's trim
+# takes up to recover_clock_turns turns of its common delay and lift.
 set recover_area        1
 set recover_clock_trim  1
 set recover_clock_tolerance 1.0
