@@ -16,6 +16,29 @@ set top_skew_limit       45
 set port_window          {610 640}
 set port_patterns        {tri_* cmd_* drain_*}
 
+# On the flow's own extraction the window's floor is raised by
+# HIER_EARLY_ALLOWANCE, and the insertion limit, the window's ceiling and
+# the partition pins' limit are lowered by HIER_LATE_ALLOWANCE (ps): the
+# allowances that the flow holds for the sign-off's extraction, which
+# reads clock arrivals a few picoseconds apart from the flow's. A limit
+# that the sign-off's extraction would miss then fails here too. Both are
+# 0 where they are not set, as on the sign-off's own extraction.
+foreach {variable name} {early_allowance HIER_EARLY_ALLOWANCE late_allowance HIER_LATE_ALLOWANCE} {
+    set $variable 0
+    if {[info exists ::env($name)]} {
+        if {![string is double -strict $::env($name)] || $::env($name) < 0} {
+            puts "$script FAIL $design: $name is '$::env($name)', not a number of picoseconds"
+            exit 1
+        }
+        set $variable $::env($name)
+    }
+}
+set insertion_limit [expr {$insertion_limit - $late_allowance}]
+set pin_limit [expr {$pin_limit - $late_allowance}]
+set port_window [list [expr {[lindex $port_window 0] + $early_allowance}] [expr {[lindex $port_window 1] - $late_allowance}]]
+puts [format "%s: limits insertion %g ps, partition pins %g ps, port registers %g to %g ps (allowances %g ps early, %g ps late)" \
+    $script $insertion_limit $pin_limit {*}$port_window $early_allowance $late_allowance]
+
 proc late_arrival {pin} {
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} {
@@ -209,7 +232,7 @@ dict for {name time} $arrival {
 foreach entry [lsort -real -decreasing -index 0 $late] {
     fault insertion [format "%s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
 }
-result insertion [format "latest sink %.1f ps, %d over %d ps" $worst [llength $late] $insertion_limit]
+result insertion [format "latest sink %.1f ps, %d over %g ps" $worst [llength $late] $insertion_limit]
 
 set pin_figures {}
 set inside_figures {}
@@ -220,7 +243,7 @@ foreach copy $copies {
     }
     lappend pin_figures [format "%s %.1f" $copy $pin_arrival($copy)]
     if {$pin_arrival($copy) > $pin_limit} {
-        fault partition-pin [format "%s/%s at %.1f ps, over %d ps" $copy $clock_name $pin_arrival($copy) $pin_limit]
+        fault partition-pin [format "%s/%s at %.1f ps, over %g ps" $copy $clock_name $pin_arrival($copy) $pin_limit]
     }
     set times [lmap name $members($copy) { dict get $arrival $name }]
     set inside [expr {[tcl::mathfunc::max {*}$times] - $pin_arrival($copy)}]
@@ -262,11 +285,11 @@ dict for {name time} $port_registers {
     }
 }
 foreach entry [lsort -real -index 0 $outside] {
-    fault port-registers [format "%s at %.1f ps, outside %d to %d ps" [lindex $entry 1] [lindex $entry 0] $earliest $latest]
+    fault port-registers [format "%s at %.1f ps, outside %g to %g ps" [lindex $entry 1] [lindex $entry 0] $earliest $latest]
 }
 if {[dict size $port_registers]} {
     set times [dict values $port_registers]
-    result port-registers [format "%.1f to %.1f ps, %d of %d outside %d to %d ps" [tcl::mathfunc::min {*}$times] \
+    result port-registers [format "%.1f to %.1f ps, %d of %d outside %g to %g ps" [tcl::mathfunc::min {*}$times] \
         [tcl::mathfunc::max {*}$times] [llength $outside] [llength $times] $earliest $latest]
 } else {
     result port-registers "none found"

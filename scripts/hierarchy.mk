@@ -27,12 +27,18 @@ hier_run = timeout $(HIER_TIMEOUT_S) $(HIER_TIMER) -threads $(HIER_THREADS) -no_
 # can point elsewhere, for example HIER_TOP_DIR=build/be_dev/so_top. ASAP7
 # has one extraction rule set, so the flow's single SPEF serves both corners.
 HIER_SOURCE ?= signoff
+# On the flow's extraction the clock check keeps the allowances that the
+# flow holds for the sign-off's (eco_early_allowance and eco_late_allowance
+# in flow/config/cve_top.tcl); a missing value fails the check.
 ifeq ($(HIER_SOURCE),flow)
 HIER_TOP_DIR ?= $(BUILD)/cve_top
 HIER_PARTITION_DIR ?= $(BUILD)/cve_cascade
 hier_netlist = $(1)/7_final.v
 hier_spef = $(1)/7_final.spef
 hier_inputs = $(foreach dir,$(HIER_TOP_DIR) $(HIER_PARTITION_DIR),$(dir)/7_final.v $(dir)/7_final.spef)
+hier_allowance = $(or $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/config/cve_top.tcl),missing)
+hier_allowances = HIER_EARLY_ALLOWANCE=$(call hier_allowance,eco_early_allowance) \
+	HIER_LATE_ALLOWANCE=$(call hier_allowance,eco_late_allowance)
 else
 HIER_TOP_DIR ?= $(BUILD)/signoff/cve_top
 HIER_PARTITION_DIR ?= $(BUILD)/signoff/cve_cascade
@@ -63,7 +69,7 @@ hier_env = HIER_DESIGN=cve_engine HIER_TOP=cve_top HIER_PARTITION=cve_cascade HI
 	HIER_LIBERTY="$(call hier_liberty,$(2))" HIER_SDC="$(5)" \
 	HIER_TOP_NETLIST=$(call hier_netlist,$(HIER_TOP_DIR)) HIER_PARTITION_NETLIST=$(call hier_netlist,$(HIER_PARTITION_DIR)) \
 	HIER_TOP_SPEF=$(call hier_spef,$(HIER_TOP_DIR),$(2)) HIER_PARTITION_SPEF=$(call hier_spef,$(HIER_PARTITION_DIR),$(2)) \
-	HIER_WORK=$(3) HIER_PENDING=$(4)
+	HIER_WORK=$(3) HIER_PENDING=$(4) $(hier_allowances)
 
 # Flat timing: setup and hold in both modes, at SS and at FF, one target
 # each (check-flat-timing-func-SS and so on)
