@@ -33,20 +33,20 @@ cve_top,bench_workload_commands_per_cycle,0.0499
 cve_top,bench_workload_min_blocks_per_record,8
 cve_top,bench_workload_raster_cycles_per_tile,1792
 cve_top,bench_workload_triangles_per_cycle,0.0114
-cve_top,cell_area_um2,8241.32
+cve_top,cell_area_um2,8192.78
 cve_top,core_area_um2,113700
 cve_top,die_area_um2,116571
 cve_top,excepted_endpoints,3888
 cve_top,exceptions,14
-cve_top,hold_slack_ns,0.004824
+cve_top,hold_slack_ns,0.006152
 cve_top,max_delays_ns,0.74
 cve_top,period_ns,0.74
-cve_top,power_mw,466.41
-cve_top,setup_slack_ns,0.010608
+cve_top,power_mw,466.325
+cve_top,setup_slack_ns,0.013348
 cve_top,sustained_fraction,1
 cve_top,synth_cells,44347
 cve_top,timed_endpoints,44752
-cve_top,wire_length_um,865253
+cve_top,wire_length_um,863413
 cve_top_eco,bench_busy_end_ns,11311.3
 cve_top_eco,bench_busy_start_ns,3354.8
 cve_top_eco,bench_configured_samples_per_cycle,4
