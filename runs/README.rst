@@ -373,3 +373,25 @@ sign-off's record check compares every later run with it.
      - 5 edges at global route
      - 0
      - 8,241
+   * - `2026-12-25-port-window <2026-12-25-port-window.rst>`_
+     - ``cve_top``
+     - build keeping the incremental route after repair (2 edges); the
+       recovery took its area step back (dispatch's gated clock branch
+       15 ps late), not signed off; the flow's figures; reverted
+     - +12.5
+     - 0
+     - +8.1 (FF)
+     - 2 edges at global route
+     - 0
+     - 8,622
+   * - `2026-12-25-port-window <2026-12-25-port-window.rst>`_
+     - ``cve_top``
+     - release 1.2 record sign-off at ``8b456a9``, PASS; own clock check
+       passes (port registers 614.7 to 629.0 ps), own floor check open
+       (hold excess 15.31 ps)
+     - +13.3
+     - 0
+     - +6.2 (FF)
+     - 5 edges at global route
+     - 0
+     - 8,193
