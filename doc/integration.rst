@@ -696,9 +696,9 @@ Release 1.2
 Release 1.2 lays out both levels again from the RTL of release 1.1, with
 clock gates added inside the partition, the standard cells' power and
 area recovered, and the dispatch's pass handling mended (run records
-2026-12-24-release-1.2, 2026-12-24-hold-floor, 2026-12-24-small-cells and
-2026-12-25-pass-start). Its figures come from the layouts of ``beac22c``
-and their sign-off runs.
+2026-12-24-release-1.2, 2026-12-24-hold-floor, 2026-12-24-small-cells,
+2026-12-25-pass-start and 2026-12-25-port-window). Its figures come from
+the layouts of ``8b456a9`` and their sign-off runs.
 
 What the chip sees unchanged:
 
@@ -714,11 +714,10 @@ What the chip sees unchanged:
   ``pclk`` chain). The order of the flops on each chain follows the new
   placement, so the chain list of the hand-off replaces release 1.1's.
 - The clock's window at the ports: the registers at the top's ports at
-  608.6 to 626.5 ps from ``clk``, eight of them (``tri_data`` registers
-  in ``u_tri_setup``) under the specification's 610 ps by up to 1.4 ps,
-  which is open; latest sink 633.3 ps, engine skew 41.8 ps, partitions'
-  clock pins 315.8 to 319.7 ps and their own insertion 297.8 to 299.0 ps
-  (the clock check through the hierarchy on the sign-off's layouts).
+  614.7 to 629.0 ps from ``clk``, inside the specification's 610 to
+  640 ps; latest sink 632.8 ps, engine skew 38.8 ps, partitions' clock
+  pins 318.3 to 322.1 ps and their own insertion 297.8 to 299.0 ps (the
+  clock check through the hierarchy on the sign-off's layouts).
 
 What changes:
 
@@ -727,7 +726,7 @@ What changes:
   corner a session, and replace release 1.1's in chip timing.
 - Power and supply current, below.
 
-.. list-table:: Supply current of release 1.2 (layouts of ``beac22c``, sign-off runs)
+.. list-table:: Supply current of release 1.2 (layouts of ``8b456a9``, sign-off runs)
    :header-rows: 1
 
    * - Load
@@ -735,7 +734,7 @@ What changes:
      - Current per rail
      - Source
    * - full load, engine
-     - 466.4 mW (478.2 mW in release 1.0)
+     - 466.3 mW (478.2 mW in release 1.0)
      - 666 mA
      - top sign-off, power (``power_mw``)
    * - full load, each partition
@@ -743,7 +742,7 @@ What changes:
      - 151 mA, through 75 pin shapes a rail on M6
      - partition sign-off, power (``power_mw``, ``macro_power_mw``)
    * - idle, engine
-     - 10.3 mW (3.11 mW in standard cells)
+     - 10.3 mW (3.13 mW in standard cells)
      - 15 mA
      - idle-power check
 
@@ -768,10 +767,10 @@ layouts of ``8e36e88``).
    * - ``cve_top``, from the bump sites
      - 2.0% (14 mV)
      - 1.41% (9.88 mV)
-     - 0.955% (6.68 mV)
+     - 0.865% (6.05 mV)
      - top sign-off, ir
 
 Most of the full-load figure is the specification's estimates for the
 memories, which did not change. The engine's standard cells at TT on the
-idle-power check's workload fell from 57.20 mW to 43.52 mW at full load,
-and their leakage from 1.276 to 0.952 mW (``make power-report``).
+idle-power check's workload fell from 57.20 mW to 43.43 mW at full load,
+and their leakage from 1.276 to 0.955 mW (``make power-report``).
